@@ -1,0 +1,625 @@
+Hunza-PRF plan
+==============
+
+Hunza-PRF is the integer physical register file of one core of a 64-core
+server processor. It renames six operations a cycle, steers each destination
+to one of eight clustered register banks, and serves sixteen 64-bit reads and
+eight 64-bit writes a cycle. It is built in ASAP7 for a 900 MHz core clock at
+the SS corner (0.63 V, 100 C), with about 170,000 instances and 128 SRAM
+macros as placed.
+
+The design has two levels. The top level ``hunza_prf`` holds decode input,
+rename, steering, allocation, retirement and configuration. The partition
+``prf_cluster`` is one cluster with its bank, operand gather, ALU and memory
+BIST. It is hardened once and placed eight times. These names are used
+unchanged in the RTL, the sign-off configuration and the layout.
+
+What is seen at the ports, edge by edge, is specified in Hunza-PRF interface.
+This manual describes how the block is built and derives its sizes and
+margins. Figures that rest on the macro Liberty, which has a typical view
+only, are estimates. This covers macro timing, macro power and every IR drop
+figure.
+
+Parameters
+----------
+
+The parameters live in ``prf_pkg``. ``CLUSTERS`` is never passed as an
+instance parameter. A partition learns its own index from the strap input
+``cluster_id``, which the top ties to the partition's position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - value
+     - note
+   * - ``CLUSTERS``
+     - 8
+     - 6 to 8 are allowed, fixed after the first synthesis
+   * - ``READ_PORTS``
+     - 16
+     - 2 x ``CLUSTERS``, port r belongs to cluster r / 2
+   * - ``WIDTH``
+     - 6
+     - rename and retire width
+   * - ``BANK_ENTRIES``
+     - 64
+     - registers in one bank, 64 bits each
+   * - ``ARCH_REGS``
+     - 32
+     - architectural registers
+   * - ``TAG_BITS``
+     - 9
+     - cluster (3 bits) and bank index (6 bits)
+   * - ``RESULT_QUEUE_DEPTH``
+     - 8
+     - entries in each cluster's result queue
+   * - ``CLUSTER_SCAN_CHAINS``
+     - 2
+     - scan chains in a partition
+   * - ``TOP_SCAN_CHAINS``
+     - 3
+     - scan chains in the top level
+
+Port widths, the reset map and the stagger groups all follow ``CLUSTERS``.
+The figures in this manual are for eight clusters.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - contents
+   * - top
+     - decode input
+     - queue of two decoded groups, configuration packet decode
+   * - top
+     - rename map
+     - 32 x 9-bit speculative map, 12 source and 6 old-destination lookups, intra-group dependency override
+   * - top
+     - steering and allocation
+     - a 64-bit free vector and a two-entry head for each bank, steering over the enabled banks
+   * - top
+     - retirement
+     - 32 x 9-bit retirement map with intra-group chaining, 512-bit committed free vector, flush recovery
+   * - top
+     - configuration
+     - cluster enable mask, steering policy, reserve of each bank
+   * - top
+     - test
+     - clock mux of the top's stagger group, reset synchronizer, scan and BIST fan-out
+   * - partition
+     - issue
+     - issue input register, drive of the cluster's two read addresses into the address chains
+   * - partition
+     - bank
+     - 16 macros, write slot register, read address registers, two-entry write history, gated read data registers
+   * - partition
+     - operand gather
+     - OR of the east chain, the west chain and the own bank for the cluster's two read ports
+   * - partition
+     - ALU
+     - 64-bit add, subtract, logic, shifts and compares in one stage, eight-entry result queue
+   * - partition
+     - load return
+     - load input register, write slot arbitration
+   * - partition
+     - memory BIST
+     - March C- over all 16 macros in parallel at the core clock
+
+SRAMs, clock gates, clock muxes and synchronizers are instantiated only
+through the wrappers ``regfile_64x64``, ``clock_gate``, ``clock_mux``,
+``sync_cell`` and ``reset_sync``.
+
+Read path and crossbar
+----------------------
+
+Each bank is built as sixteen ``fakeregfile_64x64`` macros, one for each core
+read port. All sixteen hold the same data, because they are written together
+by the cluster's single write port. Read port r of every bank serves read
+port r of the core, so a bank can serve all sixteen reads in one cycle.
+
+The read crossbar is two OR chains that run through the partitions along the
+row. The east chain (``xbar_e_*``) flows from partition 0 towards partition 7,
+and the west chain (``xbar_w_*``) flows the other way. Each chain carries the
+16 read addresses (10 bits each) and the 16 read data words (64 bits each).
+Every partition has the same chain ports. A partition ORs its own
+contribution into a chain and passes every other field through, so no cut of
+the row carries more than 16 x 64 data bits in each direction. The field
+layout is given in Hunza-PRF interface, Partition ports.
+
+A bank drives zeros on every port that did not address it. The operand
+register of a read port therefore loads the OR of its east input, its west
+input and its own bank, and only the addressed bank contributes. The read
+pipeline runs through these registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - unit
+   * - I0
+     - issue register of the reading cluster
+     - issue
+   * - I1
+     - read address register of macro r in every bank
+     - bank
+   * - I2
+     - macro r samples the address
+     - bank
+   * - I3
+     - read data register, corrected by the write history
+     - bank
+   * - I4
+     - operand register of the reading cluster
+     - operand gather
+
+A read takes four cycles from the registered address to the operand
+register, one under the architectural limit of five. The spare cycle is held
+in reserve for placed timing. Using it would move the bypass window and change
+Hunza-PRF interface, so it needs the same review as any change of
+architecture.
+
+The chain paths (I0 to I1 for addresses, I3 to I4 for data) cross up to six
+partitions and the top region within one cycle. They are budgeted as a sum
+over the row in Budgets below.
+
+Each read data register has its own clock gate. The gate is enabled when its
+bank is addressed in this cycle, was addressed in the previous one, or the
+partition is in reset. The register loads zero whenever its bank is not
+addressed. It therefore returns to zero after every read, and no value left by
+power-up, scan or an earlier read can be ORed into another read.
+
+Write path and bypass window
+----------------------------
+
+Each cluster has one write slot register. It loads either an ALU result or a
+load return and drives the write port of all sixteen macros, which write at
+the next edge. An ALU result with a destination has priority. A load return is
+registered on arrival and takes the first free write slot after that. While a
+load waits, the issue logic holds ``iss_ready`` low for one cycle, which frees
+a write slot five cycles later, so the wait is bounded. ``ld_ready`` is driven
+from registered state.
+
+A macro read at the same edge as a write to the same index returns an
+undefined value in the macro model. The bank therefore keeps the last two
+write slot values with their indices. The read data register at I3 takes the
+write slot value loaded at I2 when its index matches, else the one loaded at
+I1, else the macro output. This gives the two-cycle bypass window stated in
+Hunza-PRF interface, Issue, read and write timing.
+
+Every issued operation leaves on its cluster's result bus through an
+eight-entry result queue. An issue credit is held from the issue handshake to
+the queue's pop, which is seven cycles at the earliest. Eight entries
+therefore sustain one issue a cycle while ``res_ready`` is high. Issue credit
+keeps the queue from overflowing.
+
+Rename, allocation and recovery
+-------------------------------
+
+Rename has three stages. R0 is the two-group decode queue, which lets
+``dec_ready`` be a register and still accept a group every cycle. R1 reads the
+rename map for sources and old destinations, applies dependencies inside the
+group, steers each destination to a cluster and takes its tag from that
+bank's head. R2 registers the renamed group. The map is written at the end of
+R1, so the next group reads it without a bypass.
+
+Each bank has a 64-bit free vector and a head of two pre-picked free indices.
+Every cycle a find-first-two refills the head from the vector and clears the
+picked bits in the same cycle. This allocate-and-clear loop is one cycle by
+architecture. Steering uses only the registered valid bits of the heads, so
+the loop does not reach into R1. A bank gives at most two destinations to a
+group, so a group of six destinations needs three enabled banks. A group is
+accepted whole or not at all.
+
+Retirement writes the retirement map and frees the tag that the map held
+before. Within one retire transfer a slot frees the ``ret_new`` of the
+youngest older slot with the same ``ret_arch``, and the youngest such slot
+writes the map. A 512-bit committed free vector follows retirement.
+
+A flush is taken at the retire handshake edge F. Edge F is the boundary.
+Every decode group and issued operation accepted at or before F is dropped,
+results waiting in the result queues included, and their issue credits are
+returned. Everything accepted after F is kept, and load returns always write.
+Recovery copies the retirement map into the rename map and the committed free
+vector into the bank free vectors, and empties the heads. The partitions see
+the flush on their ``flush`` input in the cycle after F. The full outcome
+table is in Hunza-PRF interface, Retirement and flush.
+
+Free registers, registers in the heads, mapped registers and registers
+allocated to unretired destinations always add up to 64 x ``CLUSTERS``. At
+reset, architectural register a maps to bank a % ``CLUSTERS``, index
+a / ``CLUSTERS``, in both maps, and every other register is free.
+
+Configuration
+-------------
+
+A decoded slot with ``dec_cfg`` set is a configuration packet. It is decoded
+in R0, allocates nothing and takes effect from the next group. The registers
+are the cluster enable mask, the steering policy and a reserve for each bank.
+Their addresses, fields and reset values are listed in Hunza-PRF interface,
+Configuration packets.
+
+Two rules keep a configuration from stalling rename. A mask write that would
+leave fewer than three clusters enabled is ignored, because six destinations
+need three banks. The reserve is a preference only, so a bank at or under its
+reserve is still used when the group needs it. A flush does not undo a
+configuration write, and the decoder sends a packet only when no older
+operation is unretired.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC clock
+     - level
+     - source port
+     - period
+     - modes
+   * - ``core_clk``
+     - both
+     - ``clk``
+     - 1.111 ns
+     - func, bist
+   * - ``test_clk_g0`` to ``test_clk_g3``
+     - top
+     - ports of the same names
+     - 10 ns
+     - shift, capture
+   * - ``test_clk``
+     - partition
+     - ``test_clk``
+     - 10 ns
+     - shift, capture
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+   * - func
+     - ``core_clk``
+     - 0
+     - 0
+     - 0
+   * - shift
+     - test clocks
+     - 1
+     - 1
+     - 0
+   * - capture
+     - test clocks
+     - 1
+     - 0
+     - 0
+   * - bist
+     - ``core_clk``
+     - 0
+     - 0
+     - 1
+
+The test clocks are asynchronous to ``core_clk``. Setup uncertainty is 30 ps
+and hold uncertainty 8 ps on every clock. In shift and in capture the four
+stagger groups are clocked in order 0, 1, 2, 3, with rising edges 2.5 ns
+apart. Capture is staggered like shift because simultaneous capture on four
+separate test clock inputs would rest on the 8 ps of modelled skew, while the
+skew of the tester and package between those inputs is unknown. Test patterns
+are generated for this order, and paths between groups are timed with the
+2.5 ns offsets. Hold between groups is checked at the fast corner in shift and
+in capture.
+
+``rst_n`` is asserted asynchronously and released through a ``reset_sync`` in
+the top and in each partition. Every other register resets synchronously,
+because ASAP7 has no scan flop with an asynchronous reset. Each ready output is
+gated by the asynchronously asserted reset, so no port accepts a transfer at
+the first edge of a reset. The read data registers' clock gates are enabled
+during reset, so they load zero like every other register. The minimum reset
+is therefore four ``clk`` edges: two pass the synchronizer and two clear the
+registers.
+
+Test and scan
+-------------
+
+Scan uses mux-D scan flops, stitched by placement. A chain never leaves its
+partition or the top, so no chain crosses a stagger group. A chain holds at
+most 1,350 flops, 10% under the specification's 1,500. The groups, their
+clock ports and the numbering of the scan ports are given in Hunza-PRF
+integration notes, Test clocks and scan.
+
+The partition's named registers alone come to at least 1,610 flops, which is
+more than one chain can take. The partition has two chains (``scan_in[1:0]``,
+``scan_out[1:0]``), which hold up to 2,700 flops.
+
+The top's named registers are tallied below. They come to about 2,540 flops
+before the retire input, steering and control registers, which is 94% of
+what two chains hold. The top therefore has three chains, which hold up to
+4,050 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top register
+     - flops
+   * - rename map, 32 x 9
+     - 288
+   * - retirement map, 32 x 9
+     - 288
+   * - bank free vectors, 8 x 64
+     - 512
+   * - committed free vector
+     - 512
+   * - heads, 8 x 2 x (6 + 1)
+     - 112
+   * - decode queue, 2 groups x 6 slots x 36
+     - 432
+   * - renamed group, 6 slots x 57
+     - 342
+   * - configuration, 8 + 1 + 8 x 6
+     - 57
+   * - total
+     - 2,543
+
+Both chain counts are checked against the synthesized flop count at the first
+synthesis. A change moves the ports of the level and must be made before the
+partition is hardened.
+
+Memory BIST runs March C- on the sixteen macros of every partition in
+parallel, through the common write port and all sixteen read ports, at the
+core clock. Each partition reports done and fail, and the top combines them
+into ``mbist_done`` and one fail bit a cluster. BIST leaves the bank contents
+undefined, and a reset must follow it.
+
+Floorplan
+---------
+
+The die is a 3:1 rectangle with its long edge to the south. Eight partitions
+stand in one row, all in R0. Partitions 0 to 3 lie west of a central top
+region and partitions 4 to 7 east of it. Channels between neighbours are 4 um,
+under the specification's 12 um. The top region is about 60 um wide and spans
+the row's height. It holds the top's logic, its clock and test muxes, and the
+chain repeaters between partitions 3 and 4. A port strip at most 12 um deep
+runs along the south edge and holds the port buffers.
+
+Partition size
+~~~~~~~~~~~~~~
+
+The partition is sized at 46% utilization, macros included. The first cut
+uses about 2,300 um2 of cells for 19,000 instances. The final size is set from
+the synthesized cell area at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - 16 macros of 8.36 x 28 um
+     - 3,745 um2
+   * - standard cells, first cut
+     - about 2,300 um2
+   * - sum
+     - about 6,045 um2
+   * - at 46% utilization
+     - about 13,150 um2
+   * - first cut outline, 66.5 x 198 um
+     - 13,167 um2
+
+Die outline
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width
+     - height
+   * - eight partitions
+     - 8 x 66.5 = 532 um
+     - 198 um
+   * - top region
+     - 60 um
+     -
+   * - eight 4 um channels between nine blocks
+     - 32 um
+     -
+   * - south port strip
+     -
+     - 12 um
+   * - boundary clearance
+     - 16 um
+     - 3 um
+   * - die, first cut
+     - about 640 um
+     - about 213 um
+
+The die outline follows the partition size and is fixed at RTL freeze.
+
+Partition layout
+~~~~~~~~~~~~~~~~
+
+The south edge of a partition carries the cluster interface and the control
+pins. The west and east edges carry the chain pins. Each pin on the west edge
+lies at the height of its twin on the east edge, so neighbours connect
+straight across the channel. The ALU, issue and load logic are placed in the
+south part, near their pins.
+
+The sixteen macros stand in four rows of four, in the middle of the
+partition's height, as facing pairs (MY and R0) that share a pin channel.
+Routing bands separate the macro rows. The macros block M1 to M4, and M5 runs
+vertically, so M6 is the only horizontal layer that crosses a macro row.
+
+Each side edge carries one input and one output of each chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins on one side edge
+     - count
+   * - data chains, 2 x 1,024
+     - 2,048
+   * - address chains, 2 x 160
+     - 320
+   * - total
+     - 2,368
+
+Over 198 um this is an average pin pitch of 84 nm, so the side pins use both
+horizontal layers M4 and M6, and M6 alone at macro-row heights. Straight
+chain wires at those heights compete for M6 tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6 over the macro rows
+     - figure
+   * - height of four macro rows, 4 x 28 um
+     - 112 um
+   * - tracks at 64 nm pitch
+     - 1,750
+   * - tracks left after the M6 straps
+     - about 1,430
+   * - chain wires placed at macro-row heights
+     - at most about 1,150
+   * - tracks left for local routing
+     - about 280
+
+The other 1,218 or more chain wires are placed at the heights of the routing
+bands and of the north and south parts, where 86 um gives about 1,790 M4 and
+1,340 M6 tracks. The M6 straps over the macros are kept thin, because M5 feeds
+the macros and M6 tracks are scarce there.
+
+Power and clock distribution
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - power grid
+   * - partition
+     - M1 to M6
+     - M1 and M2 rails, M5 and M6 straps, power pins on M6, M5 straps across each macro's M4 supply stripes
+   * - top
+     - M1 to M7
+     - M7 straps, M8 and M9 mesh fed by the bump array
+
+The bump array over the block is a single array at 50 um pitch with VDD and
+VSS alternating in a checkerboard. Each bump is modelled as points across its
+pad on the top straps. The block's 640 x 213 um holds about 54 bump sites,
+so each rail has about 27. The 128 macros at 1.0 mW draw 128 mW, about 203 mA
+at 0.63 V, or about 7.5 mA a bump. Two offset 50 um grids, one for each rail,
+would halve that current but need twice the bumps that a 50 um pitch allows,
+with VDD and VSS bumps only 35 um apart.
+
+Static IR drop is limited by the specification to 3% a rail at 1.25 times
+peak, which is 2.4% at peak. The functional workload is the peak. The drops of
+the two levels add, so the budget is split between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - at peak
+     - at 0.63 V
+   * - top level (bumps, M8 and M9 mesh, M7 straps)
+     - 2.0%
+     - 12.6 mV
+   * - partition (M6 pins down to the rails)
+     - 0.4%
+     - 2.5 mV
+   * - total
+     - 2.4%
+     - 15.1 mV
+
+The macros alone draw 16 mW in each partition, about 1.2 W/mm2, so the top's
+mesh carries most of the budget. Each macro is modelled at 1.0 mW in
+functional mode and 0.1 mW in shift, and the macro Liberty's power is
+reconciled with these figures. The split is an estimate and must be confirmed
+by the sign-off IR runs at both levels, in the functional workload and in a
+shift variant in which every chain toggles. The top's share is the tightest
+figure in this plan.
+
+The core clock enters at the middle of the south edge. The top's tree drives
+the eight partition clock pins, at the middle of each partition's south edge,
+and the top's own registers. It is balanced to the partitions' internal
+register arrival, which the partition timing views give, and not to their
+clock pins, so that port registers of both levels stay within 30 ps of each
+other. Each partition muxes ``clk`` and ``test_clk`` and builds its own tree,
+with the macros on the register tree.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - partition cells
+     - about 19,000 instances, 38,000 planned
+   * - top cells
+     - about 17,000 instances, 34,000 planned
+   * - partition area
+     - about 13,150 um2 at 46% utilization
+   * - die
+     - about 640 x 213 um
+   * - chain feedthrough in one partition
+     - at most 70 ps
+   * - chain path, partition 0 to 7
+     - about 560 um, about 890 ps against 1,111 ps
+   * - scan chain
+     - at most 1,350 flops
+   * - static IR at peak
+     - 2.0% top, 0.4% partition
+   * - port register skew between levels
+     - at most 30 ps
+   * - SLVT cells
+     - at most 35%
+
+The port budgets are listed in Hunza-PRF interface, Port timing.
+
+Chain path
+~~~~~~~~~~
+
+The worst chain path runs from partition 0 to partition 7, or the reverse,
+through six partitions and the top region. It is budgeted as a sum, and each
+partition's chain constraints are derived from its terms. Each partition then
+meets its own terms, and the flat timing script checks the whole path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - ps
+   * - launch, register to the partition's edge
+     - 150
+   * - six feedthroughs at 70
+     - 420
+   * - across the top region
+     - 50
+   * - capture, partition edge to register
+     - 150
+   * - sum before derates
+     - 770
+   * - 5% OCV
+     - about 40
+   * - setup uncertainty
+     - 30
+   * - setup of the capturing register
+     - about 50
+   * - total
+     - about 890
+   * - clock period
+     - 1,111
+
+The path keeps about 220 ps of margin at the slow corner. The data chain
+starts at the read data registers and ends at the operand registers, so no
+macro lies on it, and its figures do not rest on the macro Liberty.
