@@ -76,4 +76,305 @@ module hunza_prf
   output logic [CLUSTERS-1:0]             mbist_fail
 );
 
+  logic                                           core_clk;
+  logic                                           reset_n;
+
+  logic                                           flush_now;
+  logic                                           flush_q;
+  logic [ARCH_REGS-1:0][TAG_BITS-1:0]             retire_map_next;
+  logic [CLUSTERS-1:0][BANK_ENTRIES-1:0]          freed;
+  logic [CLUSTERS-1:0][BANK_ENTRIES-1:0]          committed_next;
+
+  logic                                           head_valid;
+  logic [WIDTH-1:0]                               head_op_valid;
+  logic [WIDTH-1:0]                               head_cfg_valid;
+  logic [WIDTH-1:0]                               head_dst_en;
+  logic [WIDTH*ARCH_BITS-1:0]                     head_dst;
+  logic [WIDTH-1:0]                               head_src1_en;
+  logic [WIDTH*ARCH_BITS-1:0]                     head_src1;
+  logic [WIDTH-1:0]                               head_src2_en;
+  logic [WIDTH*ARCH_BITS-1:0]                     head_src2;
+  logic [WIDTH*UID_BITS-1:0]                      head_uid;
+  logic                                           pop;
+
+  logic [WIDTH-1:0]                               allocate;
+  logic [WIDTH-1:0][2:0]                          ordinal;
+  logic [2:0]                                     allocate_count;
+  logic [WIDTH-1:0][TAG_BITS-1:0]                 new_tag;
+  logic                                           can_allocate;
+  logic                                           advance;
+  logic [CLUSTERS-1:0]                            take0;
+  logic [CLUSTERS-1:0]                            take1;
+  logic [CLUSTERS-1:0]                            bank_head_valid0;
+  logic [CLUSTERS-1:0]                            bank_head_valid1;
+  logic [CLUSTERS-1:0][INDEX_BITS-1:0]            bank_head_index0;
+  logic [CLUSTERS-1:0][INDEX_BITS-1:0]            bank_head_index1;
+  logic [CLUSTERS-1:0]                            lean;
+
+  logic [WIDTH-1:0]                               cfg_valid;
+  logic [WIDTH-1:0][ARCH_BITS-1:0]                cfg_address;
+  logic [WIDTH-1:0][UID_BITS-1:0]                 cfg_data;
+  logic [CLUSTERS-1:0]                            enable;
+  logic                                           policy;
+  logic [CLUSTERS-1:0][INDEX_BITS-1:0]            reserve;
+  logic [CLUSTER_BITS-1:0]                        spare_cluster;
+
+  logic                                           output_space;
+  logic                                           out_write;
+  logic [WIDTH-1:0]                               out_valid;
+  logic [WIDTH-1:0][CLUSTER_BITS-1:0]             out_cluster;
+  logic [WIDTH-1:0]                               out_dst_en;
+  logic [WIDTH-1:0][TAG_BITS-1:0]                 out_dst;
+  logic [WIDTH-1:0][TAG_BITS-1:0]                 out_old;
+  logic [WIDTH-1:0][TAG_BITS-1:0]                 out_src1;
+  logic [WIDTH-1:0][TAG_BITS-1:0]                 out_src2;
+  logic [WIDTH-1:0][UID_BITS-1:0]                 out_uid;
+
+  logic [3:0]                                     test_clocks;
+  logic [CLUSTERS:0][XBAR_ADDR_WIDTH-1:0]         east_addr;
+  logic [CLUSTERS:0][XBAR_ADDR_WIDTH-1:0]         west_addr;
+  logic [CLUSTERS:0][XBAR_DATA_WIDTH-1:0]         east_data;
+  logic [CLUSTERS:0][XBAR_DATA_WIDTH-1:0]         west_data;
+  logic [CLUSTERS-1:0]                            cluster_bist_done;
+  logic                                           unused;
+
+  // clock and reset
+  clock_mux u_clock_mux (
+    .clk_func    (clk),
+    .clk_test    (test_clk_g0),
+    .select_test (test_mode),
+    .clk_out     (core_clk)
+  );
+
+  reset_sync u_reset_sync (
+    .clk        (core_clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (reset_n)
+  );
+
+  // R0 input queue
+  top_decode_queue u_decode_queue (
+    .clk            (core_clk),
+    .reset_n        (reset_n),
+    .bist           (mbist_en),
+    .dec_valid      (dec_valid),
+    .dec_ready      (dec_ready),
+    .dec_cfg        (dec_cfg),
+    .dec_dst_en     (dec_dst_en),
+    .dec_dst        (dec_dst),
+    .dec_src1_en    (dec_src1_en),
+    .dec_src1       (dec_src1),
+    .dec_src2_en    (dec_src2_en),
+    .dec_src2       (dec_src2),
+    .dec_uid        (dec_uid),
+    .flush          (flush_now),
+    .pop            (pop),
+    .head_valid     (head_valid),
+    .head_op_valid  (head_op_valid),
+    .head_cfg_valid (head_cfg_valid),
+    .head_dst_en    (head_dst_en),
+    .head_dst       (head_dst),
+    .head_src1_en   (head_src1_en),
+    .head_src1      (head_src1),
+    .head_src2_en   (head_src2_en),
+    .head_src2      (head_src2),
+    .head_uid       (head_uid)
+  );
+
+  // R1 map read and rename
+  top_rename u_rename (
+    .clk             (core_clk),
+    .reset_n         (reset_n),
+    .head_valid      (head_valid),
+    .head_op_valid   (head_op_valid),
+    .head_cfg_valid  (head_cfg_valid),
+    .head_dst_en     (head_dst_en),
+    .head_dst        (head_dst),
+    .head_src1_en    (head_src1_en),
+    .head_src1       (head_src1),
+    .head_src2_en    (head_src2_en),
+    .head_src2       (head_src2),
+    .head_uid        (head_uid),
+    .pop             (pop),
+    .allocate        (allocate),
+    .ordinal         (ordinal),
+    .allocate_count  (allocate_count),
+    .new_tag         (new_tag),
+    .can_allocate    (can_allocate),
+    .spare_cluster   (spare_cluster),
+    .advance         (advance),
+    .cfg_valid       (cfg_valid),
+    .cfg_address     (cfg_address),
+    .cfg_data        (cfg_data),
+    .flush_now       (flush_now),
+    .flush_q         (flush_q),
+    .retire_map_next (retire_map_next),
+    .output_space    (output_space),
+    .out_write       (out_write),
+    .out_valid       (out_valid),
+    .out_cluster     (out_cluster),
+    .out_dst_en      (out_dst_en),
+    .out_dst         (out_dst),
+    .out_old         (out_old),
+    .out_src1        (out_src1),
+    .out_src2        (out_src2),
+    .out_uid         (out_uid)
+  );
+
+  // R1 steering
+  top_steer u_steer (
+    .clk            (core_clk),
+    .reset_n        (reset_n),
+    .head_valid0    (bank_head_valid0),
+    .head_valid1    (bank_head_valid1),
+    .head_index0    (bank_head_index0),
+    .head_index1    (bank_head_index1),
+    .lean           (lean),
+    .enable         (enable),
+    .policy         (policy),
+    .allocate       (allocate),
+    .ordinal        (ordinal),
+    .allocate_count (allocate_count),
+    .advance        (advance),
+    .can_allocate   (can_allocate),
+    .new_tag        (new_tag),
+    .take0          (take0),
+    .take1          (take1)
+  );
+
+  // free vectors and heads
+  top_free_list u_free_list (
+    .clk            (core_clk),
+    .reset_n        (reset_n),
+    .take0          (take0),
+    .take1          (take1),
+    .head_valid0    (bank_head_valid0),
+    .head_valid1    (bank_head_valid1),
+    .head_index0    (bank_head_index0),
+    .head_index1    (bank_head_index1),
+    .freed          (freed),
+    .flush_q        (flush_q),
+    .committed_next (committed_next),
+    .reserve        (reserve),
+    .lean           (lean)
+  );
+
+  // configuration registers
+  top_config u_config (
+    .clk           (core_clk),
+    .reset_n       (reset_n),
+    .advance       (advance),
+    .cfg_valid     (cfg_valid),
+    .cfg_address   (cfg_address),
+    .cfg_data      (cfg_data),
+    .enable        (enable),
+    .policy        (policy),
+    .reserve       (reserve),
+    .spare_cluster (spare_cluster)
+  );
+
+  // R2 output registers
+  top_output_queue u_output_queue (
+    .clk         (core_clk),
+    .reset_n     (reset_n),
+    .flush_now   (flush_now),
+    .space       (output_space),
+    .write       (out_write),
+    .in_valid    (out_valid),
+    .in_cluster  (out_cluster),
+    .in_dst_en   (out_dst_en),
+    .in_dst      (out_dst),
+    .in_old      (out_old),
+    .in_src1     (out_src1),
+    .in_src2     (out_src2),
+    .in_uid      (out_uid),
+    .ren_valid   (ren_valid),
+    .ren_ready   (ren_ready),
+    .ren_cluster (ren_cluster),
+    .ren_dst_en  (ren_dst_en),
+    .ren_dst     (ren_dst),
+    .ren_old     (ren_old),
+    .ren_src1    (ren_src1),
+    .ren_src2    (ren_src2),
+    .ren_uid     (ren_uid)
+  );
+
+  // retirement and flush
+  top_retire u_retire (
+    .clk             (core_clk),
+    .reset_n         (reset_n),
+    .bist            (mbist_en),
+    .ret_valid       (ret_valid),
+    .ret_ready       (ret_ready),
+    .ret_arch        (ret_arch),
+    .ret_new         (ret_new),
+    .ret_flush       (ret_flush),
+    .flush_now       (flush_now),
+    .flush_q         (flush_q),
+    .retire_map_next (retire_map_next),
+    .freed           (freed),
+    .committed_next  (committed_next)
+  );
+
+  // partitions
+  assign test_clocks = {test_clk_g3, test_clk_g2, test_clk_g1, test_clk_g0};
+  assign east_addr[0] = '0;
+  assign east_data[0] = '0;
+  assign west_addr[CLUSTERS] = '0;
+  assign west_data[CLUSTERS] = '0;
+
+  for (genvar c = 0; c < CLUSTERS; c++) begin : g_cluster
+    prf_cluster u_cluster (
+      .clk             (clk),
+      .test_clk        (test_clocks[c/2]),
+      .rst_n           (rst_n),
+      .cluster_id      (CLUSTER_BITS'(c)),
+      .flush           (flush_q),
+      .iss_valid       (iss_valid[c]),
+      .iss_ready       (iss_ready[c]),
+      .iss_src1        (iss_src1[c*TAG_BITS +: TAG_BITS]),
+      .iss_src2        (iss_src2[c*TAG_BITS +: TAG_BITS]),
+      .iss_dst_en      (iss_dst_en[c]),
+      .iss_dst         (iss_dst[c*INDEX_BITS +: INDEX_BITS]),
+      .iss_fn          (iss_fn[c*FN_BITS +: FN_BITS]),
+      .iss_imm         (iss_imm[c*IMM_BITS +: IMM_BITS]),
+      .iss_use_imm     (iss_use_imm[c]),
+      .iss_uid         (iss_uid[c*UID_BITS +: UID_BITS]),
+      .ld_valid        (ld_valid[c]),
+      .ld_ready        (ld_ready[c]),
+      .ld_dst          (ld_dst[c*INDEX_BITS +: INDEX_BITS]),
+      .ld_data         (ld_data[c*DATA_BITS +: DATA_BITS]),
+      .res_valid       (res_valid[c]),
+      .res_ready       (res_ready[c]),
+      .res_dst_en      (res_dst_en[c]),
+      .res_tag         (res_tag[c*TAG_BITS +: TAG_BITS]),
+      .res_uid         (res_uid[c*UID_BITS +: UID_BITS]),
+      .res_data        (res_data[c*DATA_BITS +: DATA_BITS]),
+      .xbar_e_addr_in  (east_addr[c]),
+      .xbar_e_addr_out (east_addr[c+1]),
+      .xbar_w_addr_in  (west_addr[c+1]),
+      .xbar_w_addr_out (west_addr[c]),
+      .xbar_e_data_in  (east_data[c]),
+      .xbar_e_data_out (east_data[c+1]),
+      .xbar_w_data_in  (west_data[c+1]),
+      .xbar_w_data_out (west_data[c]),
+      .test_mode       (test_mode),
+      .scan_en         (scan_en),
+      .scan_in         (scan_in[TOP_SCAN_CHAINS + 2*c +: CLUSTER_SCAN_CHAINS]),
+      .scan_out        (scan_out[TOP_SCAN_CHAINS + 2*c +: CLUSTER_SCAN_CHAINS]),
+      .mbist_en        (mbist_en),
+      .mbist_done      (cluster_bist_done[c]),
+      .mbist_fail      (mbist_fail[c])
+    );
+  end
+
+  // test and BIST status
+  assign mbist_done = &cluster_bist_done;
+
+  // the top's own chains are stitched after placement
+  assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
+
+  assign unused = ^{scan_in[TOP_SCAN_CHAINS-1:0], east_addr[CLUSTERS], east_data[CLUSTERS], west_addr[0], west_data[0], test_clocks[3]};
+
 endmodule
