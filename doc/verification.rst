@@ -1,0 +1,279 @@
+Hunza-PRF verification
+======================
+
+The top level ``hunza_prf`` is verified by one self-checking testbench,
+``tb/hunza_prf_tb.sv``, and a reference model, ``tb/prf_model.sv``. Both are
+written from Hunza-PRF interface alone. The design stands once in the
+testbench, as ``dut``, with its eight partitions and their macros, and it is
+driven and observed only at its ports.
+
+Testbench
+---------
+
+The testbench takes the place of everything around the block. It is the
+decoder, the schedulers of the eight clusters, the load unit and the
+retirement logic, and it checks every output transfer against the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - the testbench
+   * - ``dec_``
+     - offers groups of up to six operations, configuration packets and empty
+       slots, and may withdraw a group while ``dec_ready`` is 0
+   * - ``ren_``
+     - takes renamed groups with ``ren_ready``, driven late in the cycle, and
+       enters their operations into a window kept in program order
+   * - ``iss_``
+     - issues on each cluster the oldest operation whose sources are ready,
+       else a replay or a filler operation
+   * - ``ld_``
+     - returns a value for every operation that it chose to be a load, on the
+       cluster of ``ren_dst`` and with ``ld_dst`` set to its index
+   * - ``res_``
+     - takes results with ``res_ready``, driven late in the cycle
+   * - ``ret_``
+     - retires finished operations in program order, up to six a transfer,
+       and flushes
+
+Inputs change a quarter period after the rising edge. ``ren_ready`` and
+``res_ready`` change three quarters of a period after it, and every output is
+sampled just before the next rising edge. A transfer is counted at the edge
+where both valid and ready were 1 before it. Stimulus comes from the bench's
+own generator, seeded by ``+seed``, so that every simulator sees the same
+run.
+
+Scheduling rules
+~~~~~~~~~~~~~~~~
+
+The bench keeps the schedulers' side of the interface:
+
+* A consumer of an ALU result issued at edge P is issued at P + 3 or later,
+  and a consumer of a load accepted at edge L at L + 5 or later.
+* Every register is written before it is read. After each reset the 32
+  mapped registers are written through load returns, four on each cluster.
+* An operation leaves the window only when every issue of it has returned its
+  result, and a load only eight edges after its return was accepted, so that
+  no register is freed while a read or write of it is in flight.
+* A replay issues an operation again with the same sources. It writes the
+  same value, so the model is unchanged. Replays keep all eight issue ports
+  busy in the sustained workload.
+* A filler is an operation without destination whose sources are committed
+  registers. Fillers read from a different bank than the port's previous
+  read whenever they can.
+* A source with its enable at 0 is issued with a random tag. Its operand is
+  then unused: the function is ``b`` (12) for an unused first source, and
+  the immediate replaces an unused second source.
+* Configuration packets are sent only when no operation is in flight, and
+  stand in the lowest slots of their group.
+
+Reference model
+---------------
+
+The model holds the rename map, the retirement map, the state of each of the
+512 tags (free, committed, or renamed and not yet retired), the value of
+every register, the configuration registers, the accepted groups in order
+and the expected results of each cluster in issue order. It checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - checked
+   * - renamed group
+     - it is the oldest accepted group with an operation, at least three edges
+       after its acceptance; ``ren_valid`` matches the operation slots;
+       ``ren_uid`` and ``ren_dst_en`` match; ``ren_src1``, ``ren_src2`` and
+       ``ren_old`` equal the map after the older slots; ``ren_dst`` was free,
+       lies in an enabled bank, at most two a bank, and ``ren_cluster`` is its
+       bank; without destination ``ren_cluster`` is enabled; all outputs hold
+       while ``ren_ready`` is 0
+   * - result
+     - the oldest expected result of the cluster: ``res_uid``,
+       ``res_dst_en``, ``res_tag`` (``{c, iss_dst}``) and ``res_data``,
+       computed from the model's register values, no earlier than I5 + 1
+   * - retire transfer
+     - updates the retirement map slot by slot, so that a repeated
+       architectural register frees the previous slot's tag
+   * - flush
+     - every accepted group and every expected result is dropped, packets
+       are kept, the rename map returns to the retirement map; no result
+       leaves in the cycle after the flush
+   * - every edge
+     - conservation: 32 committed tags, exactly those of the retirement map,
+       and free, committed and renamed tags together make 512; no tag of the
+       rename map is free
+
+The exact tag and bank that rename picks are not checked, since they are not
+part of the interface.
+
+Reset, BIST and control outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the moment ``rst_n`` falls, and at every edge while it is low, no ready
+output may be 1. From the second edge of a reset on, ``ren_valid`` and
+``res_valid`` are 0. No ready output may be 1 at the first three edges after
+``rst_n`` rises, and the accesses that stay offered through the reset
+(a decode group, the initial load returns, a filler issue and, in some
+cases, a flush) must be taken within twelve edges after it rises. Outside
+reset ``ret_ready`` is 1, and no control output (``dec_ready``, ``iss_ready``,
+``ld_ready``, ``ret_ready``, ``ren_valid``, ``res_valid``, ``mbist_done``,
+``mbist_fail``) may be unknown. While ``mbist_en`` is 1, every ready output
+and every valid output is 0 although the bench offers random transfers on
+every input.
+
+Liveness
+~~~~~~~~
+
+A group waiting in the block must be renamed within 64 edges with
+``ren_ready`` high once the window is empty, since every register but the 32
+committed ones is then free. Retirement must advance at least once in 400
+edges while operations are in flight. Every run stops with a failure at
+20,000 edges.
+
+Runs
+----
+
+Each run is one plusargs entry. All runs use ``+period_ns=1.111``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus and checks
+     - review findings
+   * - ``+test=workload``
+     - six-wide groups of ALU operations with two sources each, every slot
+       valid, ``ren_ready`` and ``res_ready`` always 1, six retires a cycle;
+       all eight ports issue every cycle (replays fill the gaps); measures
+       renames, reads and writes a cycle over 1,000 edges after 200 edges of
+       warm-up, and gives the activity for power
+     - DR1, DR6
+   * - ``+test=random +seed=1``
+     - random traffic in phases of 250 edges: back-pressure on every ready,
+       empty slots, loads, operations without destination, fillers, replays,
+       withdrawn decode groups, retire groups with gaps, flushes at 1% a
+       cycle
+     - DR1, DR4, DR5
+   * - ``+test=random +seed=2`` with a random start state
+     - as above, from random values in every register and memory
+     - DR2, DR15
+   * - ``+test=flush +seed=3``
+     - random flushes; a flush at each edge from 0 to 6 after a decode
+       handshake with ``ren_ready`` held low (input queue, R1, R2 and the
+       outputs); flushes while ``res_ready`` holds results in the result
+       queues; flushes at 8% a cycle at full rate; requires a flush at the
+       same edge as a decode, an issue, a load, a renamed group and retire
+       slots, and an issue after a flush that is kept
+     - DR5
+   * - ``+test=retire_chain +seed=4``
+     - groups that mostly write r5 and r6 and read their own destination
+       (``addi r5, r5, 1``), retired six at a time and then in random groups
+       with gaps, for 2,500 edges; conservation every edge and the liveness
+       checks show that no register is lost or freed twice
+     - DR4
+   * - ``+test=config +seed=5``
+     - after draining, masks of two, zero and two clusters (ignored), three
+       clusters, an ignored mask on top, a mask written in a group whose
+       younger slots must still use the old mask, the reserve of 63 on every
+       bank, fixed order, writes to unused addresses and the reset values;
+       each is followed by a full-width group that must be renamed within
+       100 edges
+     - DR3
+   * - ``+test=reset +seed=6`` with a random start state
+     - random data shifted through every scan chain (1,400 shifts on the
+       staggered test clocks), then eight resets of the minimum length, four
+       edges, at a random phase in mid-traffic: alone, with result queues
+       held full, with a flush offered, with ``ren_ready`` held low, and a
+       flush or other accesses offered in the first cycle after the reset;
+       the last two resets are longer
+     - DR2, DR11, DR15
+   * - ``+test=bist +seed=7``
+     - traffic, drain, BIST with random offers on every input, ``mbist_done``
+       within 40,000 edges and held, ``mbist_fail`` at 0, then a reset and
+       traffic again
+     - 
+   * - ``+test=bypass +seed=8``
+     - consumers of recent results with a random extra delay of 0 to 3 edges,
+       loads among them, replays that keep the write slots busy, and fillers
+       that change bank on every read; requires consumers at exactly P + 3,
+       P + 4, P + 5, P + 6 and L + 5, back-to-back reads of one port from
+       different banks, a load return against an ALU result for one write
+       slot, and operations without destination
+     - DR15, DR16
+
+The random start state comes from ``+verilator+rand+reset+2`` in Verilator
+and from the simulator's two-state random start on ``prf_cluster`` in
+``make bench-poppy``. A run that misses one of its required cases fails
+with "not covered".
+
+Figures
+-------
+
+The workload run prints its throughput as ``FIGURE`` lines, and the start
+and end of its measuring window in nanoseconds for the power analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - meaning
+     - goal
+   * - ``renames_per_cycle``
+     - valid renamed slots that left per edge
+     - 6
+   * - ``reads_per_cycle``
+     - two reads for every issue handshake, per edge
+     - 16
+   * - ``writes_per_cycle``
+     - issues with destination and load returns, per edge
+     - 8
+   * - ``clusters``
+     - ``CLUSTERS``
+     - 8
+   * - ``workload_start_ns``, ``workload_end_ns``
+     - the measuring window
+     -
+
+Running
+-------
+
+``make bench`` builds the testbench in Verilator and runs every entry,
+writing one log a run to ``build/bench/``. ``make bench-poppy`` runs four of
+them and a random-start reset run in the four-state simulator (see
+``tools/``). The variables of ``tb/bench.mk`` hold the run list and the
+files.
+
+Not checked
+-----------
+
+Some behaviour is left open by Hunza-PRF interface, and the bench checks
+only what it fixes:
+
+* The latency from decode to rename has a minimum of three edges and no
+  maximum. The bench uses the liveness bounds above instead.
+* A freed register "can be allocated again from the second edge after the
+  retire transfer". This is read as a capability, so the bench checks only
+  that a tag is free in the model when it leaves on ``ren_dst``.
+* Only the first ready output is said to rise at the third edge after
+  reset. The bench checks that none rises earlier and that offered accesses
+  are taken within twelve edges.
+* ``mbist_done`` and ``mbist_fail`` are not specified after ``mbist_en``
+  falls or after reset, nor is the length of BIST. Outside BIST they are only
+  checked to be known.
+* ``ret_ready`` between the end of BIST and the reset that must follow it is
+  not specified and not checked.
+* Whether ``res_valid`` may be withdrawn while ``res_ready`` is 0 is not
+  stated (the renamed outputs must hold). The bench checks only the order and
+  count of results.
+* ``res_tag`` is checked as ``{c, iss_dst}`` also when ``res_dst_en`` is 0,
+  as written.
+* A renamed group or a result that leaves at the first edge of a reset is
+  allowed, and the bench drops it with the rest of its state.
+* The write of a load accepted at or before a flush for a dropped operation
+  cannot be seen at the ports, since the bench never reads a register before
+  its new owner writes it.
+* Scan chains exist only in the netlist. In RTL the scan shift only clocks
+  the functional registers from the test clocks, and the random start state
+  stands in for scan data.
