@@ -28,7 +28,7 @@ foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 
 # scan flops are swapped in after the floorplan; DFFHQx4 has no scan twin
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF*_ASAP7* ICG*_ASAP7*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF*_ASAP7*}
 set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H}
 
 # leakier thresholds cost more, to keep SLVT well under a third of the cells
