@@ -1,0 +1,52 @@
+# prf_cluster, scan shift mode (ps, fF)
+
+# test clock; at the top level its group's edge is staggered, which this level does not see
+set period 10000
+create_clock -name test_clk -period $period [get_ports test_clk]
+set_clock_uncertainty -setup 30 [get_clocks test_clk]
+set_clock_uncertainty -hold 8 [get_clocks test_clk]
+
+# mode
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 0 [get_ports mbist_en]
+
+# derates; the macro has a typical view only
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 3 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival test_clk]
+
+# ports that reach the tester: its 4 ns at the top level, plus 30 ps for the port buffer and the strip wire
+set tester 4030
+set tester_inputs [get_ports {iss_* ld_* res_ready rst_n scan_in*} -filter "direction == input"]
+set tester_outputs [get_ports {iss_ready ld_ready res_* scan_out*} -filter "direction == output"]
+set_input_delay {*}$outside -max $tester $tester_inputs
+set_input_delay {*}$outside -min 0 $tester_inputs
+set_output_delay {*}$outside -max $tester $tester_outputs
+set_output_delay {*}$outside -min 0 $tester_outputs
+
+# ports that reach the top region and the neighbours
+# A neighbour in another stagger group clocks 2.5 ns before or after this partition, so a path
+# between them has 2.5 ns at least. Each side takes half of it: 8750 ps outside, 1250 ps inside.
+set neighbour 8750
+set_input_delay {*}$outside -max $neighbour [get_ports {flush xbar_*_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {flush xbar_*_in*}]
+set_output_delay {*}$outside -max $neighbour [get_ports {mbist_done mbist_fail xbar_*_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {mbist_done mbist_fail xbar_*_out*}]
+
+# chain feedthrough: 70 ps in every mode; the timer adds both port delays into a max delay
+set_max_delay [expr {$neighbour + 70 + $neighbour}] -from [get_ports xbar_*_in*] -to [get_ports xbar_*_out*]
+
+# cluster_id is a strap tied at the top, settled long before the four-cycle reset ends
+set_max_delay -ignore_clock_latency [expr {4 * $period}] -from [get_ports cluster_id*]
+set_false_path -hold -from [get_ports cluster_id*]
