@@ -98,8 +98,8 @@ module hunza_prf
   logic                                           pop;
 
   logic [WIDTH-1:0]                               allocate;
-  logic [WIDTH-1:0][2:0]                          ordinal;
-  logic [2:0]                                     allocate_count;
+  logic [WIDTH-1:0][WIDTH-1:0]                    ordinal;
+  logic [WIDTH:0]                                 allocate_count;
   logic [WIDTH-1:0][TAG_BITS-1:0]                 new_tag;
   logic                                           can_allocate;
   logic                                           advance;
@@ -115,7 +115,7 @@ module hunza_prf
   logic [WIDTH-1:0][ARCH_BITS-1:0]                cfg_address;
   logic [WIDTH-1:0][UID_BITS-1:0]                 cfg_data;
   logic [CLUSTERS-1:0]                            enable;
-  logic                                           policy;
+  logic                                           policy_next;
   logic [CLUSTERS-1:0][INDEX_BITS-1:0]            reserve;
   logic [CLUSTER_BITS-1:0]                        spare_cluster;
 
@@ -157,6 +157,7 @@ module hunza_prf
   top_decode_queue u_decode_queue (
     .clk            (core_clk),
     .reset_n        (reset_n),
+    .scan_enable    (scan_en),
     .bist           (mbist_en),
     .dec_valid      (dec_valid),
     .dec_ready      (dec_ready),
@@ -186,6 +187,7 @@ module hunza_prf
   top_rename u_rename (
     .clk             (core_clk),
     .reset_n         (reset_n),
+    .scan_enable     (scan_en),
     .head_valid      (head_valid),
     .head_op_valid   (head_op_valid),
     .head_cfg_valid  (head_cfg_valid),
@@ -232,7 +234,7 @@ module hunza_prf
     .head_index1    (bank_head_index1),
     .lean           (lean),
     .enable         (enable),
-    .policy         (policy),
+    .policy_next    (policy_next),
     .allocate       (allocate),
     .ordinal        (ordinal),
     .allocate_count (allocate_count),
@@ -269,7 +271,7 @@ module hunza_prf
     .cfg_address   (cfg_address),
     .cfg_data      (cfg_data),
     .enable        (enable),
-    .policy        (policy),
+    .policy_next   (policy_next),
     .reserve       (reserve),
     .spare_cluster (spare_cluster)
   );
@@ -278,6 +280,7 @@ module hunza_prf
   top_output_queue u_output_queue (
     .clk         (core_clk),
     .reset_n     (reset_n),
+    .scan_enable (scan_en),
     .flush_now   (flush_now),
     .space       (output_space),
     .write       (out_write),
@@ -304,6 +307,7 @@ module hunza_prf
   top_retire u_retire (
     .clk             (core_clk),
     .reset_n         (reset_n),
+    .scan_enable     (scan_en),
     .bist            (mbist_en),
     .ret_valid       (ret_valid),
     .ret_ready       (ret_ready),

@@ -12,15 +12,15 @@ module top_config
 
   // settings
   output logic [CLUSTERS-1:0]                     enable,
-  output logic                                    policy,
+  output logic                                    policy_next,
   output logic [CLUSTERS-1:0][INDEX_BITS-1:0]     reserve,
   output logic [CLUSTER_BITS-1:0]                 spare_cluster
 );
 
   logic [CLUSTERS-1:0]                            enable_next;
-  logic                                           policy_next;
   logic [CLUSTERS-1:0][INDEX_BITS-1:0]            reserve_next;
   logic [CLUSTER_BITS-1:0]                        spare_next;
+  logic                                           policy;
 
   // packets of one group apply in slot order
   always_comb begin

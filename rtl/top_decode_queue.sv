@@ -3,6 +3,7 @@ module top_decode_queue
 (
   input  logic                            clk,
   input  logic                            reset_n,
+  input  logic                            scan_enable,
   input  logic                            bist,
 
   // decoded operations
@@ -46,13 +47,14 @@ module top_decode_queue
 
   logic [1:0][WIDTH-1:0]                  op_valid;
   logic [1:0][WIDTH-1:0]                  cfg_valid;
-  logic [1:0][WIDTH-1:0]                  dst_en;
-  logic [1:0][WIDTH-1:0]                  src1_en;
-  logic [1:0][WIDTH-1:0]                  src2_en;
-  logic [1:0][WIDTH*ARCH_BITS-1:0]        dst;
-  logic [1:0][WIDTH*ARCH_BITS-1:0]        src1;
-  logic [1:0][WIDTH*ARCH_BITS-1:0]        src2;
-  logic [1:0][WIDTH*UID_BITS-1:0]         uid;
+  logic [WIDTH-1:0]                       dst_en [2];
+  logic [WIDTH-1:0]                       src1_en [2];
+  logic [WIDTH-1:0]                       src2_en [2];
+  logic [WIDTH*ARCH_BITS-1:0]             dst [2];
+  logic [WIDTH*ARCH_BITS-1:0]             src1 [2];
+  logic [WIDTH*ARCH_BITS-1:0]             src2 [2];
+  logic [WIDTH*UID_BITS-1:0]              uid [2];
+  logic [1:0]                             entry_load;
 
   // handshake
   assign dec_ready = ready_q & reset_n & ~bist;
@@ -111,23 +113,47 @@ module top_decode_queue
   end
 
   // operation fields
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (accept && write_index == 1'(i)) begin
-        dst_en[i] <= dec_dst_en;
-        dst[i] <= dec_dst;
-        src1_en[i] <= dec_src1_en;
-        src1[i] <= dec_src1;
-        src2_en[i] <= dec_src2_en;
-        src2[i] <= dec_src2;
-        uid[i] <= dec_uid;
-      end
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic                         entry_clk;
+    logic [WIDTH-1:0]             entry_dst_en;
+    logic [WIDTH*ARCH_BITS-1:0]   entry_dst;
+    logic [WIDTH-1:0]             entry_src1_en;
+    logic [WIDTH*ARCH_BITS-1:0]   entry_src1;
+    logic [WIDTH-1:0]             entry_src2_en;
+    logic [WIDTH*ARCH_BITS-1:0]   entry_src2;
+    logic [WIDTH*UID_BITS-1:0]    entry_uid;
+
+    assign entry_load[i] = accept & (write_index == 1'(i));
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load[i]),
+      .test_enable (scan_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_dst_en <= dec_dst_en;
+      entry_dst <= dec_dst;
+      entry_src1_en <= dec_src1_en;
+      entry_src1 <= dec_src1;
+      entry_src2_en <= dec_src2_en;
+      entry_src2 <= dec_src2;
+      entry_uid <= dec_uid;
     end
+
+    assign dst_en[i] = entry_dst_en;
+    assign dst[i] = entry_dst;
+    assign src1_en[i] = entry_src1_en;
+    assign src1[i] = entry_src1;
+    assign src2_en[i] = entry_src2_en;
+    assign src2[i] = entry_src2;
+    assign uid[i] = entry_uid;
   end
 
   // head of the queue
   assign head_valid = occupied[read_index];
-  assign head_op_valid = op_valid[read_index] & {WIDTH{occupied[read_index] & ~flush}};
+  assign head_op_valid = op_valid[read_index] & {WIDTH{occupied[read_index]}};
   assign head_cfg_valid = cfg_valid[read_index] & {WIDTH{occupied[read_index]}};
   assign head_dst_en = dst_en[read_index];
   assign head_dst = dst[read_index];

@@ -37,25 +37,75 @@ module top_free_list
   logic [CLUSTERS-1:0]                                use_second;
   logic [CLUSTERS-1:0][INDEX_BITS:0]                  free_count;
 
-  // find first two
+  // find first two, in groups of eight entries
+  localparam int GROUP = 8;
+  localparam int GROUPS = BANK_ENTRIES / GROUP;
+
   always_comb begin
     for (int b = 0; b < CLUSTERS; b++) begin
-      logic any_below;
-      logic two_below;
-      any_below = 1'b0;
-      two_below = 1'b0;
-      first_index[b] = '0;
-      second_index[b] = '0;
-      for (int i = 0; i < BANK_ENTRIES; i++) begin
-        first_onehot[b][i] = free_vector[b][i] & ~any_below;
-        second_onehot[b][i] = free_vector[b][i] & any_below & ~two_below;
-        two_below = two_below | (any_below & free_vector[b][i]);
-        any_below = any_below | free_vector[b][i];
-        first_index[b] = first_index[b] | (first_onehot[b][i] ? INDEX_BITS'(i) : '0);
-        second_index[b] = second_index[b] | (second_onehot[b][i] ? INDEX_BITS'(i) : '0);
+      logic [GROUPS-1:0] group_any;
+      logic [GROUPS-1:0] group_two;
+      logic [GROUPS-1:0][2:0] group_first;
+      logic [GROUPS-1:0][2:0] group_second;
+      logic [GROUPS-1:0] first_group;
+      logic [GROUPS-1:0] next_group;
+      logic first_two;
+      logic [2:0] first_group_index;
+      logic [2:0] next_group_index;
+      logic [2:0] first_low;
+      logic [2:0] first_second_low;
+      logic [2:0] next_low;
+
+      // within a group
+      for (int g = 0; g < GROUPS; g++) begin
+        logic [GROUP-1:0] bits;
+        logic seen_one;
+        logic seen_two;
+        bits = free_vector[b][g*GROUP +: GROUP];
+        seen_one = 1'b0;
+        seen_two = 1'b0;
+        group_first[g] = '0;
+        group_second[g] = '0;
+        for (int k = GROUP - 1; k >= 0; k--) begin
+          if (bits[k]) begin
+            group_second[g] = group_first[g];
+            group_first[g] = 3'(k);
+          end
+        end
+        for (int k = 0; k < GROUP; k++) begin
+          seen_two = seen_two | (seen_one & bits[k]);
+          seen_one = seen_one | bits[k];
+        end
+        group_any[g] = seen_one;
+        group_two[g] = seen_two;
       end
-      first_valid[b] = any_below;
-      second_valid[b] = two_below;
+
+      // across groups
+      first_group = group_any & ~(group_any - GROUPS'(1));
+      next_group = (group_any & ~first_group) & ~((group_any & ~first_group) - GROUPS'(1));
+      first_two = |(first_group & group_two);
+      first_group_index = '0;
+      next_group_index = '0;
+      first_low = '0;
+      first_second_low = '0;
+      next_low = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        first_group_index = first_group_index | (first_group[g] ? 3'(g) : '0);
+        next_group_index = next_group_index | (next_group[g] ? 3'(g) : '0);
+        first_low = first_low | (first_group[g] ? group_first[g] : '0);
+        first_second_low = first_second_low | (first_group[g] ? group_second[g] : '0);
+        next_low = next_low | (next_group[g] ? group_first[g] : '0);
+      end
+      first_index[b] = {first_group_index, first_low};
+      second_index[b] = first_two ? {first_group_index, first_second_low} : {next_group_index, next_low};
+      first_valid[b] = |group_any;
+      second_valid[b] = first_two | (|next_group);
+
+      // entries to clear, decoded from the indices
+      for (int i = 0; i < BANK_ENTRIES; i++) begin
+        first_onehot[b][i] = first_valid[b] & (first_index[b] == INDEX_BITS'(i));
+        second_onehot[b][i] = second_valid[b] & (second_index[b] == INDEX_BITS'(i));
+      end
     end
   end
 

@@ -3,6 +3,7 @@ module top_output_queue
 (
   input  logic                                    clk,
   input  logic                                    reset_n,
+  input  logic                                    scan_enable,
   input  logic                                    flush_now,
 
   // renamed group from R1
@@ -34,13 +35,13 @@ module top_output_queue
   logic                                           write_index;
   logic                                           leave;
   logic [1:0][WIDTH-1:0]                          valid;
-  logic [1:0][WIDTH-1:0][CLUSTER_BITS-1:0]        cluster;
-  logic [1:0][WIDTH-1:0]                          dst_en;
-  logic [1:0][WIDTH-1:0][TAG_BITS-1:0]            dst;
-  logic [1:0][WIDTH-1:0][TAG_BITS-1:0]            old;
-  logic [1:0][WIDTH-1:0][TAG_BITS-1:0]            src1;
-  logic [1:0][WIDTH-1:0][TAG_BITS-1:0]            src2;
-  logic [1:0][WIDTH-1:0][UID_BITS-1:0]            uid;
+  logic [WIDTH-1:0][CLUSTER_BITS-1:0]             cluster [2];
+  logic [WIDTH-1:0]                               dst_en [2];
+  logic [WIDTH-1:0][TAG_BITS-1:0]                 dst [2];
+  logic [WIDTH-1:0][TAG_BITS-1:0]                 old [2];
+  logic [WIDTH-1:0][TAG_BITS-1:0]                 src1 [2];
+  logic [WIDTH-1:0][TAG_BITS-1:0]                 src2 [2];
+  logic [WIDTH-1:0][UID_BITS-1:0]                 uid [2];
 
   // ren_ready only moves the read side, and space is registered state alone
   assign space = ~count[1];
@@ -71,19 +72,41 @@ module top_output_queue
     end
   end
 
-  // an entry with no group may load at any edge
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (space && write_index == 1'(e)) begin
-        cluster[e] <= in_cluster;
-        dst_en[e] <= in_dst_en;
-        dst[e] <= in_dst;
-        old[e] <= in_old;
-        src1[e] <= in_src1;
-        src2[e] <= in_src2;
-        uid[e] <= in_uid;
-      end
+  // an entry with no group may load at any edge, so its gate needs no late enable
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic                                 entry_clk;
+    logic [WIDTH-1:0][CLUSTER_BITS-1:0]   entry_cluster;
+    logic [WIDTH-1:0]                     entry_dst_en;
+    logic [WIDTH-1:0][TAG_BITS-1:0]       entry_dst;
+    logic [WIDTH-1:0][TAG_BITS-1:0]       entry_old;
+    logic [WIDTH-1:0][TAG_BITS-1:0]       entry_src1;
+    logic [WIDTH-1:0][TAG_BITS-1:0]       entry_src2;
+    logic [WIDTH-1:0][UID_BITS-1:0]       entry_uid;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (space & (write_index == 1'(e))),
+      .test_enable (scan_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_cluster <= in_cluster;
+      entry_dst_en <= in_dst_en;
+      entry_dst <= in_dst;
+      entry_old <= in_old;
+      entry_src1 <= in_src1;
+      entry_src2 <= in_src2;
+      entry_uid <= in_uid;
     end
+
+    assign cluster[e] = entry_cluster;
+    assign dst_en[e] = entry_dst_en;
+    assign dst[e] = entry_dst;
+    assign old[e] = entry_old;
+    assign src1[e] = entry_src1;
+    assign src2[e] = entry_src2;
+    assign uid[e] = entry_uid;
   end
 
   assign ren_valid = valid[read_index];

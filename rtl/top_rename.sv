@@ -3,6 +3,7 @@ module top_rename
 (
   input  logic                                    clk,
   input  logic                                    reset_n,
+  input  logic                                    scan_enable,
 
   // oldest queued group
   input  logic                                    head_valid,
@@ -19,8 +20,8 @@ module top_rename
 
   // steering
   output logic [WIDTH-1:0]                        allocate,
-  output logic [WIDTH-1:0][2:0]                   ordinal,
-  output logic [2:0]                              allocate_count,
+  output logic [WIDTH-1:0][WIDTH-1:0]             ordinal,
+  output logic [WIDTH:0]                          allocate_count,
   input  logic [WIDTH-1:0][TAG_BITS-1:0]          new_tag,
   input  logic                                    can_allocate,
   input  logic [CLUSTER_BITS-1:0]                 spare_cluster,
@@ -60,8 +61,8 @@ module top_rename
   logic [WIDTH-1:0][ARCH_BITS-1:0]        in_src1;
   logic [WIDTH-1:0][ARCH_BITS-1:0]        in_src2;
   logic [WIDTH-1:0]                       in_allocate;
-  logic [WIDTH-1:0][2:0]                  in_ordinal;
-  logic [2:0]                             in_count;
+  logic [WIDTH-1:0][WIDTH-1:0]           in_ordinal;
+  logic [WIDTH:0]                         in_count;
   logic [WIDTH-1:0]                       in_last_writer;
   logic [PAIRS-1:0]                       in_src1_hit;
   logic [PAIRS-1:0]                       in_src2_hit;
@@ -78,8 +79,9 @@ module top_rename
   logic [WIDTH-1:0]                       r1_cfg_valid;
   logic [WIDTH-1:0]                       r1_allocate;
   logic [WIDTH-1:0]                       r1_last_writer;
-  logic [WIDTH-1:0][2:0]                  r1_ordinal;
-  logic [2:0]                             r1_count;
+  logic [WIDTH-1:0][WIDTH-1:0]           r1_ordinal;
+  logic [WIDTH:0]                         r1_count;
+  logic                                   fields_clk;
   logic [WIDTH-1:0][ARCH_BITS-1:0]        r1_dst;
   logic [WIDTH-1:0][ARCH_BITS-1:0]        r1_src1;
   logic [WIDTH-1:0][ARCH_BITS-1:0]        r1_src2;
@@ -91,9 +93,11 @@ module top_rename
   logic [WIDTH-1:0]                       r1_src2_map;
   logic [WIDTH-1:0]                       r1_old_map;
 
-  logic [ARCH_REGS-1:0][TAG_BITS-1:0]     rename_map;
+  logic [TAG_BITS-1:0]                    rename_map [ARCH_REGS];
   logic [ARCH_REGS-1:0]                   map_write;
   logic [ARCH_REGS-1:0][TAG_BITS-1:0]     map_write_data;
+  logic [ARCH_REGS-1:0]                   map_load;
+  logic [ARCH_REGS-1:0][TAG_BITS-1:0]     map_next;
   logic [WIDTH-1:0][TAG_BITS-1:0]         src1_read;
   logic [WIDTH-1:0][TAG_BITS-1:0]         src2_read;
   logic [WIDTH-1:0][TAG_BITS-1:0]         old_read;
@@ -103,14 +107,18 @@ module top_rename
   assign in_src1 = head_src1;
   assign in_src2 = head_src2;
 
-  // destinations and their order
+  // destinations and their order, one-hot
   always_comb begin
+    int running;
     in_allocate = head_op_valid & head_dst_en;
-    in_count = '0;
+    running = 0;
     for (int j = 0; j < WIDTH; j++) begin
-      in_ordinal[j] = in_count;
-      in_count = in_count + 3'(in_allocate[j]);
+      in_ordinal[j] = '0;
+      in_ordinal[j][running] = 1'b1;
+      running = running + int'(in_allocate[j]);
     end
+    in_count = '0;
+    in_count[running] = 1'b1;
   end
 
   // intra-group dependencies
@@ -170,6 +178,7 @@ module top_rename
   assign advance = r1_valid & can_allocate & (~has_ops | output_space);
   assign pop = head_valid & (~r1_valid | advance);
 
+  // a flush clears the operations but keeps the packets
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       r1_valid <= 1'b0;
@@ -177,44 +186,49 @@ module top_rename
       r1_cfg_valid <= '0;
       r1_allocate <= '0;
       r1_last_writer <= '0;
-      r1_count <= '0;
+      r1_count <= (WIDTH + 1)'(1);
     end else if (pop) begin
       r1_valid <= 1'b1;
-      r1_op_valid <= head_op_valid;
+      r1_op_valid <= head_op_valid & ~{WIDTH{flush_now}};
       r1_cfg_valid <= head_cfg_valid;
-      r1_allocate <= in_allocate;
-      r1_last_writer <= in_last_writer;
-      r1_count <= in_count;
+      r1_allocate <= in_allocate & ~{WIDTH{flush_now}};
+      r1_last_writer <= in_last_writer & ~{WIDTH{flush_now}};
+      r1_count <= flush_now ? (WIDTH + 1)'(1) : in_count;
     end else if (advance) begin
       r1_valid <= 1'b0;
       r1_op_valid <= '0;
       r1_cfg_valid <= '0;
       r1_allocate <= '0;
       r1_last_writer <= '0;
-      r1_count <= '0;
+      r1_count <= (WIDTH + 1)'(1);
     end else if (flush_now) begin
       r1_op_valid <= '0;
       r1_allocate <= '0;
       r1_last_writer <= '0;
-      r1_count <= '0;
+      r1_count <= (WIDTH + 1)'(1);
     end
   end
 
   // R1 fields
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      r1_ordinal <= in_ordinal;
-      r1_dst <= in_dst;
-      r1_src1 <= in_src1;
-      r1_src2 <= in_src2;
-      r1_uid <= head_uid;
-      r1_src1_older <= in_src1_older;
-      r1_src2_older <= in_src2_older;
-      r1_old_older <= in_old_older;
-      r1_src1_map <= in_src1_map;
-      r1_src2_map <= in_src2_map;
-      r1_old_map <= in_old_map;
-    end
+  clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_enable),
+    .gated_clk   (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
+    r1_ordinal <= in_ordinal;
+    r1_dst <= in_dst;
+    r1_src1 <= in_src1;
+    r1_src2 <= in_src2;
+    r1_uid <= head_uid;
+    r1_src1_older <= in_src1_older;
+    r1_src2_older <= in_src2_older;
+    r1_old_older <= in_old_older;
+    r1_src1_map <= in_src1_map;
+    r1_src2_map <= in_src2_map;
+    r1_old_map <= in_old_map;
   end
 
   assign allocate = r1_allocate;
@@ -275,20 +289,36 @@ module top_rename
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      for (int a = 0; a < ARCH_REGS; a++) begin
-        rename_map[a] <= TAG_BITS'((a % CLUSTERS) * BANK_ENTRIES + a / CLUSTERS);
-      end
-    end else if (flush_q) begin
-      rename_map <= retire_map_next;
-    end else if (advance) begin
-      for (int a = 0; a < ARCH_REGS; a++) begin
-        if (map_write[a]) begin
-          rename_map[a] <= map_write_data[a];
-        end
+  // each map row has its own clock gate, so the rows hold without a feedback mux
+  always_comb begin
+    for (int a = 0; a < ARCH_REGS; a++) begin
+      map_load[a] = ~reset_n | flush_q | (advance & map_write[a]);
+      if (!reset_n) begin
+        map_next[a] = TAG_BITS'((a % CLUSTERS) * BANK_ENTRIES + a / CLUSTERS);
+      end else if (flush_q) begin
+        map_next[a] = retire_map_next[a];
+      end else begin
+        map_next[a] = map_write_data[a];
       end
     end
+  end
+
+  for (genvar a = 0; a < ARCH_REGS; a++) begin : g_map_row
+    logic                 row_clk;
+    logic [TAG_BITS-1:0]  row;
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (map_load[a]),
+      .test_enable (scan_enable),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row <= map_next[a];
+    end
+
+    assign rename_map[a] = row;
   end
 
 endmodule

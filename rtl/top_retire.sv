@@ -3,6 +3,7 @@ module top_retire
 (
   input  logic                                        clk,
   input  logic                                        reset_n,
+  input  logic                                        scan_enable,
   input  logic                                        bist,
 
   // retirement
@@ -26,7 +27,8 @@ module top_retire
   logic [WIDTH-1:0]                                   stage_valid;
   logic [WIDTH-1:0][ARCH_BITS-1:0]                    stage_arch;
   logic [WIDTH-1:0][TAG_BITS-1:0]                     stage_new;
-  logic [ARCH_REGS-1:0][TAG_BITS-1:0]                 retire_map;
+  logic [TAG_BITS-1:0]                                retire_map [ARCH_REGS];
+  logic [ARCH_REGS-1:0]                               map_write;
   logic [CLUSTERS-1:0][BANK_ENTRIES-1:0]              committed;
   logic [WIDTH-1:0][TAG_BITS-1:0]                     previous;
   logic [WIDTH-1:0]                                   last_writer;
@@ -85,22 +87,38 @@ module top_retire
 
   // retirement map
   always_comb begin
-    retire_map_next = retire_map;
-    for (int j = 0; j < WIDTH; j++) begin
-      if (last_writer[j]) begin
-        retire_map_next[stage_arch[j]] = stage_new[j];
+    for (int a = 0; a < ARCH_REGS; a++) begin
+      map_write[a] = 1'b0;
+      retire_map_next[a] = retire_map[a];
+      for (int j = 0; j < WIDTH; j++) begin
+        if (last_writer[j] && stage_arch[j] == ARCH_BITS'(a)) begin
+          map_write[a] = 1'b1;
+          retire_map_next[a] = stage_new[j];
+        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      for (int a = 0; a < ARCH_REGS; a++) begin
-        retire_map[a] <= TAG_BITS'((a % CLUSTERS) * BANK_ENTRIES + a / CLUSTERS);
+  for (genvar a = 0; a < ARCH_REGS; a++) begin : g_map_row
+    logic                 row_clk;
+    logic [TAG_BITS-1:0]  row;
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (~reset_n | map_write[a]),
+      .test_enable (scan_enable),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (!reset_n) begin
+        row <= TAG_BITS'((a % CLUSTERS) * BANK_ENTRIES + a / CLUSTERS);
+      end else begin
+        row <= retire_map_next[a];
       end
-    end else begin
-      retire_map <= retire_map_next;
     end
+
+    assign retire_map[a] = row;
   end
 
   // tags freed and tags committed, decoded by bank and index
