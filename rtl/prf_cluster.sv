@@ -55,4 +55,233 @@ module prf_cluster
   output logic                            mbist_fail
 );
 
+  logic                                  core_clk;
+  logic                                  rst_n_sync;
+  logic                                  rst;
+
+  logic [CLUSTERS-1:0]                   own_select;
+  logic [CLUSTERS-1:0]                   east_select;
+  logic [CLUSTERS-1:0]                   west_select;
+
+  logic                                  issue_valid;
+  logic [TAG_BITS-1:0]                   issue_src1;
+  logic [TAG_BITS-1:0]                   issue_src2;
+  logic                                  execute_valid;
+  logic                                  execute_dst_en;
+  logic [INDEX_BITS-1:0]                 execute_dst;
+  logic [FN_BITS-1:0]                    execute_fn;
+  logic [IMM_BITS-1:0]                   execute_imm;
+  logic                                  execute_use_imm;
+  logic [UID_BITS-1:0]                   execute_uid;
+  logic                                  write_due;
+  logic                                  write_due_next;
+
+  logic [READ_PORTS-1:0][XBAR_ADDR_BITS-1:0] port_address;
+  logic [READ_PORTS-1:0][DATA_BITS-1:0]  read_data;
+  logic [DATA_BITS-1:0]                  operand_a;
+  logic [DATA_BITS-1:0]                  operand_b;
+  logic [DATA_BITS-1:0]                  alu_result;
+
+  logic                                  load_full;
+  logic                                  load_new;
+  logic                                  slot_load;
+  logic [INDEX_BITS-1:0]                 slot_index;
+  logic [DATA_BITS-1:0]                  slot_data;
+  logic                                  result_pop;
+
+  logic                                  bist_active;
+  logic                                  bist_read;
+  logic                                  bist_write;
+  logic [INDEX_BITS-1:0]                 bist_index;
+  logic                                  bist_pattern;
+
+  logic                                  unused_scan;
+
+  // clock and reset
+  clock_mux u_clock_mux (
+    .clk_func    (clk),
+    .clk_test    (test_clk),
+    .select_test (test_mode),
+    .clk_out     (core_clk)
+  );
+
+  reset_sync u_reset_sync (
+    .clk        (core_clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (rst_n_sync)
+  );
+
+  assign rst = ~rst_n_sync;
+
+  // chain direction of each cluster's read ports, from the strap
+  always_comb begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      own_select[c] = cluster_id == CLUSTER_BITS'(c);
+      east_select[c] = CLUSTER_BITS'(c) > cluster_id;
+      west_select[c] = CLUSTER_BITS'(c) < cluster_id;
+    end
+  end
+
+  // issue
+  cluster_issue u_issue (
+    .clk             (core_clk),
+    .rst             (rst),
+    .rst_n_sync      (rst_n_sync),
+    .flush           (flush),
+    .mbist_en        (mbist_en),
+    .iss_valid       (iss_valid),
+    .iss_ready       (iss_ready),
+    .iss_src1        (iss_src1),
+    .iss_src2        (iss_src2),
+    .iss_dst_en      (iss_dst_en),
+    .iss_dst         (iss_dst),
+    .iss_fn          (iss_fn),
+    .iss_imm         (iss_imm),
+    .iss_use_imm     (iss_use_imm),
+    .iss_uid         (iss_uid),
+    .result_pop      (result_pop),
+    .load_full       (load_full),
+    .load_new        (load_new),
+    .issue_valid     (issue_valid),
+    .issue_src1      (issue_src1),
+    .issue_src2      (issue_src2),
+    .execute_valid   (execute_valid),
+    .execute_dst_en  (execute_dst_en),
+    .execute_dst     (execute_dst),
+    .execute_fn      (execute_fn),
+    .execute_imm     (execute_imm),
+    .execute_use_imm (execute_use_imm),
+    .execute_uid     (execute_uid),
+    .write_due       (write_due),
+    .write_due_next  (write_due_next)
+  );
+
+  // address chains
+  cluster_address_chain u_address_chain (
+    .own_select   (own_select),
+    .west_select  (west_select),
+    .issue_valid  (issue_valid),
+    .issue_src1   (issue_src1),
+    .issue_src2   (issue_src2),
+    .east_in      (xbar_e_addr_in),
+    .east_out     (xbar_e_addr_out),
+    .west_in      (xbar_w_addr_in),
+    .west_out     (xbar_w_addr_out),
+    .port_address (port_address)
+  );
+
+  // bank
+  cluster_bank u_bank (
+    .clk          (core_clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .cluster_id   (cluster_id),
+    .port_address (port_address),
+    .slot_load    (slot_load),
+    .slot_index   (slot_index),
+    .slot_data    (slot_data),
+    .bist_active  (bist_active),
+    .bist_read    (bist_read),
+    .bist_index   (bist_index),
+    .read_data    (read_data)
+  );
+
+  // data chains and operand gather
+  cluster_data_chain u_data_chain (
+    .east_select (east_select),
+    .west_select (west_select),
+    .read_data   (read_data),
+    .east_in     (xbar_e_data_in),
+    .east_out    (xbar_e_data_out),
+    .west_in     (xbar_w_data_in),
+    .west_out    (xbar_w_data_out)
+  );
+
+  cluster_gather u_gather (
+    .clk        (core_clk),
+    .own_select (own_select),
+    .read_data  (read_data),
+    .east_in    (xbar_e_data_in),
+    .west_in    (xbar_w_data_in),
+    .operand_a  (operand_a),
+    .operand_b  (operand_b)
+  );
+
+  // execute
+  cluster_alu u_alu (
+    .fn        (execute_fn),
+    .operand_a (operand_a),
+    .operand_b (operand_b),
+    .imm       (execute_imm),
+    .use_imm   (execute_use_imm),
+    .result    (alu_result)
+  );
+
+  // load return and write slot arbitration
+  cluster_load u_load (
+    .clk            (core_clk),
+    .rst            (rst),
+    .rst_n_sync     (rst_n_sync),
+    .scan_en        (scan_en),
+    .flush          (flush),
+    .mbist_en       (mbist_en),
+    .ld_valid       (ld_valid),
+    .ld_ready       (ld_ready),
+    .ld_dst         (ld_dst),
+    .ld_data        (ld_data),
+    .write_due      (write_due),
+    .write_due_next (write_due_next),
+    .alu_dst        (execute_dst),
+    .alu_result     (alu_result),
+    .bist_write     (bist_write),
+    .bist_index     (bist_index),
+    .bist_pattern   (bist_pattern),
+    .load_full      (load_full),
+    .load_new       (load_new),
+    .slot_load      (slot_load),
+    .slot_index     (slot_index),
+    .slot_data      (slot_data)
+  );
+
+  // result bus
+  cluster_result_queue u_result_queue (
+    .clk         (core_clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .flush       (flush),
+    .cluster_id  (cluster_id),
+    .push_valid  (execute_valid),
+    .push_dst_en (execute_dst_en),
+    .push_dst    (execute_dst),
+    .push_uid    (execute_uid),
+    .push_data   (alu_result),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .res_dst_en  (res_dst_en),
+    .res_tag     (res_tag),
+    .res_uid     (res_uid),
+    .res_data    (res_data),
+    .pop         (result_pop)
+  );
+
+  // memory BIST
+  cluster_mbist u_mbist (
+    .clk          (core_clk),
+    .rst          (rst),
+    .mbist_en     (mbist_en),
+    .read_data    (read_data),
+    .bist_active  (bist_active),
+    .bist_read    (bist_read),
+    .bist_write   (bist_write),
+    .bist_index   (bist_index),
+    .bist_pattern (bist_pattern),
+    .mbist_done   (mbist_done),
+    .mbist_fail   (mbist_fail)
+  );
+
+  // scan chains are stitched after placement
+  assign scan_out = '0;
+  assign unused_scan = ^scan_in;
+
 endmodule
