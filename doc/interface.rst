@@ -303,7 +303,7 @@ For each valid slot j:
    * - ``ren_dst``
      - with ``ren_dst_en``: a tag that was free, now allocated to ``dec_dst``
    * - ``ren_cluster``
-     - with ``ren_dst_en``: the bank of ``ren_dst``; without: an enabled cluster
+     - with ``ren_dst_en``: the bank of ``ren_dst``; without: an enabled cluster, chosen round robin by group
    * - ``ren_old``
      - with ``ren_dst_en``: the tag that ``dec_dst`` mapped to before this slot
    * - ``ren_src1``, ``ren_src2``
@@ -334,8 +334,8 @@ index is not part of the interface: a testbench checks only that the tag was
 free, that its bank is enabled and that no bank took more than two
 destinations of the group.
 
-A register freed by retirement can be allocated again from the second edge
-after the retire transfer.
+A register freed by a retire transfer at edge t returns to its bank's free
+vector at edge t + 1 and can appear on ``ren_dst`` from edge t + 4.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -510,7 +510,7 @@ slots of that transfer retire first. Edge F is the boundary:
    * - load returns
      - always write the bank
    * - configuration writes
-     - kept
+     - kept, also those of a dropped group, in order, before any group accepted after edge F
 
 Everything accepted after edge F is kept. After the flush the rename map
 equals the retirement map, each bank's free vector equals its part of the
@@ -556,7 +556,7 @@ Requests that meet
    * - a flush and a decode, issue, load or retire transfer at one edge
      - as the flush table above
    * - retirement and allocation of one bank at one edge
-     - the freed register can be allocated from the second edge after
+     - the freed register can appear on ``ren_dst`` from the fourth edge after
    * - BIST and any transfer
      - no ready output is 1 while ``mbist_en`` is 1
 
