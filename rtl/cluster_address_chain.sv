@@ -4,9 +4,9 @@ module cluster_address_chain
   input  logic [CLUSTERS-1:0]                          own_select,
   input  logic [CLUSTERS-1:0]                          west_select,
 
-  input  logic                                         issue_valid,
-  input  logic [TAG_BITS-1:0]                          issue_src1,
-  input  logic [TAG_BITS-1:0]                          issue_src2,
+  input  logic [1:0][XBAR_ADDR_BITS-1:0]               east_address,
+  input  logic [1:0][XBAR_ADDR_BITS-1:0]               west_address,
+  input  logic [1:0][XBAR_ADDR_BITS-1:0]               bank_address,
 
   input  logic [XBAR_ADDR_WIDTH-1:0]                   east_in,
   output logic [XBAR_ADDR_WIDTH-1:0]                   east_out,
@@ -15,12 +15,6 @@ module cluster_address_chain
 
   output logic [READ_PORTS-1:0][XBAR_ADDR_BITS-1:0]    port_address
 );
-
-  logic [1:0][XBAR_ADDR_BITS-1:0] own_address;
-
-  // own addresses, all zero when nothing issued
-  assign own_address[0] = {issue_valid, issue_src1 & {TAG_BITS{issue_valid}}};
-  assign own_address[1] = {issue_valid, issue_src2 & {TAG_BITS{issue_valid}}};
 
   for (genvar r = 0; r < READ_PORTS; r++) begin : gen_port
     localparam int CLUSTER = r / 2;
@@ -33,13 +27,13 @@ module cluster_address_chain
     assign west_field = west_in[r*XBAR_ADDR_BITS +: XBAR_ADDR_BITS];
 
     // own fields are driven, every other field passes through
-    assign east_out[r*XBAR_ADDR_BITS +: XBAR_ADDR_BITS] = own_select[CLUSTER] ? own_address[OPERAND] : east_field;
-    assign west_out[r*XBAR_ADDR_BITS +: XBAR_ADDR_BITS] = own_select[CLUSTER] ? own_address[OPERAND] : west_field;
+    assign east_out[r*XBAR_ADDR_BITS +: XBAR_ADDR_BITS] = own_select[CLUSTER] ? east_address[OPERAND] : east_field;
+    assign west_out[r*XBAR_ADDR_BITS +: XBAR_ADDR_BITS] = own_select[CLUSTER] ? west_address[OPERAND] : west_field;
 
     // a reader to the west sends its address east, and the reverse
     always_comb begin
       if (own_select[CLUSTER]) begin
-        port_address[r] = own_address[OPERAND];
+        port_address[r] = bank_address[OPERAND];
       end else if (west_select[CLUSTER]) begin
         port_address[r] = east_field;
       end else begin

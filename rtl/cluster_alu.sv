@@ -1,40 +1,42 @@
 module cluster_alu
   import prf_pkg::*;
 (
-  input  logic [FN_BITS-1:0]   fn,
+  input  logic                 subtract,
+  input  logic                 select_sum,
+  input  logic                 select_logic,
+  input  logic                 select_shift,
+  input  logic                 shift_left,
+  input  logic                 shift_arithmetic,
+  input  logic [3:0]           logic_table,
+  input  logic [3:0]           compare,
   input  logic [DATA_BITS-1:0] operand_a,
   input  logic [DATA_BITS-1:0] operand_b,
-  input  logic [IMM_BITS-1:0]  imm,
-  input  logic                 use_imm,
+  input  logic [5:0]           shift_amount,
   output logic [DATA_BITS-1:0] result
 );
 
-  localparam int SHIFT_BITS = 6;
-
   logic [DATA_BITS-1:0]  a;
   logic [DATA_BITS-1:0]  b;
-  logic                  subtract;
   logic [DATA_BITS-1:0]  addend;
   logic [DATA_BITS-1:0]  sum;
   logic                  carry;
   logic                  less_signed;
   logic                  less_unsigned;
   logic                  equal;
-  logic                  shift_left;
   logic                  fill;
-  logic [SHIFT_BITS-1:0] amount;
   logic [DATA_BITS-1:0]  a_reversed;
   logic [DATA_BITS-1:0]  shift_source;
   logic [DATA_BITS-1:0]  shifted;
   logic [DATA_BITS-1:0]  shifted_reversed;
   logic [DATA_BITS-1:0]  shift_result;
+  logic [DATA_BITS-1:0]  logic_result;
+  logic                  compare_result;
 
   // operands
   assign a = operand_a;
-  assign b = use_imm ? {{(DATA_BITS-IMM_BITS){imm[IMM_BITS-1]}}, imm} : operand_b;
+  assign b = operand_b;
 
   // add, subtract and compare
-  assign subtract = (fn == FN_SUB) | (fn == FN_SLT) | (fn == FN_SLTU);
   assign addend = b ^ {DATA_BITS{subtract}};
   assign {carry, sum} = {1'b0, a} + {1'b0, addend} + {{DATA_BITS{1'b0}}, subtract};
   assign less_signed = (a[DATA_BITS-1] ^ b[DATA_BITS-1]) ? a[DATA_BITS-1] : sum[DATA_BITS-1];
@@ -42,9 +44,7 @@ module cluster_alu
   assign equal = a == b;
 
   // one right shifter, with the operand reversed for left shifts
-  assign shift_left = fn == FN_SLL;
-  assign fill = (fn == FN_SRA) & a[DATA_BITS-1];
-  assign amount = b[SHIFT_BITS-1:0];
+  assign fill = shift_arithmetic & a[DATA_BITS-1];
 
   always_comb begin
     for (int i = 0; i < DATA_BITS; i++) begin
@@ -54,29 +54,19 @@ module cluster_alu
   end
 
   assign shift_source = shift_left ? a_reversed : a;
-  assign shifted = DATA_BITS'(signed'({fill, shift_source}) >>> amount);
+  assign shifted = DATA_BITS'(signed'({fill, shift_source}) >>> shift_amount);
   assign shift_result = shift_left ? shifted_reversed : shifted;
 
-  // result select
+  // logic functions as a table indexed by {a, b}
   always_comb begin
-    case (fn)
-      FN_ADD: result = sum;
-      FN_SUB: result = sum;
-      FN_AND: result = a & b;
-      FN_OR: result = a | b;
-      FN_XOR: result = a ^ b;
-      FN_SLL: result = shift_result;
-      FN_SRL: result = shift_result;
-      FN_SRA: result = shift_result;
-      FN_SLT: result = {{(DATA_BITS-1){1'b0}}, less_signed};
-      FN_SLTU: result = {{(DATA_BITS-1){1'b0}}, less_unsigned};
-      FN_SEQ: result = {{(DATA_BITS-1){1'b0}}, equal};
-      FN_SNE: result = {{(DATA_BITS-1){1'b0}}, ~equal};
-      FN_PASS: result = b;
-      FN_ANDN: result = a & ~b;
-      FN_ORN: result = a | ~b;
-      FN_XNOR: result = ~(a ^ b);
-    endcase
+    for (int i = 0; i < DATA_BITS; i++) begin
+      logic_result[i] = logic_table[{a[i], b[i]}];
+    end
   end
+
+  // result select
+  assign compare_result = (compare[0] & less_signed) | (compare[1] & less_unsigned) | (compare[2] & equal) | (compare[3] & ~equal);
+
+  assign result = (sum & {DATA_BITS{select_sum}}) | (logic_result & {DATA_BITS{select_logic}}) | (shift_result & {DATA_BITS{select_shift}}) | {{(DATA_BITS-1){1'b0}}, compare_result};
 
 endmodule

@@ -22,22 +22,30 @@ module cluster_issue
   input  logic                  load_full,
   input  logic                  load_new,
 
-  output logic                  issue_valid,
-  output logic [TAG_BITS-1:0]   issue_src1,
-  output logic [TAG_BITS-1:0]   issue_src2,
+  output logic [1:0][XBAR_ADDR_BITS-1:0] east_address,
+  output logic [1:0][XBAR_ADDR_BITS-1:0] west_address,
+  output logic [1:0][XBAR_ADDR_BITS-1:0] bank_address,
 
   output logic                  execute_valid,
   output logic                  execute_dst_en,
   output logic [INDEX_BITS-1:0] execute_dst,
-  output logic [FN_BITS-1:0]    execute_fn,
-  output logic [IMM_BITS-1:0]   execute_imm,
-  output logic                  execute_use_imm,
+  output logic                  execute_subtract,
+  output logic                  execute_select_sum,
+  output logic                  execute_select_logic,
+  output logic                  execute_select_shift,
+  output logic                  execute_shift_left,
+  output logic                  execute_shift_arithmetic,
+  output logic [3:0]            execute_logic_table,
+  output logic [3:0]            execute_compare,
+  output logic [IMM_BITS-1:0]   gather_imm,
+  output logic                  gather_use_imm,
+  output logic                  gather_shift,
   output logic [UID_BITS-1:0]   execute_uid,
   output logic                  write_due,
   output logic                  write_due_next
 );
 
-  // stage s holds the operation issued s edges ago (I0 to I4)
+  // stage s holds the operation issued s edges ago (I0 to I4); the immediate stops at I3
   localparam int STAGES = 5;
   localparam int CREDIT_BITS = 4;
   localparam logic [CREDIT_BITS-1:0] CREDIT_LIMIT = CREDIT_BITS'(RESULT_QUEUE_DEPTH - 1);
@@ -49,12 +57,16 @@ module cluster_issue
   logic [CREDIT_BITS-1:0] outstanding;
   logic [CREDIT_BITS-1:0] outstanding_next;
 
+  logic [1:0][XBAR_ADDR_BITS-1:0] address_d;
+  logic [13:0]            control_d;
+  logic [13:0]            control_q;
+
   logic [STAGES-1:0]      stage_valid;
   logic [STAGES-1:0]      stage_dst_en;
-  logic [STAGES-1:0]      stage_use_imm;
+  logic [STAGES-2:0]      stage_use_imm;
   logic [INDEX_BITS-1:0]  stage_dst [STAGES];
-  logic [FN_BITS-1:0]     stage_fn [STAGES];
-  logic [IMM_BITS-1:0]    stage_imm [STAGES];
+  logic [FN_BITS-1:0]     stage_fn [STAGES-1];
+  logic [IMM_BITS-1:0]    stage_imm [STAGES-1];
   logic [UID_BITS-1:0]    stage_uid [STAGES];
 
   // handshake
@@ -98,33 +110,80 @@ module cluster_issue
     end
   end
 
-  // issue register and operation fields
+  // read addresses, zero unless accepted; each chain and the bank get their own copy of the
+  // issue register to keep its fanout low on the way to the chain ports
+  assign address_d[0] = {accept, iss_src1 & {TAG_BITS{accept}}};
+  assign address_d[1] = {accept, iss_src2 & {TAG_BITS{accept}}};
+
   always_ff @(posedge clk) begin
-    issue_src1 <= iss_src1;
-    issue_src2 <= iss_src2;
+    east_address <= address_d;
+    west_address <= address_d;
+    bank_address <= address_d;
+  end
+
+  // operation fields
+  always_ff @(posedge clk) begin
     stage_dst_en <= {stage_dst_en[STAGES-2:0], iss_dst_en};
-    stage_use_imm <= {stage_use_imm[STAGES-2:0], iss_use_imm};
+    stage_use_imm <= {stage_use_imm[STAGES-3:0], iss_use_imm};
     stage_dst[0] <= iss_dst;
     stage_fn[0] <= iss_fn;
     stage_imm[0] <= iss_imm;
     stage_uid[0] <= iss_uid;
     for (int s = 1; s < STAGES; s++) begin
       stage_dst[s] <= stage_dst[s-1];
+      stage_uid[s] <= stage_uid[s-1];
+    end
+    for (int s = 1; s < STAGES-1; s++) begin
       stage_fn[s] <= stage_fn[s-1];
       stage_imm[s] <= stage_imm[s-1];
-      stage_uid[s] <= stage_uid[s-1];
     end
   end
 
-  assign issue_valid = stage_valid[0];
+  // ALU controls are decoded a stage early, because each drives every bit of the datapath.
+  // Fields: subtract, select sum, logic and shift, shift left and arithmetic, the logic
+  // table indexed by {a, b}, and the compare kind (less signed, less unsigned, equal, not equal).
+  always_comb begin
+    case (stage_fn[STAGES-2])
+      FN_ADD: control_d = 14'b0_100_00_0000_0000;
+      FN_SUB: control_d = 14'b1_100_00_0000_0000;
+      FN_AND: control_d = 14'b0_010_00_1000_0000;
+      FN_OR: control_d = 14'b0_010_00_1110_0000;
+      FN_XOR: control_d = 14'b0_010_00_0110_0000;
+      FN_SLL: control_d = 14'b0_001_10_0000_0000;
+      FN_SRL: control_d = 14'b0_001_00_0000_0000;
+      FN_SRA: control_d = 14'b0_001_01_0000_0000;
+      FN_SLT: control_d = 14'b1_000_00_0000_0001;
+      FN_SLTU: control_d = 14'b1_000_00_0000_0010;
+      FN_SEQ: control_d = 14'b0_000_00_0000_0100;
+      FN_SNE: control_d = 14'b0_000_00_0000_1000;
+      FN_PASS: control_d = 14'b0_010_00_1010_0000;
+      FN_ANDN: control_d = 14'b0_010_00_0100_0000;
+      FN_ORN: control_d = 14'b0_010_00_1101_0000;
+      FN_XNOR: control_d = 14'b0_010_00_1001_0000;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    control_q <= control_d;
+  end
+
+  // the immediate goes into the operand register (I4)
+  assign gather_imm = stage_imm[STAGES-2];
+  assign gather_use_imm = stage_use_imm[STAGES-2];
+  assign gather_shift = (stage_fn[STAGES-2] == FN_SLL) | (stage_fn[STAGES-2] == FN_SRL) | (stage_fn[STAGES-2] == FN_SRA);
 
   // execute stage (I4)
   assign execute_valid = stage_valid[STAGES-1];
   assign execute_dst_en = stage_dst_en[STAGES-1];
   assign execute_dst = stage_dst[STAGES-1];
-  assign execute_fn = stage_fn[STAGES-1];
-  assign execute_imm = stage_imm[STAGES-1];
-  assign execute_use_imm = stage_use_imm[STAGES-1];
+  assign execute_subtract = control_q[13];
+  assign execute_select_sum = control_q[12];
+  assign execute_select_logic = control_q[11];
+  assign execute_select_shift = control_q[10];
+  assign execute_shift_left = control_q[9];
+  assign execute_shift_arithmetic = control_q[8];
+  assign execute_logic_table = control_q[7:4];
+  assign execute_compare = control_q[3:0];
   assign execute_uid = stage_uid[STAGES-1];
 
   // write slot claims, flush not included

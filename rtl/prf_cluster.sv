@@ -63,15 +63,24 @@ module prf_cluster
   logic [CLUSTERS-1:0]                   east_select;
   logic [CLUSTERS-1:0]                   west_select;
 
-  logic                                  issue_valid;
-  logic [TAG_BITS-1:0]                   issue_src1;
-  logic [TAG_BITS-1:0]                   issue_src2;
+  logic [1:0][XBAR_ADDR_BITS-1:0]        east_address;
+  logic [1:0][XBAR_ADDR_BITS-1:0]        west_address;
+  logic [1:0][XBAR_ADDR_BITS-1:0]        bank_address;
   logic                                  execute_valid;
   logic                                  execute_dst_en;
   logic [INDEX_BITS-1:0]                 execute_dst;
-  logic [FN_BITS-1:0]                    execute_fn;
-  logic [IMM_BITS-1:0]                   execute_imm;
-  logic                                  execute_use_imm;
+  logic                                  execute_subtract;
+  logic                                  execute_select_sum;
+  logic                                  execute_select_logic;
+  logic                                  execute_select_shift;
+  logic                                  execute_shift_left;
+  logic                                  execute_shift_arithmetic;
+  logic [3:0]                            execute_logic_table;
+  logic [3:0]                            execute_compare;
+  logic [IMM_BITS-1:0]                   gather_imm;
+  logic                                  gather_use_imm;
+  logic                                  gather_shift;
+  logic [5:0]                            shift_amount;
   logic [UID_BITS-1:0]                   execute_uid;
   logic                                  write_due;
   logic                                  write_due_next;
@@ -143,15 +152,23 @@ module prf_cluster
     .result_pop      (result_pop),
     .load_full       (load_full),
     .load_new        (load_new),
-    .issue_valid     (issue_valid),
-    .issue_src1      (issue_src1),
-    .issue_src2      (issue_src2),
+    .east_address    (east_address),
+    .west_address    (west_address),
+    .bank_address    (bank_address),
     .execute_valid   (execute_valid),
     .execute_dst_en  (execute_dst_en),
     .execute_dst     (execute_dst),
-    .execute_fn      (execute_fn),
-    .execute_imm     (execute_imm),
-    .execute_use_imm (execute_use_imm),
+    .execute_subtract         (execute_subtract),
+    .execute_select_sum       (execute_select_sum),
+    .execute_select_logic     (execute_select_logic),
+    .execute_select_shift     (execute_select_shift),
+    .execute_shift_left       (execute_shift_left),
+    .execute_shift_arithmetic (execute_shift_arithmetic),
+    .execute_logic_table      (execute_logic_table),
+    .execute_compare          (execute_compare),
+    .gather_imm      (gather_imm),
+    .gather_use_imm  (gather_use_imm),
+    .gather_shift    (gather_shift),
     .execute_uid     (execute_uid),
     .write_due       (write_due),
     .write_due_next  (write_due_next)
@@ -161,9 +178,9 @@ module prf_cluster
   cluster_address_chain u_address_chain (
     .own_select   (own_select),
     .west_select  (west_select),
-    .issue_valid  (issue_valid),
-    .issue_src1   (issue_src1),
-    .issue_src2   (issue_src2),
+    .east_address (east_address),
+    .west_address (west_address),
+    .bank_address (bank_address),
     .east_in      (xbar_e_addr_in),
     .east_out     (xbar_e_addr_out),
     .west_in      (xbar_w_addr_in),
@@ -201,21 +218,31 @@ module prf_cluster
   cluster_gather u_gather (
     .clk        (core_clk),
     .own_select (own_select),
+    .imm        (gather_imm),
+    .use_imm    (gather_use_imm),
+    .shift      (gather_shift),
     .read_data  (read_data),
     .east_in    (xbar_e_data_in),
     .west_in    (xbar_w_data_in),
-    .operand_a  (operand_a),
-    .operand_b  (operand_b)
+    .operand_a    (operand_a),
+    .operand_b    (operand_b),
+    .shift_amount (shift_amount)
   );
 
   // execute
   cluster_alu u_alu (
-    .fn        (execute_fn),
-    .operand_a (operand_a),
-    .operand_b (operand_b),
-    .imm       (execute_imm),
-    .use_imm   (execute_use_imm),
-    .result    (alu_result)
+    .subtract         (execute_subtract),
+    .select_sum       (execute_select_sum),
+    .select_logic     (execute_select_logic),
+    .select_shift     (execute_select_shift),
+    .shift_left       (execute_shift_left),
+    .shift_arithmetic (execute_shift_arithmetic),
+    .logic_table      (execute_logic_table),
+    .compare          (execute_compare),
+    .operand_a        (operand_a),
+    .operand_b        (operand_b),
+    .shift_amount     (shift_amount),
+    .result           (alu_result)
   );
 
   // load return and write slot arbitration
