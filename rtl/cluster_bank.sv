@@ -46,7 +46,8 @@ module cluster_bank
     end
   end
 
-  // write history, the slot value of the edge before; its match is taken from the slot
+  // write history, the slot value of the edge before. Its index match is decided from
+  // the slot a cycle earlier, so it keeps no index of its own.
   always_ff @(posedge clk) begin
     write_history_data <= write_slot_data;
   end

@@ -37,8 +37,9 @@ module cluster_gather
     end
   end
 
-  // operand registers (I4); the shifter has its own copy of the amount, zero for other
-  // functions, so that the adder inputs carry a light load
+  // operand registers (I4)
+  // The shifter has its own copy of the amount, zero for other functions, so that the
+  // adder inputs carry a light load.
   always_ff @(posedge clk) begin
     operand_q <= gathered;
     shift_amount_q <= gathered[1][SHIFT_BITS-1:0] & {SHIFT_BITS{shift}};

@@ -45,7 +45,7 @@ module cluster_issue
   output logic                  write_due_next
 );
 
-  // stage s holds the operation issued s edges ago (I0 to I4); the immediate stops at I3
+  // stage s holds the operation issued s edges ago, I0 to I4
   localparam int STAGES = 5;
   localparam int CREDIT_BITS = 4;
   localparam logic [CREDIT_BITS-1:0] CREDIT_LIMIT = CREDIT_BITS'(RESULT_QUEUE_DEPTH - 1);
@@ -110,8 +110,9 @@ module cluster_issue
     end
   end
 
-  // read addresses, zero unless accepted; each chain and the bank get their own copy of the
-  // issue register to keep its fanout low on the way to the chain ports
+  // read addresses, zero unless accepted
+  // Each chain and the bank get their own copy of the issue register, to keep its fanout
+  // low on the way to the chain ports.
   assign address_d[0] = {accept, iss_src1 & {TAG_BITS{accept}}};
   assign address_d[1] = {accept, iss_src2 & {TAG_BITS{accept}}};
 
@@ -140,8 +141,9 @@ module cluster_issue
   end
 
   // ALU controls are decoded a stage early, because each drives every bit of the datapath.
-  // Fields: subtract, select sum, logic and shift, shift left and arithmetic, the logic
-  // table indexed by {a, b}, and the compare kind (less signed, less unsigned, equal, not equal).
+  // From the top bit down they are subtract, the sum, logic and shift selects, shift left,
+  // shift arithmetic, the logic table indexed by {a, b} and the one-hot compare kind
+  // (not equal, equal, less unsigned, less signed).
   always_comb begin
     case (stage_fn[STAGES-2])
       FN_ADD: control_d = 14'b0_100_00_0000_0000;

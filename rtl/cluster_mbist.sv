@@ -16,7 +16,7 @@ module cluster_mbist
   output logic                                 mbist_fail
 );
 
-  // March C- elements: w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0
+  // March C- elements, in order: w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0
   localparam int ELEMENT_BITS = 3;
   localparam logic [ELEMENT_BITS-1:0] LAST_ELEMENT = 3'd5;
   localparam logic [INDEX_BITS-1:0] LAST_INDEX = '1;

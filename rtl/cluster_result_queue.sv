@@ -38,7 +38,7 @@ module cluster_result_queue
   logic [DEPTH-1:0][UID_BITS-1:0]   head_uid;
   logic [DEPTH-1:0][DATA_BITS-1:0]  head_data;
 
-  // handshakes; the flush cycle shows no result
+  // handshakes, with no result in the flush cycle
   assign push = push_valid & ~flush;
   assign res_valid = occupied_q & ~flush;
   assign pop = res_valid & res_ready;
@@ -71,7 +71,8 @@ module cluster_result_queue
     end
   end
 
-  // entries; each is written at the tail whatever the flush, and counted only on a push
+  // entries
+  // An entry is written at the tail whatever the flush, and counted only on a push.
   for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
     logic                  entry_clk;
     logic                  entry_dst_en;
