@@ -7,8 +7,11 @@ set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # mode
+# test_mode low selects clk at the clock mux
 set_case_analysis 0 [get_ports test_mode]
+# scan_en low: every scan flop takes its functional input
 set_case_analysis 0 [get_ports scan_en]
+# mbist_en high: the BIST controller drives the macros
 set_case_analysis 1 [get_ports mbist_en]
 
 # derates; the macro has a typical view only
@@ -20,7 +23,7 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -44,22 +47,25 @@ set_input_delay {*}$outside -min 0 [get_ports flush]
 
 
 # read crossbar chains
-# A chain path from partition 0 to 7 is budgeted as a sum: 150 ps to leave the launching partition,
-# 70 ps through each partition between, 50 ps across the top region, 150 ps from the edge to the register.
-# Each chain port therefore sees 150 ps inside this partition, and the other side gets period - 150 ps.
-set chain_inside 150
-set chain_outside [expr {$period - $chain_inside}]
-set_input_delay {*}$outside -max $chain_outside [get_ports xbar_*_in*]
+# The row budget is a sum of raw delays: 150 ps to leave the launching partition, 70 ps through each
+# partition between, 50 ps across the top region and 150 ps from the edge to the capturing register.
+# Each share here adds 5% OCV and the 30 ps uncertainty, and the capturing end 25 ps of setup.
+set chain_launch [expr {round(150 * 1.05) + 30}]
+set chain_capture [expr {round(150 * 1.05) + 30 + 25}]
+set chain_through [expr {round(70 * 1.05) + 30}]
+set chain_in [expr {$period - $chain_capture}]
+set chain_out [expr {$period - $chain_launch}]
+set_input_delay {*}$outside -max $chain_in [get_ports xbar_*_in*]
 set_input_delay {*}$outside -min 0 [get_ports xbar_*_in*]
-set_output_delay {*}$outside -max $chain_outside [get_ports xbar_*_out*]
+set_output_delay {*}$outside -max $chain_out [get_ports xbar_*_out*]
 set_output_delay {*}$outside -min 0 [get_ports xbar_*_out*]
 
-# feedthrough from a chain input to its twin output: the timer adds both port delays into a max delay,
-# so the bound is the input delay, 70 ps inside, and the output delay
-set_max_delay [expr {$chain_outside + 70 + $chain_outside}] -from [get_ports xbar_*_in*] -to [get_ports xbar_*_out*]
+# feedthrough from a chain input to its twin output: the timer adds both port delays into a max delay
+set_max_delay [expr {$chain_in + $chain_through + $chain_out}] -from [get_ports xbar_*_in*] -to [get_ports xbar_*_out*]
 
-# memory BIST status changes once, at the end of a run, and is read after it: half a period
-set_output_delay {*}$outside -max 555 [get_ports {mbist_done mbist_fail}]
+# memory BIST status changes once, at the end of a run, and is read after it: the top's half period,
+# and 250 ps to reach the top region, where the done bits are combined
+set_output_delay {*}$outside -max 805 [get_ports {mbist_done mbist_fail}]
 set_output_delay {*}$outside -min 0 [get_ports {mbist_done mbist_fail}]
 
 # scan ports hold still in this mode: half a period
@@ -73,6 +79,6 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# cluster_id is a strap tied at the top, settled long before the four-cycle reset ends
-set_max_delay -ignore_clock_latency [expr {4 * $period}] -from [get_ports cluster_id*]
+# cluster_id is a strap tied at the top, settled within the shortest reset (four core_clk cycles)
+set_max_delay -ignore_clock_latency [expr {4 * 1111}] -from [get_ports cluster_id*]
 set_false_path -hold -from [get_ports cluster_id*]

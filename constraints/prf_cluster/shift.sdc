@@ -7,8 +7,11 @@ set_clock_uncertainty -setup 30 [get_clocks test_clk]
 set_clock_uncertainty -hold 8 [get_clocks test_clk]
 
 # mode
+# test_mode high selects test_clk at the clock mux and bypasses the reset synchronizer
 set_case_analysis 1 [get_ports test_mode]
+# scan_en high: every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
+# mbist_en low: the BIST controller stays idle
 set_case_analysis 0 [get_ports mbist_en]
 
 # derates; the macro has a typical view only
@@ -20,7 +23,7 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -44,9 +47,11 @@ set_input_delay {*}$outside -min 0 [get_ports {flush xbar_*_in*}]
 set_output_delay {*}$outside -max $neighbour [get_ports {mbist_done mbist_fail xbar_*_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {mbist_done mbist_fail xbar_*_out*}]
 
-# chain feedthrough: 70 ps in every mode; the timer adds both port delays into a max delay
-set_max_delay [expr {$neighbour + 70 + $neighbour}] -from [get_ports xbar_*_in*] -to [get_ports xbar_*_out*]
+# chain feedthrough: 70 ps in every mode, with 5% OCV and the uncertainty; the timer adds both port
+# delays into a max delay
+set chain_through [expr {round(70 * 1.05) + 30}]
+set_max_delay [expr {$neighbour + $chain_through + $neighbour}] -from [get_ports xbar_*_in*] -to [get_ports xbar_*_out*]
 
-# cluster_id is a strap tied at the top, settled long before the four-cycle reset ends
-set_max_delay -ignore_clock_latency [expr {4 * $period}] -from [get_ports cluster_id*]
+# cluster_id is a strap tied at the top, settled long before a test starts: two periods bound it
+set_max_delay -ignore_clock_latency [expr {2 * $period}] -from [get_ports cluster_id*]
 set_false_path -hold -from [get_ports cluster_id*]
