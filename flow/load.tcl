@@ -1,0 +1,42 @@
+# libraries, settings and helpers shared by every stage
+set level $::env(LEVEL)
+set build build/$level
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+source flow/settings/$level.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+read_lef $platform/lef/fakeregfile_64x64.lef
+if {$level eq "hunza_prf"} { read_lef build/prf_cluster/prf_cluster.lef }
+
+# slow corner
+foreach vt {R L SL} {
+  read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_*.lib.gz]
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
+  read_liberty [glob $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_*.lib.gz]
+  read_liberty [glob $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_*.lib.gz]
+  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_*.lib]
+}
+read_liberty $lib_dir/fakeregfile_64x64.lib
+if {$level eq "hunza_prf"} { read_liberty build/prf_cluster/prf_cluster_slow.lib }
+
+# as in synthesis: no thin x1p and xp cells, no DFFHQx4, no scan flops but those swapped in
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF*_ASAP7*}
+
+proc load_stage {name} {
+  read_db $::build/$name.odb
+}
+
+proc save_stage {name} {
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+}
+
+proc microns {value} {
+  expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+proc set_layer_parasitics {} {
+  source $::platform/setRC.tcl
+}

@@ -1,0 +1,17 @@
+set level $::env(LEVEL)
+set stage $::env(STAGE)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+read_lef $platform/lef/fakeregfile_64x64.lef
+if {$level eq "hunza_prf"} { read_lef build/prf_cluster/prf_cluster.lef }
+read_def build/$level/$stage.def
+
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -resolution 0.05 build/$level/$stage.png
+if {[info exists ::env(DETAIL)]} {
+  gui::set_display_controls "Nets/*" visible true
+  save_image -resolution 0.02 -area $::env(DETAIL) build/$level/${stage}_detail.png
+}

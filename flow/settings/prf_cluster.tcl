@@ -1,0 +1,40 @@
+# outline: fixed height, width from the synthesized area
+set utilization 0.46
+set utilization_tolerance 0.01
+set placed_utilization_max 0.56
+set core_height 198.18
+set width_step 0.432
+
+# macro array: four rows of four, facing pairs around a pin channel
+set macro_master fakeregfile_64x64
+set macro_rows 4
+set macro_columns 4
+set macro_orients {MY R0 MY R0}
+set pin_channel 9.72
+set macro_band 8.72
+set macro_halo 0.54
+set macro_row_chain_pins 1150
+
+# taps
+set tap_distance 25
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_layer M6
+
+# power grid
+set rail_width 0.018
+set strap_pitch 5.4
+set m5_strap_width 0.12
+set m6_strap_width 0.288
+set m6_macro_strap_width 0.16
+set macro_m5_pitch 2.7
+
+# placement
+set place_density 0.62
+
+# scan
+set scan_chains 2
+set scan_chain_max 1350
+set scan_exclude {*u_reset_sync* *sync*stage*}
