@@ -1,0 +1,77 @@
+# implementation flow: synthesis, floorplan, scan, placement and placed timing of each level
+# The tool commands (SYNTH, PNR, VIEW) come from tools/tools.mk.
+
+FLOW_LEVELS := prf_cluster hunza_prf
+FLOW_MODES := func shift capture bist
+RTL_COMMON := rtl/prf_pkg.sv rtl/regfile_64x64.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/reset_sync.sv rtl/sync_cell.sv
+RTL_CLUSTER := $(RTL_COMMON) $(sort $(wildcard rtl/cluster_*.sv)) rtl/prf_cluster.sv
+RTL_TOP := $(RTL_COMMON) $(sort $(wildcard rtl/top_*.sv)) rtl/prf_cluster.sv rtl/hunza_prf.sv
+
+# synthesis
+
+build/prf_cluster/synth.v: $(RTL_CLUSTER) constraints/prf_cluster/func.sdc tools/synth.tcl
+	mkdir -p build/prf_cluster
+	SYNTH_TOP=prf_cluster SYNTH_OUT=build/prf_cluster SYNTH_SDC=constraints/prf_cluster/func.sdc \
+	SYNTH_FILES="$(RTL_CLUSTER)" \
+	$(SYNTH) > build/prf_cluster/synth.log 2>&1
+
+build/hunza_prf/synth.v: $(RTL_TOP) constraints/hunza_prf/func.sdc tools/synth.tcl \
+		build/prf_cluster/prf_cluster_slow.lib
+	mkdir -p build/hunza_prf
+	SYNTH_TOP=hunza_prf SYNTH_OUT=build/hunza_prf SYNTH_SDC=constraints/hunza_prf/func.sdc \
+	SYNTH_FILES="$(RTL_TOP)" \
+	SYNTH_BLACKBOXES=prf_cluster SYNTH_BOX_LIBS=build/prf_cluster/prf_cluster_slow.lib \
+	$(SYNTH) > build/hunza_prf/synth.log 2>&1
+
+# layout stages, each from the database of the one before
+
+FLOW_COMMON := flow/load.tcl flow/settings/%.tcl
+
+build/%/2_floorplan.odb: build/%/synth.v flow/floorplan.tcl flow/taps.tcl flow/%/outline.tcl flow/%/grid.tcl flow/%/pins.tcl \
+		$(FLOW_COMMON) constraints/%/func.sdc
+	LEVEL=$* $(PNR) -log build/$*/2_floorplan.log flow/floorplan.tcl
+
+build/%/3_scan.odb: build/%/2_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
+	LEVEL=$* $(PNR) -log build/$*/3_scan.log flow/scan_swap.tcl
+
+build/%/4_stitch.odb: build/%/3_scan.odb flow/scan_stitch.tcl $(FLOW_COMMON) constraints/%/func.sdc
+	LEVEL=$* $(PNR) -log build/$*/4_stitch.log flow/scan_stitch.tcl
+
+build/%/5_place.odb: build/%/4_stitch.odb flow/place.tcl $(FLOW_COMMON) constraints/%/func.sdc
+	LEVEL=$* $(PNR) -log build/$*/5_place.log flow/place.tcl
+
+build/%/timing_func.rpt build/%/timing_shift.rpt build/%/timing_capture.rpt build/%/timing_bist.rpt &: \
+		build/%/5_place.odb flow/report_timing.tcl $(FLOW_COMMON) $(foreach mode,$(FLOW_MODES),constraints/%/$(mode).sdc)
+	for mode in $(FLOW_MODES); do \
+	  LEVEL=$* MODE=$$mode $(PNR) -log build/$*/timing_$$mode.log flow/report_timing.tcl || exit 1; \
+	done
+
+build/%/5_place.png: build/%/5_place.odb flow/picture.tcl
+	LEVEL=$* STAGE=5_place $(VIEW) flow/picture.tcl
+
+# partition views for the top: abstract and one timing view a corner, each in a session of its own
+build/prf_cluster/prf_cluster.lef build/prf_cluster/prf_cluster_slow.lib &: build/prf_cluster/5_place.odb flow/abstract.tcl \
+		constraints/prf_cluster/func.sdc
+	grep -v set_driving_cell constraints/prf_cluster/func.sdc > build/prf_cluster/abstract.sdc
+	LEVEL=prf_cluster CORNER=slow $(PNR) -log build/prf_cluster/abstract_slow.log flow/abstract.tcl
+
+# targets by name
+
+$(foreach level,$(FLOW_LEVELS),$(eval synth-$(level): build/$(level)/synth.v))
+$(foreach level,$(FLOW_LEVELS),$(eval floorplan-$(level): build/$(level)/2_floorplan.odb))
+$(foreach level,$(FLOW_LEVELS),$(eval scan-$(level): build/$(level)/4_stitch.odb))
+$(foreach level,$(FLOW_LEVELS),$(eval place-$(level): build/$(level)/5_place.odb))
+$(foreach level,$(FLOW_LEVELS),$(eval timing-$(level): build/$(level)/timing_func.rpt))
+$(foreach level,$(FLOW_LEVELS),$(eval picture-$(level): build/$(level)/5_place.png))
+
+abstract-prf_cluster: build/prf_cluster/prf_cluster.lef
+
+check-floorplan-%: build/%/5_place.def
+	python3 flow/check_floorplan.py $* build/$*/5_place.def
+
+ci-flow: place-prf_cluster timing-prf_cluster check-floorplan-prf_cluster
+
+.PHONY: $(foreach stage,synth floorplan scan place timing picture,$(foreach level,$(FLOW_LEVELS),$(stage)-$(level))) \
+	abstract-prf_cluster ci-flow
+
+.SECONDARY:
