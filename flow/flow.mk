@@ -69,9 +69,13 @@ abstract-prf_cluster: build/prf_cluster/prf_cluster.lef
 check-floorplan-%: build/%/5_place.def
 	python3 flow/check_floorplan.py $* build/$*/5_place.def
 
-ci-flow: place-prf_cluster timing-prf_cluster check-floorplan-prf_cluster
+# the check must fail on a floorplan that breaks every rule it holds
+check-floorplan-bad:
+	! python3 flow/check_floorplan.py prf_cluster tests/cases/floorplan_bad.def
+
+ci-flow: place-prf_cluster timing-prf_cluster check-floorplan-prf_cluster check-floorplan-bad
 
 .PHONY: $(foreach stage,synth floorplan scan place timing picture,$(foreach level,$(FLOW_LEVELS),$(stage)-$(level))) \
-	abstract-prf_cluster ci-flow
+	abstract-prf_cluster check-floorplan-bad ci-flow
 
 .SECONDARY:
