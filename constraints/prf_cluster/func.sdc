@@ -63,9 +63,9 @@ set_output_delay {*}$outside -min 0 [get_ports xbar_*_out*]
 # feedthrough from a chain input to its twin output: the timer adds both port delays into a max delay
 set_max_delay [expr {$chain_in + $chain_through + $chain_out}] -from [get_ports xbar_*_in*] -to [get_ports xbar_*_out*]
 
-# memory BIST status changes once, at the end of a run, and is read after it: the top's half period,
-# and 250 ps to reach the top region, where the done bits are combined
-set_output_delay {*}$outside -max 805 [get_ports {mbist_done mbist_fail}]
+# memory BIST status changes once, at the end of a run, and is read after it: the top's 400 ps,
+# and 450 ps for the run across the top to the AND of the done bits and to the port
+set_output_delay {*}$outside -max 850 [get_ports {mbist_done mbist_fail}]
 set_output_delay {*}$outside -min 0 [get_ports {mbist_done mbist_fail}]
 
 # scan ports hold still in this mode: half a period

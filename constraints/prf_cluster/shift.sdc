@@ -29,21 +29,28 @@ set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival test_clk]
 
-# ports that reach the tester: its 4 ns at the top level, plus 30 ps for the port buffer and the strip wire
-set tester 4030
-set tester_inputs [get_ports {iss_* ld_* res_ready rst_n scan_in*} -filter "direction == input"]
-set tester_outputs [get_ports {iss_ready ld_ready res_* scan_out*} -filter "direction == output"]
-set_input_delay {*}$outside -max $tester $tester_inputs
+# ports that the tester drives: its 4 ns against this partition's own group at the top level, plus
+# 30 ps for the port buffer and the strip wire
+set tester_in 4030
+set tester_inputs [get_ports {iss_* ld_* res_ready scan_in*} -filter "direction == input"]
+set_input_delay {*}$outside -max $tester_in $tester_inputs
 set_input_delay {*}$outside -min 0 $tester_inputs
-set_output_delay {*}$outside -max $tester $tester_outputs
+set_output_delay {*}$outside -max $tester_in [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# ports that the tester strobes: 1 ns before group 0's edge at the top level, which leaves group 3,
+# the last, 1.5 ns after its own edge
+set tester_out 8530
+set tester_outputs [get_ports {iss_ready ld_ready res_*} -filter "direction == output"]
+set_output_delay {*}$outside -max $tester_out $tester_outputs
 set_output_delay {*}$outside -min 0 $tester_outputs
 
-# ports that reach the top region and the neighbours
+# ports that face the top region and the neighbours
 # A neighbour in another stagger group clocks 2.5 ns before or after this partition, so a path
 # between them has 2.5 ns at least. Each side takes half of it: 8750 ps outside, 1250 ps inside.
 set neighbour 8750
-set_input_delay {*}$outside -max $neighbour [get_ports {flush xbar_*_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {flush xbar_*_in*}]
+set_input_delay {*}$outside -max $neighbour [get_ports {rst_n flush xbar_*_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n flush xbar_*_in*}]
 set_output_delay {*}$outside -max $neighbour [get_ports {mbist_done mbist_fail xbar_*_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {mbist_done mbist_fail xbar_*_out*}]
 
@@ -51,6 +58,10 @@ set_output_delay {*}$outside -min 0 [get_ports {mbist_done mbist_fail xbar_*_out
 # delays into a max delay
 set chain_through [expr {round(70 * 1.05) + 30}]
 set_max_delay [expr {$neighbour + $chain_through + $neighbour}] -from [get_ports xbar_*_in*] -to [get_ports xbar_*_out*]
+
+# rst_n gates the ready outputs, and flush the result valid, without a register; at the top both ends
+# are timed from group 0, whatever this partition's group, which leaves 7.5 ns between them here
+set_max_delay [expr {$neighbour + 7500 + $tester_out}] -from [get_ports {rst_n flush}] -to $tester_outputs
 
 # cluster_id is a strap tied at the top, settled long before a test starts: two periods bound it
 set_max_delay -ignore_clock_latency [expr {2 * $period}] -from [get_ports cluster_id*]
