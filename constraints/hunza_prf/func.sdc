@@ -1,0 +1,83 @@
+# hunza_prf, functional mode (ps, fF)
+
+# core clock, which the partitions take at their own clk pins
+set period 1111
+create_clock -name core_clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# mode
+# test_mode low selects clk at every clock mux
+set_case_analysis 0 [get_ports test_mode]
+# scan_en low: every scan flop takes its functional input
+set_case_analysis 0 [get_ports scan_en]
+# mbist_en low: the BIST controllers stay idle
+set_case_analysis 0 [get_ports mbist_en]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# decoded operations
+set decode [get_ports dec_* -filter "direction == input"]
+set_input_delay {*}$outside -max 450 $decode
+set_input_delay {*}$outside -min 0 $decode
+
+# renamed operations
+set renamed [get_ports ren_* -filter "direction == output"]
+set_output_delay {*}$outside -max 560 $renamed
+set_output_delay {*}$outside -min 0 $renamed
+set_input_delay {*}$outside -max 500 [get_ports ren_ready]
+set_input_delay {*}$outside -min 0 [get_ports ren_ready]
+
+# issue ports
+set issue [get_ports iss_* -filter "direction == input"]
+set_input_delay {*}$outside -max 500 $issue
+set_input_delay {*}$outside -min 0 $issue
+
+# load returns
+set load [get_ports ld_* -filter "direction == input"]
+set_input_delay {*}$outside -max 610 $load
+set_input_delay {*}$outside -min 0 $load
+
+# result buses
+set result [get_ports res_* -filter "direction == output"]
+set_output_delay {*}$outside -max 500 $result
+set_output_delay {*}$outside -min 0 $result
+set_input_delay {*}$outside -max 500 [get_ports res_ready*]
+set_input_delay {*}$outside -min 0 [get_ports res_ready*]
+
+# retirement
+set retire [get_ports ret_* -filter "direction == input"]
+set_input_delay {*}$outside -max 390 $retire
+set_input_delay {*}$outside -min 0 $retire
+
+# ready outputs come from registers, as the renamed operations do
+set ready [get_ports {dec_ready iss_ready* ld_ready* ret_ready}]
+set_output_delay {*}$outside -max 560 $ready
+set_output_delay {*}$outside -min 0 $ready
+
+# memory BIST status changes once, at the end of a run, and is read after it; 400 ps outside leaves
+# the AND of the eight partitions' done bits its run across the die
+set_output_delay {*}$outside -max 400 [get_ports mbist_* -filter "direction == output"]
+set_output_delay {*}$outside -min 0 [get_ports mbist_* -filter "direction == output"]
+
+# scan ports hold still in this mode: half a period
+set_input_delay {*}$outside -max 555 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 555 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# reset: asserted at any time, so it is bounded rather than clocked; a fall just after an edge
+# must clear every ready output before the next edge, and hold has no meaning for it
+set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,78 @@
+# hunza_prf, scan shift mode (ps, fF)
+
+# test clocks, one for each stagger group: group 0 is the top with partitions 0 and 1, group g
+# partitions 2g and 2g+1; their rising edges are 2.5 ns apart, group 0 first
+set period 10000
+set stagger 2500
+for {set group 0} {$group < 4} {incr group} {
+  set rise [expr {$group * $stagger}]
+  create_clock -name test_clk_g$group -period $period -waveform [list $rise [expr {$rise + $period / 2}]] \
+    [get_ports test_clk_g$group]
+}
+set_clock_uncertainty -setup 30 [get_clocks test_clk_g*]
+set_clock_uncertainty -hold 8 [get_clocks test_clk_g*]
+
+# mode
+# test_mode high selects the test clocks at every clock mux and bypasses the reset synchronizers
+set_case_analysis 1 [get_ports test_mode]
+# scan_en high: every scan flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+# mbist_en low: the BIST controllers stay idle
+set_case_analysis 0 [get_ports mbist_en]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+for {set group 0} {$group < 4} {incr group} {
+  set outside($group) [at_mean_arrival test_clk_g$group]
+}
+
+# scan ports: the tester's 4 ns against the group of each chain; chains 0 to 2 are the top's own,
+# chains 3 + 2c and 4 + 2c those of partition c
+set tester 4000
+foreach port [get_ports {scan_in* scan_out*}] {
+  regexp {\[(\d+)\]} [get_full_name $port] -> chain
+  set group [expr {$chain < 3 ? 0 : ($chain - 3) / 4}]
+  if {[string match scan_in* [get_full_name $port]]} {
+    set_input_delay {*}$outside($group) -max $tester $port
+    set_input_delay {*}$outside($group) -min 0 $port
+  } else {
+    set_output_delay {*}$outside($group) -max $tester $port
+    set_output_delay {*}$outside($group) -min 0 $port
+  }
+}
+
+# functional inputs: the tester's 4 ns against the group that reads them; the bits of cluster c in a
+# per-cluster field belong to partition c, in group c / 2
+set cluster_fields {iss_valid 1 iss_src1 9 iss_src2 9 iss_dst_en 1 iss_dst 6 iss_fn 4 iss_imm 32
+                    iss_use_imm 1 iss_uid 16 ld_valid 1 ld_dst 6 ld_data 64 res_ready 1}
+foreach port [all_inputs] {
+  if {![regexp {^(\w+)\[(\d+)\]$} [get_full_name $port] -> field bit]} continue
+  if {![dict exists $cluster_fields $field]} continue
+  set group [expr {$bit / [dict get $cluster_fields $field] / 2}]
+  set_input_delay {*}$outside($group) -max $tester $port
+  set_input_delay {*}$outside($group) -min 0 $port
+}
+set top_inputs [get_ports {dec_* ren_ready ret_*} -filter "direction == input"]
+set_input_delay {*}$outside(0) -max $tester $top_inputs
+set_input_delay {*}$outside(0) -min 0 $top_inputs
+
+# functional outputs: strobed 1 ns before group 0's edge, after every group's edge and after every
+# path that group 0 starts
+set strobe 1000
+set functional_outputs [get_ports {dec_ready ren_* iss_ready* ld_ready* res_* ret_ready mbist_*} -filter "direction == output"]
+set_output_delay {*}$outside(0) -max $strobe $functional_outputs
+set_output_delay {*}$outside(0) -min 0 $functional_outputs
+
+# the reset acts directly in test mode; it comes 1 ns after group 0's edge, to settle in every
+# partition before group 1's edge
+set_input_delay {*}$outside(0) -max 1000 [get_ports rst_n]
+set_input_delay {*}$outside(0) -min 0 [get_ports rst_n]
