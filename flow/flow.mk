@@ -27,17 +27,17 @@ build/hunza_prf/synth.v: $(RTL_TOP) constraints/hunza_prf/func.sdc tools/synth.t
 
 FLOW_COMMON := flow/load.tcl flow/settings/%.tcl
 
-build/%/2_floorplan.odb: build/%/synth.v flow/floorplan.tcl flow/taps.tcl flow/%/outline.tcl flow/%/grid.tcl flow/%/pins.tcl \
+build/%/2_floorplan.odb build/%/2_floorplan.def: build/%/synth.v flow/floorplan.tcl flow/taps.tcl flow/%/outline.tcl flow/%/grid.tcl flow/%/pins.tcl \
 		$(FLOW_COMMON) constraints/%/func.sdc
 	LEVEL=$* $(PNR) -log build/$*/2_floorplan.log flow/floorplan.tcl
 
-build/%/3_scan.odb: build/%/2_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
+build/%/3_scan.odb build/%/3_scan.def: build/%/2_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
 	LEVEL=$* $(PNR) -log build/$*/3_scan.log flow/scan_swap.tcl
 
-build/%/4_stitch.odb: build/%/3_scan.odb flow/scan_stitch.tcl $(FLOW_COMMON) constraints/%/func.sdc
+build/%/4_stitch.odb build/%/4_stitch.def: build/%/3_scan.odb flow/scan_stitch.tcl $(FLOW_COMMON) constraints/%/func.sdc
 	LEVEL=$* $(PNR) -log build/$*/4_stitch.log flow/scan_stitch.tcl
 
-build/%/5_place.odb: build/%/4_stitch.odb flow/place.tcl $(FLOW_COMMON) constraints/%/func.sdc
+build/%/5_place.odb build/%/5_place.def: build/%/4_stitch.odb flow/place.tcl $(FLOW_COMMON) constraints/%/func.sdc
 	LEVEL=$* $(PNR) -log build/$*/5_place.log flow/place.tcl
 
 build/%/timing_func.rpt build/%/timing_shift.rpt build/%/timing_capture.rpt build/%/timing_bist.rpt &: \

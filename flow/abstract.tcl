@@ -1,0 +1,15 @@
+source flow/load.tcl
+load_stage 5_place
+
+# The view is timed without the ports' driving cells, which would count into every arc. It serves
+# every mode, so the test clock is timed too, through the clock mux that test_mode sets.
+read_sdc $build/abstract.sdc
+create_clock -name test_clk -period 10000 [get_ports test_clk]
+set_clock_groups -asynchronous -group core_clk -group test_clk
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+set_layer_parasitics
+estimate_parasitics -placement
+
+write_abstract_lef -bloat_occupied_layers $build/$level.lef
+write_timing_model -library_name ${level}_$::env(CORNER) $build/${level}_$::env(CORNER).lib

@@ -1,0 +1,63 @@
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid: rails and M5/M6 straps for the top's own cells, M7 over the partitions, M8/M9 mesh
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing 0.16 -pitch $m7_strap_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 2.0 -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 2.0 -pitch $mesh_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# the deck wants 45 nm between V6 cuts, and pdngen's default array puts them 34 nm apart
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# partitions: their M6 supply pins meet the M7 straps
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master -halo $partition_halo
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+# bumps
+# One 50 um array over the die, VDD and VSS alternating as on a checkerboard. Each bump feeds the M9
+# straps of its net under its pad, as points along them, for the sign-off drop analysis.
+set die [[ord::get_db_block] getDieArea]
+set straps [dict create VDD {} VSS {}]
+foreach net_name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        dict lappend straps $net_name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+}
+set sources [open $build/power_sources.toml w]
+set half_pad [expr {$bump_pad / 2}]
+foreach net_name {VDD VSS} {
+  set points {}
+  for {set column 0} {$column * $bump_pitch + $bump_pitch / 2 < [$die xMax] / double($dbu)} {incr column} {
+    for {set row 0} {$row * $bump_pitch + $bump_pitch / 2 < [$die yMax] / double($dbu)} {incr row} {
+      if {(($column + $row) % 2 == 0) != ($net_name eq "VDD")} continue
+      set x [expr {$column * $bump_pitch + $bump_pitch / 2}]
+      set y [expr {$row * $bump_pitch + $bump_pitch / 2}]
+      foreach strap [lsort -unique -real [dict get $straps $net_name]] {
+        if {abs($strap - $x) > $half_pad} continue
+        foreach offset [list -$half_pad 0 $half_pad] {
+          lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
+        }
+      }
+    }
+  }
+  puts $sources "sources.$net_name = \[[join $points {, }]\]"
+  puts "bumps: [llength $points] feed points for $net_name"
+}
+close $sources

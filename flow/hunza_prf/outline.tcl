@@ -1,0 +1,40 @@
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# partitions, found by master and ordered by cluster
+set by_name [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} { dict set by_name [$inst getName] $inst }
+}
+set partitions [lmap name [lsort -dictionary [dict keys $by_name]] { dict get $by_name $name }]
+set partition_cell [[lindex $partitions 0] getMaster]
+set partition_width [expr {[$partition_cell getWidth] / double($dbu)}]
+set partition_height [expr {[$partition_cell getHeight] / double($dbu)}]
+
+# The height is the partition's with the port strip below and a margin above; the width is three
+# times that. Four partitions stand on each side of the top region, which takes what is left.
+set die_height [expr {ceil(($strip_depth + $partition_height + $north_margin) / 0.27) * 0.27}]
+set die_width [expr {round($aspect * $die_height / 0.054) * 0.054}]
+set half [expr {[llength $partitions] / 2}]
+set region_width [expr {$die_width - 2 * $side_margin - [llength $partitions] * $partition_width \
+  - 2 * ($half - 1) * $partition_channel - 2 * $partition_channel}]
+puts [format "outline: %.2f x %.2f um, partitions %.2f x %.2f um, top region %.2f um wide" \
+  $die_width $die_height $partition_width $partition_height $region_width]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# partitions 0 to 3 west of the top region, 4 to 7 east of it, all R0, on the strip
+set x [expr {$side_margin}]
+set y [microns $strip_depth]
+set index 0
+foreach inst $partitions {
+  if {$index == $half} { set x [expr {$x + $region_width + $partition_channel}] }
+  $inst setOrient R0
+  $inst setLocation [microns [expr {round($x / 0.432) * 0.432}]] $y
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + $partition_width + $partition_channel}]
+  incr index
+}

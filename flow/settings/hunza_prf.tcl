@@ -1,0 +1,45 @@
+# outline: a 3:1 die around one row of eight partitions
+set aspect 3.0
+# a multiple of 8.64 um keeps the partitions' pins on the top's tracks (rows, M4, M5 and M6)
+set strip_depth 8.64
+set north_margin 1.08
+set side_margin 2.0
+set partition_channel 4.0
+set partition_master prf_cluster
+set partition_halo 1.0
+
+# utilization of the whole die, partitions included; the partitions hold 46% themselves
+set utilization 0.72
+set utilization_tolerance 0.10
+set placed_utilization_max 0.85
+
+# taps
+set tap_distance 25
+set macro_halo 1.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_layer M7
+
+# power grid: partition straps on M6 meet M7; M8 and M9 carry the mesh from the bumps
+set rail_width 0.018
+set strap_pitch 5.4
+set m5_strap_width 0.12
+set m6_strap_width 0.288
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set mesh_width 1.6
+set mesh_pitch 25.0
+
+# bumps: one 50 um array over the die, VDD and VSS alternating as on a checkerboard
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# placement
+set place_density 0.55
+
+# scan: the top's own chains, in group 0
+set scan_chains 3
+set scan_chain_max 1350
+set scan_exclude {*u_reset_sync* *sync*stage*}
