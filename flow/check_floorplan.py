@@ -52,7 +52,7 @@ def read_def(path):
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
     for entry in section.split(";"):
         match = re.search(r"- (\S+) .*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry, re.S)
-        if match:
+        if match and not re.search(r"\+ USE (POWER|GROUND)", entry):
             name, layer = match.group(1), match.group(2)
             x1, y1, x2, y2, x, y = (int(value) for value in match.groups()[2:])
             design["pins"][name] = (layer, x + x1, y + y1, x + x2, y + y2)
@@ -107,18 +107,19 @@ def main():
                 f"{100 * utilization:.1f}% of {core:.0f} um2, planned {100 * low:.0f}% to {100 * high:.0f}% once scan and repair are in")
 
     # macros: inside the die, orientation by column, no row within the keep-out
-    master = settings["macro_master"]
+    master = settings.get("macro_master") or settings["partition_master"]
     macros = [(x, y, orient) for name, (m, x, y, orient) in design["components"].items() if m == master]
-    expected = int(settings.get("macro_rows", 0)) * int(settings.get("macro_columns", 0))
+    expected = int(settings.get("partitions", 0)) or int(settings["macro_rows"]) * int(settings["macro_columns"])
     check.judge(len(macros) == expected, "macro count", f"{len(macros)} {master}, planned {expected}")
     if macros and master in sizes:
         width, height = (round(value * dbu) for value in sizes[master])
         columns = sorted({x for x, _, _ in macros})
-        planned = [ORIENTS[name] for name in settings["macro_orients"].split()]
+        orients = settings.get("macro_orients") or settings["partition_orient"]
+        planned = [ORIENTS[name] for name in orients.split()]
         wrong = [(x, y, orient) for x, y, orient in macros
                  if orient != planned[columns.index(x) % len(planned)]]
         check.judge(not wrong, "macro orientation",
-                    f"{len(wrong)} of {len(macros)} differ from {settings['macro_orients']} by column")
+                    f"{len(wrong)} of {len(macros)} differ from {orients} by column")
         outside = [m for m in macros if m[0] < x0 or m[1] < y0 or m[0] + width > x1 or m[1] + height > y1]
         check.judge(not outside, "macros inside the core", f"{len(outside)} outside")
         halo = round(float(settings["macro_halo"]) * dbu)
@@ -170,7 +171,7 @@ def main():
     top = settings["top_layer"]
     highest = max((pin[0] for pin in pins.values()), key=layer_number, default="none")
     check.judge(settings["signal_layers"].split("-")[-1] == top and layer_number(highest) <= layer_number(top),
-                "routing layers", f"signals {settings['signal_layers']}, highest pin {highest}, top layer {top}")
+                "routing layers", f"signals {settings['signal_layers']}, highest signal pin {highest}, top layer {top}")
 
     # scan chains: followed from each scan_in through SI and QN, length and level
     nets_of = {}
@@ -207,9 +208,13 @@ def main():
                 break
             length += 1
             net = nets_of.get((following[0], "QN"))
-        crosses = bool(blocks) and length > 0
+        if blocks and length == 0:
+            # a partition's own chain, held to the limit at its level; here it must meet no flop of this level
+            check.judge(True, f"scan chain {name}", f"runs inside {blocks[0]}")
+            continue
+        crosses = bool(blocks)
         check.judge(end is not None and 0 < length <= limit and not crosses, f"scan chain {name}",
-                    f"{length} flops to {end or 'no scan_out'}, at most {limit}")
+                    f"{length} flops to {end or 'no scan_out'}, at most {limit}{', into ' + blocks[0] if crosses else ''}")
 
     print(f"{check.failures} failed")
     return 1 if check.failures else 0

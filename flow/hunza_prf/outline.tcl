@@ -6,8 +6,9 @@ set by_name [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $partition_master} { dict set by_name [$inst getName] $inst }
 }
-set partitions [lmap name [lsort -dictionary [dict keys $by_name]] { dict get $by_name $name }]
-set partition_cell [[lindex $partitions 0] getMaster]
+set partition_insts [lmap name [lsort -dictionary [dict keys $by_name]] { dict get $by_name $name }]
+if {[llength $partition_insts] != $partitions} { error "found [llength $partition_insts] $partition_master, expected $partitions" }
+set partition_cell [[lindex $partition_insts 0] getMaster]
 set partition_width [expr {[$partition_cell getWidth] / double($dbu)}]
 set partition_height [expr {[$partition_cell getHeight] / double($dbu)}]
 
@@ -15,8 +16,8 @@ set partition_height [expr {[$partition_cell getHeight] / double($dbu)}]
 # times that. Four partitions stand on each side of the top region, which takes what is left.
 set die_height [expr {ceil(($strip_depth + $partition_height + $north_margin) / 0.27) * 0.27}]
 set die_width [expr {round($aspect * $die_height / 0.054) * 0.054}]
-set half [expr {[llength $partitions] / 2}]
-set region_width [expr {$die_width - 2 * $side_margin - [llength $partitions] * $partition_width \
+set half [expr {[llength $partition_insts] / 2}]
+set region_width [expr {$die_width - 2 * $side_margin - [llength $partition_insts] * $partition_width \
   - 2 * ($half - 1) * $partition_channel - 2 * $partition_channel}]
 puts [format "outline: %.2f x %.2f um, partitions %.2f x %.2f um, top region %.2f um wide" \
   $die_width $die_height $partition_width $partition_height $region_width]
@@ -30,9 +31,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set x [expr {$side_margin}]
 set y [microns $strip_depth]
 set index 0
-foreach inst $partitions {
+foreach inst $partition_insts {
   if {$index == $half} { set x [expr {$x + $region_width + $partition_channel}] }
-  $inst setOrient R0
+  $inst setOrient $partition_orient
   $inst setLocation [microns [expr {round($x / 0.432) * 0.432}]] $y
   $inst setPlacementStatus FIRM
   set x [expr {$x + $partition_width + $partition_channel}]

@@ -6,6 +6,8 @@ set north_margin 1.08
 set side_margin 2.0
 set partition_channel 4.0
 set partition_master prf_cluster
+set partitions 8
+set partition_orient R0
 set partition_halo 1.0
 
 # utilization of the whole die, partitions included; the partitions hold 46% themselves
