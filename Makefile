@@ -1,0 +1,32 @@
+LEVELS := prf_cluster hunza_prf
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/bench.mk
+
+.DEFAULT_GOAL := all
+
+all: bench $(foreach level,$(LEVELS),timing-$(level) picture-$(level))
+
+# continuous integration, one step a target; scripts/ci.py runs them all
+ci:
+	python3 scripts/ci.py
+
+ci-bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff-ci/$*
+
+ci-early-prf_cluster: build/prf_cluster/5_place.def
+	signoff run signoff/prf_cluster.toml --early build/prf_cluster/5_place.def --out build/signoff-ci/prf_cluster.early
+
+ci-early-hunza_prf: build/hunza_prf/synth.v
+	signoff run signoff/hunza_prf.toml --early build/hunza_prf/synth.v --out build/signoff-ci/hunza_prf.early
+
+ci-floorplan: check-floorplan-prf_cluster
+
+# sign-off of every level, partition first
+signoff: $(foreach level,$(LEVELS),signoff-$(level))
+
+signoff-%:
+	signoff run signoff/$*.toml
+
+.PHONY: all ci signoff $(foreach level,$(LEVELS),ci-bench-$(level) ci-early-$(level) signoff-$(level)) ci-floorplan
