@@ -11,6 +11,7 @@ estimate_parasitics -placement
 set_opt_config -close_reachable 1
 repair_design
 repair_timing -setup
+source flow/threshold_recovery.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -41,6 +41,9 @@ set bump_pad 16.0
 # placement
 set place_density 0.55
 
+# slack that a cell keeps when threshold recovery turns it from SLVT to LVT or from LVT to RVT (ps)
+set threshold_margin 15
+
 # scan: the top's own chains, in group 0
 set scan_chains 3
 set scan_chain_max 1350

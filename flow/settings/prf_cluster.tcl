@@ -34,6 +34,9 @@ set macro_m5_pitch 2.7
 # placement
 set place_density 0.62
 
+# slack that a cell keeps when threshold recovery turns it from SLVT to LVT or from LVT to RVT (ps)
+set threshold_margin 15
+
 # scan
 set scan_chains 2
 set scan_chain_max 1350
