@@ -8,6 +8,14 @@ create_clock -name test_clk -period 10000 [get_ports test_clk]
 set_clock_groups -asynchronous -group core_clk -group test_clk
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
+
+# Beside the synchronizer's flops, rst_n drives only the synchronizer's test-mode bypass, which the
+# partition's shift and capture constraints time. In the view the top's functional bound on rst_n
+# would take the bypass for a functional path, so the view leaves it out.
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports rst_n]] -filter "direction == input"] {
+  set cell [get_cells -of_objects $pin]
+  if {![get_property $cell is_sequential]} { set_disable_timing $cell }
+}
 set_layer_parasitics
 estimate_parasitics -placement
 

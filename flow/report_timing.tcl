@@ -16,3 +16,6 @@ close $out
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout cap slew} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 >> $report
 check_setup -verbose >> $report
+
+# every failing endpoint, one line each
+report_checks -path_delay max -format end -slack_max 0 -group_path_count 100000 >> $report
