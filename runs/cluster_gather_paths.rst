@@ -1,0 +1,81 @@
+Partition paths that miss in the RTL
+====================================
+
+Run ``cluster_final_func`` (commit ``ef2b3c7``, RTL of ``0ce27fe``): the
+placed partition at the slow corner with 5% OCV, the 30 ps uncertainty and
+ideal clocks. Of 314 failing endpoints, 294 are in two paths of the RTL that
+no placement can bring within the chain budget. Their budget is 150 ps of
+raw delay inside the partition at each end of a chain (898 ps outside the
+inputs, 923 ps outside the outputs).
+
+Chain input to the operand registers
+------------------------------------
+
+The gather ORs the east and west chain inputs of all sixteen read ports
+with the bank's own read data, and ``own_select`` (from ``cluster_id``)
+keeps the two ports of this cluster. The chain pins of the sixteen ports
+stand over the whole height of the partition, beside their macro rows, so
+the OR tree to the 128 operand bits and 6 shift-amount bits spans about
+140 um of height and the full width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - end
+     - cells
+     - delay inside (ps)
+     - slack (ps)
+     - endpoints
+   * - ``xbar_w_data_in[962]``
+     - ``u_gather.shift_amount_q[2]``
+     - 8 (NOR2, AND2, INV, AO332, INV, NAND3, BUF, AND2)
+     - 223
+     - -69.5
+     - 6
+   * - ``xbar_w_data_in[962]``
+     - ``u_gather.operand_q[66]``
+     - 7
+     - 206
+     - -65.2
+     - 128
+
+Address chain drive
+-------------------
+
+The own address leaves ``u_issue.east_address`` (and ``west_address``)
+and reaches the chain outputs of every read port, since the ports that it
+drives follow ``cluster_id``. Each register bit fans out to sixteen output
+pins over the whole height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - end
+     - cells
+     - delay (ps)
+     - slack (ps)
+     - endpoints
+   * - ``u_issue.east_address[3]``
+     - ``xbar_e_addr_out[143]``
+     - clock to QN, 3 INV, AO22
+     - 198
+     - -39.8
+     - 160
+
+Suggested changes
+-----------------
+
+Both would meet their budget with one register near each macro row. The
+read takes four cycles against the architectural five, so a register on
+the chain inputs before the gather (the spare cycle, which the
+architecture keeps for exactly this) removes the first path. Four copies
+of the own-address registers, one for each macro row's ports, shorten the
+second.
+
+The other 20 failing endpoints are chain feedthroughs (-8.4 ps, an AO22
+driving the far edge from an input pin that also feeds the read address
+registers) and two read-enable registers (-6.5 ps), which later repair may
+close. Nothing here was routed, and hold is not repaired before the clock
+tree.
