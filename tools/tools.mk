@@ -14,6 +14,6 @@ PNR = $(PIN_CPUS) laypnr -threads $(THREADS) -no_splash -exit
 # pictures: OpenROAD, since the router draws none
 VIEW = QT_QPA_PLATFORM=offscreen $(PIN_CPUS) openroad -no_splash -exit
 
-# simulation and equivalence
+# simulation, and equivalence of a netlist with its RTL (eqcheck, by the script beside this file)
 SIM = poppy
-EQUIV = eqcheck
+EQUIV = $(PIN_CPUS) tools/equiv.sh
