@@ -37,7 +37,7 @@ build/%/3_scan.odb build/%/3_scan.def: build/%/2_floorplan.odb flow/scan_swap.tc
 build/%/4_stitch.odb build/%/4_stitch.def: build/%/3_scan.odb flow/scan_stitch.tcl $(FLOW_COMMON) constraints/%/func.sdc
 	LEVEL=$* $(PNR) -log build/$*/4_stitch.log flow/scan_stitch.tcl
 
-build/%/5_place.odb build/%/5_place.def: build/%/4_stitch.odb flow/place.tcl $(FLOW_COMMON) constraints/%/func.sdc
+build/%/5_place.odb build/%/5_place.def build/%/5_place.v: build/%/4_stitch.odb flow/place.tcl $(FLOW_COMMON) constraints/%/func.sdc
 	LEVEL=$* $(PNR) -log build/$*/5_place.log flow/place.tcl
 
 build/%/timing_func.rpt build/%/timing_shift.rpt build/%/timing_capture.rpt build/%/timing_bist.rpt &: \
@@ -69,6 +69,12 @@ abstract-prf_cluster: build/prf_cluster/prf_cluster.lef
 check-floorplan-%: build/%/5_place.def
 	python3 flow/check_floorplan.py $* build/$*/5_place.def
 
+# the placed partition, scan stitched and repaired, against its RTL in functional mode
+equiv-prf_cluster: build/prf_cluster/5_place.v
+	$(EQUIV) prf_cluster build/prf_cluster/5_place.v "clk test_clk" $(RTL_CLUSTER)
+
+ci-equiv: equiv-prf_cluster
+
 # the check must fail on a floorplan that breaks every rule it holds
 check-floorplan-bad:
 	! python3 flow/check_floorplan.py prf_cluster tests/cases/floorplan_bad.def
@@ -76,6 +82,6 @@ check-floorplan-bad:
 ci-flow: place-prf_cluster timing-prf_cluster check-floorplan-prf_cluster check-floorplan-bad
 
 .PHONY: $(foreach stage,synth floorplan scan place timing picture,$(foreach level,$(FLOW_LEVELS),$(stage)-$(level))) \
-	abstract-prf_cluster check-floorplan-bad ci-flow
+	abstract-prf_cluster check-floorplan-bad ci-flow equiv-prf_cluster ci-equiv
 
 .SECONDARY:

@@ -20,3 +20,4 @@ report_design_area
 report_wns
 report_tns
 save_stage 5_place
+write_verilog $build/5_place.v
