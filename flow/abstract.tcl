@@ -19,5 +19,5 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports rst_n]] -filt
 set_layer_parasitics
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $build/$level.lef
-write_timing_model -library_name ${level}_$::env(CORNER) $build/${level}_$::env(CORNER).lib
+if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $build/$level.lef }
+write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib

@@ -50,10 +50,13 @@ build/%/5_place.png: build/%/5_place.odb flow/picture.tcl
 	LEVEL=$* STAGE=5_place $(VIEW) flow/picture.tcl
 
 # partition views for the top: abstract and one timing view a corner, each in a session of its own
-build/prf_cluster/prf_cluster.lef build/prf_cluster/prf_cluster_slow.lib &: build/prf_cluster/5_place.odb flow/abstract.tcl \
-		constraints/prf_cluster/func.sdc
+CORNERS := slow typical fast
+build/prf_cluster/prf_cluster.lef $(foreach corner,$(CORNERS),build/prf_cluster/prf_cluster_$(corner).lib) &: \
+		build/prf_cluster/5_place.odb flow/abstract.tcl constraints/prf_cluster/func.sdc
 	grep -v set_driving_cell constraints/prf_cluster/func.sdc > build/prf_cluster/abstract.sdc
-	LEVEL=prf_cluster CORNER=slow $(PNR) -log build/prf_cluster/abstract_slow.log flow/abstract.tcl
+	for corner in $(CORNERS); do \
+	  LEVEL=prf_cluster CORNER=$$corner $(PNR) -log build/prf_cluster/abstract_$$corner.log flow/abstract.tcl || exit 1; \
+	done
 
 # targets by name
 

@@ -10,16 +10,18 @@ foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 if {$level eq "hunza_prf"} { read_lef build/prf_cluster/prf_cluster.lef }
 
-# slow corner
+# one corner a session, the slow one unless CORNER names another
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {R L SL} {
-  read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_*.lib.gz]
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
-  read_liberty [glob $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_*.lib.gz]
-  read_liberty [glob $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_*.lib.gz]
-  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_*.lib]
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner_tag}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner_tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner_tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner_tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_220123.lib
 }
 read_liberty $lib_dir/fakeregfile_64x64.lib
-if {$level eq "hunza_prf"} { read_liberty build/prf_cluster/prf_cluster_slow.lib }
+if {$level eq "hunza_prf"} { read_liberty build/prf_cluster/prf_cluster_$corner.lib }
 
 # as in synthesis: no thin x1p and xp cells, no DFFHQx4, no scan flops but those swapped in
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF*_ASAP7*}
