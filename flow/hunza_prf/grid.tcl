@@ -27,9 +27,12 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 
 # bumps
-# One 50 um array over the die, VDD and VSS alternating as on a checkerboard. Each bump feeds the M9
-# straps of its net under its pad, as points along them, for the sign-off drop analysis.
+# Each bump feeds the M9 straps of its net under its pad, as points along them, for the sign-off drop
+# analysis. On a checkerboard, VDD and VSS alternate in one 50 um array; with offset arrays, each net
+# has its own 50 um array and the VSS array sits 25 um off the VDD one in both directions.
 set die [[ord::get_db_block] getDieArea]
+set die_x [expr {[$die xMax] / double($dbu)}]
+set die_y [expr {[$die yMax] / double($dbu)}]
 set straps [dict create VDD {} VSS {}]
 foreach net_name {VDD VSS} {
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
@@ -40,24 +43,39 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+
+set bumps {}
+for {set x [expr {$bump_pitch / 2}]} {$x < $die_x} {set x [expr {$x + $bump_pitch / ($bump_pattern eq "offset" ? 2 : 1)}]} {
+  for {set y [expr {$bump_pitch / 2}]} {$y < $die_y} {set y [expr {$y + $bump_pitch / ($bump_pattern eq "offset" ? 2 : 1)}]} {
+    set column [expr {int(round(($x - $bump_pitch / 2) / ($bump_pitch / ($bump_pattern eq "offset" ? 2 : 1))))}]
+    set row [expr {int(round(($y - $bump_pitch / 2) / ($bump_pitch / ($bump_pattern eq "offset" ? 2 : 1))))}]
+    if {$bump_pattern eq "offset"} {
+      if {$column % 2 != $row % 2} continue
+      set net_name [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
+    } else {
+      set net_name [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    }
+    lappend bumps [list $net_name $x $y]
+  }
+}
+
 set sources [open $build/power_sources.toml w]
 set half_pad [expr {$bump_pad / 2}]
 foreach net_name {VDD VSS} {
   set points {}
-  for {set column 0} {$column * $bump_pitch + $bump_pitch / 2 < [$die xMax] / double($dbu)} {incr column} {
-    for {set row 0} {$row * $bump_pitch + $bump_pitch / 2 < [$die yMax] / double($dbu)} {incr row} {
-      if {(($column + $row) % 2 == 0) != ($net_name eq "VDD")} continue
-      set x [expr {$column * $bump_pitch + $bump_pitch / 2}]
-      set y [expr {$row * $bump_pitch + $bump_pitch / 2}]
-      foreach strap [lsort -unique -real [dict get $straps $net_name]] {
-        if {abs($strap - $x) > $half_pad} continue
-        foreach offset [list -$half_pad 0 $half_pad] {
-          lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
-        }
+  set count 0
+  foreach bump $bumps {
+    lassign $bump bump_net x y
+    if {$bump_net ne $net_name} continue
+    incr count
+    foreach strap [lsort -unique -real [dict get $straps $net_name]] {
+      if {abs($strap - $x) > $half_pad} continue
+      foreach offset [list -$half_pad 0 $half_pad] {
+        lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
       }
     }
   }
   puts $sources "sources.$net_name = \[[join $points {, }]\]"
-  puts "bumps: [llength $points] feed points for $net_name"
+  puts "bumps: $count $net_name bumps ($bump_pattern), [llength $points] feed points"
 }
 close $sources

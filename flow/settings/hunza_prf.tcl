@@ -34,7 +34,9 @@ set m7_strap_pitch 10.8
 set mesh_width 1.6
 set mesh_pitch 25.0
 
-# bumps: one 50 um array over the die, VDD and VSS alternating as on a checkerboard
+# bumps: one 50 um array over the die, VDD and VSS alternating as on a checkerboard; "offset" gives
+# each net its own 50 um array, the two 25 um apart, which doubles the bumps of each net
+set bump_pattern checkerboard
 set bump_pitch 50.0
 set bump_pad 16.0
 
