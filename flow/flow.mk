@@ -50,11 +50,11 @@ build/%/5_place.png: build/%/5_place.odb flow/picture.tcl
 	LEVEL=$* STAGE=5_place $(VIEW) flow/picture.tcl
 
 # partition views for the top: abstract and one timing view a corner, each in a session of its own
-CORNERS := slow typical fast
-build/prf_cluster/prf_cluster.lef $(foreach corner,$(CORNERS),build/prf_cluster/prf_cluster_$(corner).lib) &: \
+VIEW_CORNERS := slow typical fast
+build/prf_cluster/prf_cluster.lef $(foreach corner,$(VIEW_CORNERS),build/prf_cluster/prf_cluster_$(corner).lib) &: \
 		build/prf_cluster/5_place.odb flow/abstract.tcl constraints/prf_cluster/func.sdc
 	grep -v set_driving_cell constraints/prf_cluster/func.sdc > build/prf_cluster/abstract.sdc
-	for corner in $(CORNERS); do \
+	for corner in $(VIEW_CORNERS); do \
 	  LEVEL=prf_cluster CORNER=$$corner $(PNR) -log build/prf_cluster/abstract_$$corner.log flow/abstract.tcl || exit 1; \
 	done
 
