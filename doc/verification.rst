@@ -62,9 +62,13 @@ The bench keeps the schedulers' side of the interface:
 * A filler is an operation without destination whose sources are committed
   registers. Fillers read from a different bank than the port's previous
   read whenever they can.
-* A source with its enable at 0 is issued with a random tag. Its operand is
-  then unused: the function is ``b`` (12) for an unused first source, and
-  the immediate replaces an unused second source.
+* A source with its enable at 0 is issued with the tag of the other source,
+  or of a committed register that has been written, and the operation waits
+  until one exists. Its operand is then unused: the function is ``b`` (12)
+  for an unused first source, and the immediate replaces an unused second
+  source. Only fillers, which have no destination, may read a register that
+  was never written. Their result may then be unknown in a four-state
+  simulation, and its value is not compared.
 * Configuration packets are sent only when no operation is in flight, and
   stand in the lowest slots of their group.
 
@@ -87,8 +91,10 @@ and the expected results of each cluster in issue order. It checks:
        ``ren_uid`` and ``ren_dst_en`` match; ``ren_src1``, ``ren_src2`` and
        ``ren_old`` equal the map after the older slots; ``ren_dst`` was free,
        lies in an enabled bank, at most two a bank, and ``ren_cluster`` is its
-       bank; without destination ``ren_cluster`` is enabled; all outputs hold
-       while ``ren_ready`` is 0
+       bank; a tag freed by a retire transfer at edge t is not seen on
+       ``ren_dst`` before edge t + 4; without destination ``ren_cluster`` is
+       enabled; all outputs hold while ``ren_ready`` is 0; the reserve
+       preference (below)
    * - result
      - the oldest expected result of the cluster: ``res_uid``,
        ``res_dst_en``, ``res_tag`` (``{c, iss_dst}``) and ``res_data``,
@@ -106,12 +112,23 @@ and the expected results of each cluster in issue order. It checks:
        rename map is free
 
 The exact tag and bank that rename picks are not checked, since they are not
-part of the interface.
+part of the interface. The reserve preference is checked only where it is
+certain. A group is judged when the previous group left three or more edges
+before it loaded, so that every head has refilled. A bank is taken to be at
+or under its reserve when the model's free count is (steering can only have
+seen fewer), and well over it when the free count, less the frees of the last
+four edges and a margin of 12 for heads and groups in flight, is above the
+reserve and at least 2. When the banks well over their reserve could take
+two destinations each of the whole group, no destination may go to a bank at
+or under its reserve.
 
 Reset, BIST and control outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the moment ``rst_n`` falls, and at every edge while it is low, no ready
+At power-up ``rst_n`` falls before the first clock edge, so that no register
+runs from its random start without a reset. Every later reset falls at a
+random point of the cycle. From the moment ``rst_n`` falls, and at every
+edge while it is low, no ready
 output may be 1. From the second edge of a reset on, ``ren_valid`` and
 ``res_valid`` are 0. No ready output may be 1 at the first three edges after
 ``rst_n`` rises, and the accesses that stay offered through the reset
@@ -129,8 +146,10 @@ Liveness
 A group waiting in the block must be renamed within 64 edges with
 ``ren_ready`` high once the window is empty, since every register but the 32
 committed ones is then free. Retirement must advance at least once in 400
-edges while operations are in flight. Every run stops with a failure at
-20,000 edges.
+edges while operations are in flight. A cluster whose ``res_ready`` has been
+high for ten edges, with no load return in the last ten edges, no flush in
+the last three and no reset in the last thirteen, must have ``iss_ready``
+high. Every run stops with a failure at 20,000 edges.
 
 Runs
 ----
@@ -148,7 +167,7 @@ Each run is one plusargs entry. All runs use ``+period_ns=1.111``.
        valid, ``ren_ready`` and ``res_ready`` always 1, six retires a cycle;
        all eight ports issue every cycle (replays fill the gaps); measures
        renames, reads and writes a cycle over 1,000 edges after 200 edges of
-       warm-up, and gives the activity for power
+       warm-up, fails below 6, 16 and 8, and gives the activity for power
      - DR1, DR6
    * - ``+test=random +seed=1``
      - random traffic in phases of 250 edges: back-pressure on every ready,
@@ -170,21 +189,25 @@ Each run is one plusargs entry. All runs use ``+period_ns=1.111``.
    * - ``+test=retire_chain +seed=4``
      - groups that mostly write r5 and r6 and read their own destination
        (``addi r5, r5, 1``), retired six at a time and then in random groups
-       with gaps, for 2,500 edges; conservation every edge and the liveness
-       checks show that no register is lost or freed twice
+       with gaps, for 2,500 edges; then, with retirement held, groups sized to
+       what the banks can still give until all 480 free registers are
+       allocated, each renamed within 64 edges; conservation every edge and
+       the fill show that no register is lost or freed twice
      - DR4
    * - ``+test=config +seed=5``
      - after draining, masks of two, zero and two clusters (ignored), three
        clusters, an ignored mask on top, a mask written in a group whose
-       younger slots must still use the old mask, the reserve of 63 on every
-       bank, fixed order, writes to unused addresses and the reset values;
-       each is followed by a full-width group that must be renamed within
-       100 edges
+       younger slots must still use the old mask, the reserve of 63 on banks
+       0 to 3 with traffic under the preference check, the reserve of 63 on
+       every bank, fixed order, writes to unused addresses and the reset
+       values; each is followed by a full-width group that must be renamed
+       within 100 edges
      - DR3
    * - ``+test=reset +seed=6`` with a random start state
-     - random data shifted through every scan chain (1,400 shifts on the
-       staggered test clocks), then eight resets of the minimum length, four
-       edges, at a random phase in mid-traffic: alone, with result queues
+     - after the power-up reset, random data shifted through every scan chain
+       (1,400 shifts on the staggered test clocks, 10 ns period) and a reset;
+       then eight resets of the minimum length, four edges, at a random phase
+       in mid-traffic: alone, with result queues
        held full, with a flush offered, with ``ren_ready`` held low, and a
        flush or other accesses offered in the first cycle after the reset;
        the last two resets are longer
@@ -204,8 +227,8 @@ Each run is one plusargs entry. All runs use ``+period_ns=1.111``.
      - DR15, DR16
 
 The random start state comes from ``+verilator+rand+reset+2`` in Verilator
-and from the simulator's two-state random start on ``prf_cluster`` in
-``make bench-poppy``. A run that misses one of its required cases fails
+and from the simulator's two-state random start of ``hunza_prf`` in
+``make bench-poppy`` (``SIM_RANDOM_START``, set in ``tools/``). A run that misses one of its required cases fails
 with "not covered".
 
 Figures
@@ -243,7 +266,10 @@ Running
 writing one log a run to ``build/bench/``. ``make bench-poppy`` runs four of
 them and a random-start reset run in the four-state simulator (see
 ``tools/``). The variables of ``tb/bench.mk`` hold the run list and the
-files.
+files. ``+trace`` prints every decode, rename, issue and load handshake.
+
+A run that fails on a fault of the design stays in the list and is entered in
+``tb/pending`` with the fault until the design is mended.
 
 Not checked
 -----------
@@ -253,9 +279,12 @@ only what it fixes:
 
 * The latency from decode to rename has a minimum of three edges and no
   maximum. The bench uses the liveness bounds above instead.
-* A freed register "can be allocated again from the second edge after the
-  retire transfer". This is read as a capability, so the bench checks only
-  that a tag is free in the model when it leaves on ``ren_dst``.
+* A freed register "can appear on ``ren_dst`` from edge t + 4". Following
+  the conventions, this is read as sampled at edge t + 4 at the earliest, so
+  the renamed outputs may load it at edge t + 3.
+* An operation without destination goes to an enabled cluster "chosen round
+  robin by group", without a starting cluster or order. Only the enable is
+  checked.
 * Only the first ready output is said to rise at the third edge after
   reset. The bench checks that none rises earlier and that offered accesses
   are taken within twelve edges.
@@ -276,4 +305,5 @@ only what it fixes:
   its new owner writes it.
 * Scan chains exist only in the netlist. In RTL the scan shift only clocks
   the functional registers from the test clocks, and the random start state
-  stands in for scan data.
+  stands in for scan data. The model is not compared from the start of scan
+  to the reset that follows it.
