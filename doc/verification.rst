@@ -114,11 +114,12 @@ and the expected results of each cluster in issue order. It checks:
 The exact tag and bank that rename picks are not checked, since they are not
 part of the interface. The reserve preference is checked only where it is
 certain. A group is judged when the previous group left three or more edges
-before it loaded, so that every head has refilled. A bank is taken to be at
-or under its reserve when the model's free count is (steering can only have
-seen fewer), and well over it when the free count, less the frees of the last
-four edges and a margin of 12 for heads and groups in flight, is above the
-reserve and at least 2. When the banks well over their reserve could take
+before it loaded, so that every head has refilled. A bank counts as at or
+under its reserve when the model's free count is at or under it, because
+steering can only have seen fewer free registers. It counts as well over its
+reserve when the free count, less the frees of the last four edges and a
+margin of 12 for heads and groups in flight, is above the reserve and at
+least 2. When the banks well over their reserve could take
 two destinations each of the whole group, no destination may go to a bank at
 or under its reserve.
 
@@ -128,8 +129,7 @@ Reset, BIST and control outputs
 At power-up ``rst_n`` falls before the first clock edge, so that no register
 runs from its random start without a reset. Every later reset falls at a
 random point of the cycle. From the moment ``rst_n`` falls, and at every
-edge while it is low, no ready
-output may be 1. From the second edge of a reset on, ``ren_valid`` and
+edge while it is low, no ready output may be 1. From the second edge of a reset on, ``ren_valid`` and
 ``res_valid`` are 0. No ready output may be 1 at the first three edges after
 ``rst_n`` rises, and the accesses that stay offered through the reset
 (a decode group, the initial load returns, a filler issue and, in some
@@ -285,6 +285,12 @@ only what it fixes:
 * An operation without destination goes to an enabled cluster "chosen round
   robin by group", without a starting cluster or order. Only the enable is
   checked.
+* How soon a head refills after a group takes its entries is not stated. The
+  reserve check assumes three edges, which the reuse latency of t + 4
+  implies.
+* Steering policies 0 and 1 are written to, but the order of banks that they
+  give is not checked, since the choice of bank is not part of the
+  interface.
 * Only the first ready output is said to rise at the third edge after
   reset. The bench checks that none rises earlier and that offered accesses
   are taken within twelve edges.
