@@ -71,11 +71,11 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=flush +seed=3",
       "+test=retire_chain +seed=4",
       "+test=config +seed=5",
-      "+test=reset +seed=6",
+      "+test=reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=bist +seed=7",
       "+test=bypass +seed=8"
     ],

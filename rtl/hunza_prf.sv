@@ -117,6 +117,7 @@ module hunza_prf
   logic [CLUSTERS-1:0]                            enable;
   logic                                           policy_next;
   logic [CLUSTERS-1:0][INDEX_BITS-1:0]            reserve;
+  logic [CLUSTERS-1:0][INDEX_BITS-1:0]            reserve_applied;
   logic [CLUSTER_BITS-1:0]                        spare_cluster;
 
   logic                                           output_space;
@@ -258,7 +259,7 @@ module hunza_prf
     .freed          (freed),
     .flush_q        (flush_q),
     .committed_next (committed_next),
-    .reserve        (reserve),
+    .reserve        (reserve_applied),
     .lean           (lean)
   );
 
@@ -273,6 +274,7 @@ module hunza_prf
     .enable        (enable),
     .policy_next   (policy_next),
     .reserve       (reserve),
+    .reserve_applied (reserve_applied),
     .spare_cluster (spare_cluster)
   );
 

@@ -14,6 +14,7 @@ module top_config
   output logic [CLUSTERS-1:0]                     enable,
   output logic                                    policy_next,
   output logic [CLUSTERS-1:0][INDEX_BITS-1:0]     reserve,
+  output logic [CLUSTERS-1:0][INDEX_BITS-1:0]     reserve_applied,
   output logic [CLUSTER_BITS-1:0]                 spare_cluster
 );
 
@@ -46,6 +47,9 @@ module top_config
       end
     end
   end
+
+  // the free list judges the next group against the reserve that it will see
+  assign reserve_applied = advance ? reserve_next : reserve;
 
   // cluster for operations without a destination, moved on each group among the enabled ones
   always_comb begin

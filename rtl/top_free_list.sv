@@ -163,7 +163,7 @@ module top_free_list
     end
   end
 
-  // the reserve check may lag by a cycle, since the reserve is only a preference
+  // free count against the reserve
   always_comb begin
     for (int b = 0; b < CLUSTERS; b++) begin
       free_count[b] = (INDEX_BITS + 1)'(head_valid0[b]) + (INDEX_BITS + 1)'(head_valid1[b]);
