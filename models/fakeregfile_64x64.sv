@@ -17,6 +17,8 @@ module fakeregfile_64x64 (
     if (ren_in) begin
       if (wen_in && waddr_in == raddr_in) begin
         rdata_out <= 'x;
+      end else if (fakeregfile_fault::stuck_enable) begin
+        rdata_out <= mem[raddr_in] | (64'd1 << fakeregfile_fault::stuck_bit);
       end else begin
         rdata_out <= mem[raddr_in];
       end

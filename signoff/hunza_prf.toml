@@ -8,7 +8,7 @@ gds = "build/hunza_prf/final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.sv"]
+model = ["models/fakeregfile_fault.sv", "models/fakeregfile_64x64.sv"]
 
 [[mode]]
 name = "func"

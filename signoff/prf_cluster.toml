@@ -8,7 +8,7 @@ gds = "build/prf_cluster/final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.sv"]
+model = ["models/fakeregfile_fault.sv", "models/fakeregfile_64x64.sv"]
 
 [[mode]]
 name = "func"
