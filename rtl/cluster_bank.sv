@@ -68,7 +68,7 @@ module cluster_bank
     logic                  gate_enable;
     logic                  read_clk;
     logic [DATA_BITS-1:0]  read_data_d;
-    logic [DATA_BITS-1:0]  read_data_q;
+    logic [DATA_BITS-1:0]  read_data_n_q;
 
     // read address register (I1), enabled only in the addressed bank
     always_ff @(posedge clk) begin
@@ -124,11 +124,12 @@ module cluster_bank
       .gated_clk   (read_clk)
     );
 
+    // held inverted, so that the flop's inverted output drives the chains without an inverter
     always_ff @(posedge read_clk) begin
-      read_data_q <= read_data_d;
+      read_data_n_q <= ~read_data_d;
     end
 
-    assign read_data[r] = read_data_q;
+    assign read_data[r] = ~read_data_n_q;
   end
 
 endmodule

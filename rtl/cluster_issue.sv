@@ -1,5 +1,8 @@
 module cluster_issue
   import prf_pkg::*;
+#(
+  parameter int ADDRESS_COPIES = CLUSTERS / 2
+)
 (
   input  logic                  clk,
   input  logic                  rst,
@@ -22,8 +25,8 @@ module cluster_issue
   input  logic                  load_full,
   input  logic                  load_new,
 
-  output logic [1:0][XBAR_ADDR_BITS-1:0] east_address,
-  output logic [1:0][XBAR_ADDR_BITS-1:0] west_address,
+  output logic [ADDRESS_COPIES-1:0][1:0][XBAR_ADDR_BITS-1:0] east_address,
+  output logic [ADDRESS_COPIES-1:0][1:0][XBAR_ADDR_BITS-1:0] west_address,
   output logic [1:0][XBAR_ADDR_BITS-1:0] bank_address,
 
   output logic                  execute_valid,
@@ -39,7 +42,6 @@ module cluster_issue
   output logic [3:0]            execute_compare,
   output logic [IMM_BITS-1:0]   gather_imm,
   output logic                  gather_use_imm,
-  output logic                  gather_shift,
   output logic [UID_BITS-1:0]   execute_uid,
   output logic                  write_due,
   output logic                  write_due_next
@@ -58,6 +60,8 @@ module cluster_issue
   logic [CREDIT_BITS-1:0] outstanding_next;
 
   logic [1:0][XBAR_ADDR_BITS-1:0] address_d;
+  logic [ADDRESS_COPIES-1:0][1:0][XBAR_ADDR_BITS-1:0] east_address_n_q;
+  logic [ADDRESS_COPIES-1:0][1:0][XBAR_ADDR_BITS-1:0] west_address_n_q;
   logic [13:0]            control_d;
   logic [13:0]            control_q;
 
@@ -111,16 +115,22 @@ module cluster_issue
   end
 
   // read addresses, zero unless accepted
-  // Each chain and the bank get their own copy of the issue register, to keep its fanout
-  // low on the way to the chain ports.
+  // The bank has its own copy of the issue register, and each chain one copy for every pair of
+  // clusters, whose chain pins lie at the height of one macro row. The chain copies are held
+  // inverted, so that the flops' inverted outputs drive the chain ports without an inverter.
   assign address_d[0] = {accept, iss_src1 & {TAG_BITS{accept}}};
   assign address_d[1] = {accept, iss_src2 & {TAG_BITS{accept}}};
 
   always_ff @(posedge clk) begin
-    east_address <= address_d;
-    west_address <= address_d;
+    for (int copy = 0; copy < ADDRESS_COPIES; copy++) begin
+      east_address_n_q[copy] <= ~address_d;
+      west_address_n_q[copy] <= ~address_d;
+    end
     bank_address <= address_d;
   end
+
+  assign east_address = ~east_address_n_q;
+  assign west_address = ~west_address_n_q;
 
   // operation fields
   always_ff @(posedge clk) begin
@@ -172,7 +182,6 @@ module cluster_issue
   // the immediate goes into the operand register (I4)
   assign gather_imm = stage_imm[STAGES-2];
   assign gather_use_imm = stage_use_imm[STAGES-2];
-  assign gather_shift = (stage_fn[STAGES-2] == FN_SLL) | (stage_fn[STAGES-2] == FN_SRL) | (stage_fn[STAGES-2] == FN_SRA);
 
   // execute stage (I4)
   assign execute_valid = stage_valid[STAGES-1];

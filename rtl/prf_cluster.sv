@@ -55,6 +55,9 @@ module prf_cluster
   output logic                            mbist_fail
 );
 
+  // read address copies for the chains, one for each macro row
+  localparam int ADDRESS_COPIES = CLUSTERS / 2;
+
   logic                                  core_clk;
   logic                                  rst_n_sync;
   logic                                  rst;
@@ -63,8 +66,8 @@ module prf_cluster
   logic [CLUSTERS-1:0]                   east_select;
   logic [CLUSTERS-1:0]                   west_select;
 
-  logic [1:0][XBAR_ADDR_BITS-1:0]        east_address;
-  logic [1:0][XBAR_ADDR_BITS-1:0]        west_address;
+  logic [ADDRESS_COPIES-1:0][1:0][XBAR_ADDR_BITS-1:0] east_address;
+  logic [ADDRESS_COPIES-1:0][1:0][XBAR_ADDR_BITS-1:0] west_address;
   logic [1:0][XBAR_ADDR_BITS-1:0]        bank_address;
   logic                                  execute_valid;
   logic                                  execute_dst_en;
@@ -79,7 +82,6 @@ module prf_cluster
   logic [3:0]                            execute_compare;
   logic [IMM_BITS-1:0]                   gather_imm;
   logic                                  gather_use_imm;
-  logic                                  gather_shift;
   logic [5:0]                            shift_amount;
   logic [UID_BITS-1:0]                   execute_uid;
   logic                                  write_due;
@@ -133,7 +135,9 @@ module prf_cluster
   end
 
   // issue
-  cluster_issue u_issue (
+  cluster_issue #(
+    .ADDRESS_COPIES (ADDRESS_COPIES)
+  ) u_issue (
     .clk             (core_clk),
     .rst             (rst),
     .rst_n_sync      (rst_n_sync),
@@ -168,14 +172,15 @@ module prf_cluster
     .execute_compare          (execute_compare),
     .gather_imm      (gather_imm),
     .gather_use_imm  (gather_use_imm),
-    .gather_shift    (gather_shift),
     .execute_uid     (execute_uid),
     .write_due       (write_due),
     .write_due_next  (write_due_next)
   );
 
   // address chains
-  cluster_address_chain u_address_chain (
+  cluster_address_chain #(
+    .ADDRESS_COPIES (ADDRESS_COPIES)
+  ) u_address_chain (
     .own_select   (own_select),
     .west_select  (west_select),
     .east_address (east_address),
@@ -220,7 +225,6 @@ module prf_cluster
     .own_select (own_select),
     .imm        (gather_imm),
     .use_imm    (gather_use_imm),
-    .shift      (gather_shift),
     .read_data  (read_data),
     .east_in    (xbar_e_data_in),
     .west_in    (xbar_w_data_in),
