@@ -122,7 +122,8 @@ are kept with the run records.
      - The partition had one chain, but its named registers alone exceed the
        specification's 1,500 flops a chain.
      - minor
-     - The partition has two chains, fixed before hardening.
+     - The partition has at least two chains, fixed before hardening (three,
+       after the first synthesis kept 2,746 flip-flops).
      - the floorplan check script (chains), the scan shift simulation
    * - DR15
      - A read data register gated by its own read enable keeps old data. A port

@@ -41,22 +41,22 @@ never shifts on one edge. The top joins group 0.
    * - 0
      - ``test_clk_g0``
      - top, partitions 0 and 1
-     - 0 to 2 (top), 3 to 6
+     - 0 to 2 (top), 3 to 8
    * - 1
      - ``test_clk_g1``
      - partitions 2 and 3
-     - 7 to 10
+     - 9 to 14
    * - 2
      - ``test_clk_g2``
      - partitions 4 and 5
-     - 11 to 14
+     - 15 to 20
    * - 3
      - ``test_clk_g3``
      - partitions 6 and 7
-     - 15 to 18
+     - 21 to 26
 
 Bits 0 to 2 of ``scan_in`` and ``scan_out`` are the top's three chains.
-Partition c owns bits 3 + 2c and 4 + 2c. Each chain stays inside its level,
+Partition c owns bits 3 + 3c to 5 + 3c. Each chain stays inside its level,
 so no chain crosses a group.
 
 The tester pulses the groups in order 0, 1, 2, 3, with rising edges 2.5 ns

@@ -220,9 +220,9 @@ Top-level ports
      - in
      - test mode and scan shift enable
    * - ``scan_in``, ``scan_out``
-     - 19, 19
+     - 27, 27
      - in, out
-     - chains 0 to 2 in the top, chains 3 + 2c and 4 + 2c in partition c
+     - chains 0 to 2 in the top, chains 3 + 3c to 5 + 3c in partition c
    * - ``mbist_en``
      - 1
      - in
@@ -624,9 +624,9 @@ and ``res_`` without the cluster index), and:
      - in
      - test controls
    * - ``scan_in``, ``scan_out``
-     - 2, 2
+     - 3, 3
      - in, out
-     - two scan chains
+     - three scan chains
    * - ``mbist_en``, ``mbist_done``, ``mbist_fail``
      - 1, 1, 1
      - in, out, out

@@ -336,8 +336,10 @@ clock ports and the numbering of the scan ports are given in Hunza-PRF
 integration notes, Test clocks and scan.
 
 The partition's named registers alone come to at least 1,610 flops, which is
-more than one chain can take. The partition has two chains (``scan_in[1:0]``,
-``scan_out[1:0]``), which hold up to 2,700 flops.
+more than one chain can take. The first synthesis kept 2,746 flip-flops,
+1,373 a chain with two chains, over the 1,350 planned. The partition
+therefore has three chains (``scan_in[2:0]``, ``scan_out[2:0]``), which hold
+up to 4,050 flops.
 
 The top's named registers are tallied below. They come to about 2,540 flops
 before the retire input, steering and control registers, which is 94% of

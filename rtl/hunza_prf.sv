@@ -367,8 +367,8 @@ module hunza_prf
       .xbar_w_data_out (west_data[c]),
       .test_mode       (test_mode),
       .scan_en         (scan_en),
-      .scan_in         (scan_in[TOP_SCAN_CHAINS + 2*c +: CLUSTER_SCAN_CHAINS]),
-      .scan_out        (scan_out[TOP_SCAN_CHAINS + 2*c +: CLUSTER_SCAN_CHAINS]),
+      .scan_in         (scan_in[TOP_SCAN_CHAINS + CLUSTER_SCAN_CHAINS * c +: CLUSTER_SCAN_CHAINS]),
+      .scan_out        (scan_out[TOP_SCAN_CHAINS + CLUSTER_SCAN_CHAINS * c +: CLUSTER_SCAN_CHAINS]),
       .mbist_en        (mbist_en),
       .mbist_done      (cluster_bist_done[c]),
       .mbist_fail      (mbist_fail[c])

@@ -29,7 +29,7 @@ package prf_pkg;
   localparam int RESULT_QUEUE_DEPTH = 8;
 
   // scan chains
-  localparam int CLUSTER_SCAN_CHAINS = 2;
+  localparam int CLUSTER_SCAN_CHAINS = 3;
   localparam int TOP_SCAN_CHAINS = 3;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + CLUSTERS * CLUSTER_SCAN_CHAINS;
 

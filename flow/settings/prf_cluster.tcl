@@ -38,6 +38,6 @@ set place_density 0.62
 set threshold_margin 15
 
 # scan
-set scan_chains 2
+set scan_chains 3
 set scan_chain_max 1350
 set scan_exclude {*u_reset_sync* *sync*stage*}
