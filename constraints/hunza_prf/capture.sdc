@@ -20,6 +20,30 @@ set_case_analysis 0 [get_ports scan_en]
 # mbist_en low: the BIST controllers stay idle
 set_case_analysis 0 [get_ports mbist_en]
 
+# clk is held low while the tester clocks the test; the partitions' views, which cannot see their
+# clock muxes, would otherwise time their registers against an unclocked pin
+set_case_analysis 0 [get_ports clk]
+
+# constant chain bits and tags
+# No bank lies west of cluster 0 or east of cluster 7, so the east data chain never carries cluster 0's
+# two ports and the west data chain never cluster 7's; and bits 8 to 6 of each partition's res_tag are
+# its cluster_id, tied here. The partitions' views cannot see these constants, so they are named.
+set idle_chains {}
+set tags {}
+foreach partition [get_cells -filter "ref_name == prf_cluster" *] {
+  regexp {\[(\d+)\]} [get_full_name $partition] -> cluster
+  foreach pin [get_pins -of_objects $partition] {
+    set name [get_property $pin lib_pin_name]
+    if {[regexp {^xbar_e_data_in\[(\d+)\]$} $name -> bit] && $bit < 128} { lappend idle_chains $pin }
+    if {[regexp {^xbar_w_data_in\[(\d+)\]$} $name -> bit] && $bit >= 896} { lappend idle_chains $pin }
+    if {[regexp {^res_tag\[([678])\]$} $name -> bit]} { dict lappend tags [expr {($cluster >> ($bit - 6)) & 1}] $pin }
+  }
+}
+# zero on the chain bits that no bank drives
+set_case_analysis 0 $idle_chains
+# each partition's cluster_id on its tag bits
+dict for {value pins} $tags { set_case_analysis $value $pins }
+
 # derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -35,12 +59,33 @@ for {set group 0} {$group < 4} {incr group} {
   set outside($group) [at_mean_arrival test_clk_g$group]
 }
 
-# scan ports: the tester's 4 ns against the group of each chain; chains 0 to 2 are the top's own,
-# chains 3 + 2c and 4 + 2c those of partition c
+# scan ports: the tester's 4 ns against the group of each chain; a chain that runs through
+# partition c is in group c / 2, one of the top's own in group 0
+proc chain_partition {port} {
+  set nets [get_nets -of_objects $port]
+  set direction [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
+  for {set hop 0} {$hop < 32 && [llength $nets]} {incr hop} {
+    set following {}
+    foreach pin [get_pins -of_objects $nets -filter "direction == $direction"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {$master eq "prf_cluster"} { return $cell }
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        set across [expr {$direction eq "input" ? "output" : "input"}]
+        lappend following {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == $across"]]
+      }
+    }
+    set nets $following
+  }
+  return ""
+}
 set tester 4000
 foreach port [get_ports {scan_in* scan_out*}] {
-  regexp {\[(\d+)\]} [get_full_name $port] -> chain
-  set group [expr {$chain < 3 ? 0 : ($chain - 3) / 4}]
+  set group 0
+  set partition [chain_partition $port]
+  if {$partition ne "" && [regexp {\[(\d+)\]} [get_full_name $partition] -> cluster]} {
+    set group [expr {$cluster / 2}]
+  }
   if {[string match scan_in* [get_full_name $port]]} {
     set_input_delay {*}$outside($group) -max $tester $port
     set_input_delay {*}$outside($group) -min 0 $port
