@@ -1,7 +1,7 @@
 Partition paths that miss in the RTL
 ====================================
 
-Run ``cluster_final_func`` (commit ``ef2b3c7``, RTL of ``0ce27fe``): the
+Run ``cluster_rtl0ce_func`` (commit ``ef2b3c7``, RTL of ``0ce27fe``): the
 placed partition at the slow corner with 5% OCV, the 30 ps uncertainty and
 ideal clocks. Of 314 failing endpoints, 294 are in two paths of the RTL that
 no placement can bring within the chain budget. Their budget is 150 ps of
@@ -79,3 +79,41 @@ driving the far edge from an input pin that also feeds the read address
 registers) and two read-enable registers (-6.5 ps), which later repair may
 close. Nothing here was routed, and hold is not repaired before the clock
 tree.
+
+After the RTL change
+--------------------
+
+The RTL of ``1b018e3`` and ``d58dbaa`` takes each chain input through one
+select gate and a tree of two-input gates to operand registers that hold
+the complement, holds the read data and address copies inverted so that a
+flop drives each chain output through one AND-OR, and keeps one address
+copy for each macro row's pair of clusters. Run ``cluster_final_func``
+(commit ``578c8c4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - before (ps)
+     - after (ps)
+     - endpoints after
+   * - chain input to ``u_gather.operand_n_q``
+     - -65.2
+     - -26.7
+     - 123
+   * - chain input to ``u_gather.shift_amount_n_q``
+     - -69.5
+     - -17.7
+     - 6
+   * - address register to ``xbar_*_addr_out``
+     - -39.8
+     - -12.0
+     - 225
+   * - feedthroughs
+     - -8.4
+     - -6.3
+     - 5
+
+The worst is now ``xbar_e_data_in[962]`` to ``u_gather.operand_n_q[66]``
+through seven cells (OAI21, BUF, NAND2, NOR2, BUF, NAND2, NOR2), 172 ps from
+the pin against 150 ps, with the input pin's two loads 10 fF apart.

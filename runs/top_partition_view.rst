@@ -33,11 +33,11 @@ about -10 ps (the recovery of the synchronizer).
    * - ``top_place_03``
      - -141.5
      - -757
-   * - ``top_final_func``
+   * - ``top_rtl0ce_func``
      - -12.4
      - -45
 
-The remaining -12.4 ps are six bits of the free vector's allocate-and-clear
+The remaining -12.4 ps were six bits of the free vector's allocate-and-clear
 loop, which is one cycle by architecture. Flat timing of the top with the
 partitions' netlists is not run yet, so paths inside the partitions rest on
 the view, which is an estimate from a placement without a clock tree.
