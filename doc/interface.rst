@@ -276,7 +276,7 @@ group can be accepted at every edge while renamed groups leave at every edge.
 Each valid slot is an operation (``dec_cfg`` = 0) or a configuration packet
 (``dec_cfg`` = 1). An operation has an optional destination and up to two
 sources. A source with its enable at 0 is not looked up, and its renamed tag
-is undefined.
+is 0.
 
 Renamed interface
 -----------------
@@ -301,13 +301,13 @@ For each valid slot j:
    * - ``ren_dst_en``
      - ``dec_dst_en`` of slot j
    * - ``ren_dst``
-     - with ``ren_dst_en``: a tag that was free, now allocated to ``dec_dst``
+     - with ``ren_dst_en``: a tag that was free, now allocated to ``dec_dst``; without: 0
    * - ``ren_cluster``
      - with ``ren_dst_en``: the bank of ``ren_dst``; without: an enabled cluster, chosen round robin by group
    * - ``ren_old``
-     - with ``ren_dst_en``: the tag that ``dec_dst`` mapped to before this slot
+     - with ``ren_dst_en``: the tag that ``dec_dst`` mapped to before this slot; without: 0
    * - ``ren_src1``, ``ren_src2``
-     - with the source's enable: the tag that the source mapped to before this slot
+     - with the source's enable: the tag that the source mapped to before this slot; without: 0
 
 "Before this slot" means after every older slot of the same group and every
 older group. Within a group, a source or an old destination that names the
