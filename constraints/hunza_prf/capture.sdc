@@ -62,7 +62,7 @@ for {set group 0} {$group < 4} {incr group} {
 # scan ports: the tester's 4 ns against the group of each chain; a chain that runs through
 # partition c is in group c / 2, one of the top's own in group 0
 proc chain_partition {port} {
-  set nets [get_nets -of_objects $port]
+  set nets [get_nets -quiet [get_full_name $port]]
   set direction [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
   for {set hop 0} {$hop < 32 && [llength $nets]} {incr hop} {
     set following {}
