@@ -12,13 +12,16 @@ all: bench $(foreach level,$(LEVELS),timing-$(level) picture-$(level))
 ci:
 	python3 scripts/ci.py
 
-ci-bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff-ci/$*
+define ci_bench_rule
+ci-bench-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench,mutants --out build/signoff-ci/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_bench_rule,$(level))))
 
 ci-early-prf_cluster: build/prf_cluster/5_place.def
 	signoff run signoff/prf_cluster.toml --early build/prf_cluster/5_place.def --out build/signoff-ci/prf_cluster.early
 
-ci-early-hunza_prf: build/hunza_prf/synth.v
+ci-early-hunza_prf: build/hunza_prf/synth.v build/prf_cluster/prf_cluster.lef
 	signoff run signoff/hunza_prf.toml --early build/hunza_prf/synth.v --out build/signoff-ci/hunza_prf.early
 
 ci-floorplan: check-floorplan-prf_cluster
@@ -26,7 +29,10 @@ ci-floorplan: check-floorplan-prf_cluster
 # sign-off of every level, partition first
 signoff: $(foreach level,$(LEVELS),signoff-$(level))
 
-signoff-%:
-	signoff run signoff/$*.toml
+define signoff_rule
+signoff-$(1):
+	signoff run signoff/$(1).toml
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_rule,$(level))))
 
 .PHONY: all ci signoff $(foreach level,$(LEVELS),ci-bench-$(level) ci-early-$(level) signoff-$(level)) ci-floorplan

@@ -31,3 +31,41 @@ sdc = ["constraints/hunza_prf/bist.sdc"]
 name = ["ren_ready", "res_ready"]
 modes = ["func", "bist"]
 input_ns = [0.0, 0.50]
+
+# ports that the locked limits leave open
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["dec_ready", "iss_ready", "ld_ready", "ret_ready"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["mbist_*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["dec_*", "iss_*", "ld_*", "res_*", "ren_*", "ret_*", "mbist_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 1.0]
+
+[[macro]]
+name = "prf_cluster"
+lef = "build/prf_cluster/prf_cluster.lef"
+lib = { slow = "build/prf_cluster/prf_cluster_slow.lib", typical = "build/prf_cluster/prf_cluster_typical.lib", fast = "build/prf_cluster/prf_cluster_fast.lib" }
