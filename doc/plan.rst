@@ -55,7 +55,7 @@ instance parameter. A partition learns its own index from the strap input
      - 8
      - entries in each cluster's result queue
    * - ``CLUSTER_SCAN_CHAINS``
-     - 2
+     - 3
      - scan chains in a partition
    * - ``TOP_SCAN_CHAINS``
      - 3
@@ -395,8 +395,11 @@ Partition size
 ~~~~~~~~~~~~~~
 
 The partition is sized at 46% utilization, macros included. The first cut
-uses about 2,300 um2 of cells for 19,000 instances. The final size is set from
-the synthesized cell area at RTL freeze.
+used about 2,300 um2 of cells for 19,000 instances. The first synthesis at full
+size (run ``cluster_final_func`` in runs/) gave 15,128 cells, 14,865 of them
+logic cells, in 1,993 um2. That gives (16 x 234.08 + 1,993) / 0.46 =
+12,475 um2, which the floorplan takes as 63.07 x 198.18 um at a fixed height.
+The final size is set from the synthesized cell area at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +445,10 @@ Die outline
      - about 640 um
      - about 213 um
 
-The die outline follows the partition size and is fixed at RTL freeze.
+The die outline follows the partition size and is fixed at RTL freeze. The
+first placed top (run ``top_final_func``) is 623.70 x 207.90 um, a 3:1
+rectangle, with a top region 83 um wide, because the top's own logic came to
+29,603 cells against the 17,000 first estimated (see Size below).
 
 Partition layout
 ~~~~~~~~~~~~~~~~
@@ -588,6 +594,40 @@ Budgets
 
 The port budgets are listed in Hunza-PRF interface, Port timing.
 
+Size
+~~~~
+
+The first synthesis at full size set ``CLUSTERS`` at 8, which keeps the 128
+macros of the specification. The top's own logic is larger than estimated.
+The retirement side alone takes about 10,800 cells, because two six-tag
+decodes into 512 bits (the freed set and the retired clear of the committed
+free vector) cost about 3,500 cells each, and the 18 read ports of the rename
+map take about 4,400. Both are inside the planned size of 34,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - logic cells
+     - flip-flops
+     - run
+   * - ``prf_cluster``
+     - 15,128
+     - 14,865
+     - 2,746
+     - ``cluster_final_func``
+   * - ``hunza_prf``
+     - 29,603
+     - 29,565
+     - about 3,300
+     - ``top_final_func``
+   * - whole design
+     - about 150,600
+     -
+     -
+     - eight partitions and the top
+
 Chain path
 ~~~~~~~~~~
 
@@ -622,6 +662,12 @@ meets its own terms, and the flat timing script checks the whole path.
    * - clock period
      - 1,111
 
-The path keeps about 220 ps of margin at the slow corner. The data chain
+The path keeps about 220 ps of margin at the slow corner. Each partition's
+constraints turn its terms into port delays: a term, with 5% OCV and the
+30 ps uncertainty added (and 25 ps of setup at the capturing end), is the
+part of the period inside the partition, and the rest is the port delay. A
+chain input therefore has 1,111 - 213 = 898 ps outside, a chain output
+1,111 - 188 = 923 ps, and a feedthrough is bounded by 898 + 104 + 923 ps,
+because the timer counts both port delays into a maximum delay. The data chain
 starts at the read data registers and ends at the operand registers, so no
 macro lies on it, and its figures do not rest on the macro Liberty.
