@@ -116,7 +116,6 @@ module hunza_prf
   logic [WIDTH-1:0][UID_BITS-1:0]                 cfg_data;
   logic [CLUSTERS-1:0]                            enable;
   logic                                           policy_next;
-  logic [CLUSTERS-1:0][INDEX_BITS-1:0]            reserve;
   logic [CLUSTERS-1:0][INDEX_BITS-1:0]            reserve_applied;
   logic [CLUSTER_BITS-1:0]                        spare_cluster;
 
@@ -273,7 +272,6 @@ module hunza_prf
     .cfg_data      (cfg_data),
     .enable        (enable),
     .policy_next   (policy_next),
-    .reserve       (reserve),
     .reserve_applied (reserve_applied),
     .spare_cluster (spare_cluster)
   );

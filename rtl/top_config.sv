@@ -13,12 +13,12 @@ module top_config
   // settings
   output logic [CLUSTERS-1:0]                     enable,
   output logic                                    policy_next,
-  output logic [CLUSTERS-1:0][INDEX_BITS-1:0]     reserve,
   output logic [CLUSTERS-1:0][INDEX_BITS-1:0]     reserve_applied,
   output logic [CLUSTER_BITS-1:0]                 spare_cluster
 );
 
   logic [CLUSTERS-1:0]                            enable_next;
+  logic [CLUSTERS-1:0][INDEX_BITS-1:0]            reserve;
   logic [CLUSTERS-1:0][INDEX_BITS-1:0]            reserve_next;
   logic [CLUSTER_BITS-1:0]                        spare_next;
   logic                                           policy;
