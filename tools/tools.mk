@@ -17,3 +17,6 @@ VIEW = QT_QPA_PLATFORM=offscreen $(PIN_CPUS) openroad -no_splash -exit
 # simulation, and equivalence of a netlist with its RTL (eqcheck, by the script beside this file)
 SIM = poppy
 EQUIV = $(PIN_CPUS) tools/equiv.sh
+
+# four-state simulation from a random start state of the top and its partitions
+SIM_RANDOM_START = --two-state=random:9 --two-state-module hunza_prf
