@@ -42,7 +42,10 @@ Inputs change a quarter period after the rising edge. ``ren_ready`` and
 sampled just before the next rising edge. A transfer is counted at the edge
 where both valid and ready were 1 before it. Stimulus comes from the bench's
 own generator, seeded by ``+seed``, so that every simulator sees the same
-run.
+run. Each draw is a statement of its own. A draw is never placed in an
+argument list, whose order of evaluation differs between simulators, in bits
+that a cast discards, or in one arm of a wide conditional assignment, which
+Verilator evaluates in full unless coverage counters split the branches.
 
 Scheduling rules
 ~~~~~~~~~~~~~~~~
@@ -146,7 +149,8 @@ Liveness
 A group waiting in the block must be renamed within 64 edges with
 ``ren_ready`` high once the window is empty, since every register but the 32
 committed ones is then free. Retirement must advance at least once in 400
-edges while operations are in flight. A cluster whose ``res_ready`` has been
+edges while operations are in flight, except while the bench holds it to
+fill the register file. A cluster whose ``res_ready`` has been
 high for ten edges, with no load return in the last ten edges, no flush in
 the last three and no reset in the last thirteen, must have ``iss_ready``
 high. Every run stops with a failure at 20,000 edges.
@@ -262,8 +266,8 @@ and end of its measuring window in nanoseconds for the power analysis.
 Running
 -------
 
-``make bench`` builds the testbench in Verilator and runs every entry,
-writing one log a run to ``build/bench/``. ``make bench-poppy`` runs four of
+``make bench`` builds the testbench in Verilator at 1ns/1ps, as the sign-off
+builds do, and runs every entry, writing one log a run to ``build/bench/``. ``make bench-poppy`` runs four of
 them and a random-start reset run in the four-state simulator (see
 ``tools/``). The variables of ``tb/bench.mk`` hold the run list and the
 files. ``+trace`` prints every decode, rename, issue and load handshake.
