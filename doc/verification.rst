@@ -92,7 +92,9 @@ and the expected results of each cluster in issue order. It checks:
      - it is the oldest accepted group with an operation, at least three edges
        after its acceptance; ``ren_valid`` matches the operation slots;
        ``ren_uid`` and ``ren_dst_en`` match; ``ren_src1``, ``ren_src2`` and
-       ``ren_old`` equal the map after the older slots; ``ren_dst`` was free,
+       ``ren_old`` equal the map after the older slots; a disabled source
+       gives 0, and ``ren_dst`` and ``ren_old`` are 0 without a destination;
+       ``ren_dst`` was free,
        lies in an enabled bank, at most two a bank, and ``ren_cluster`` is its
        bank; a tag freed by a retire transfer at edge t is not seen on
        ``ren_dst`` before edge t + 4; without destination ``ren_cluster`` is
@@ -126,6 +128,13 @@ least 2. When the banks well over their reserve could take
 two destinations each of the whole group, no destination may go to a bank at
 or under its reserve.
 
+The config run also checks the rule at its boundary, where the model's count
+is exact. With retirement held and every other bank at reserve 0, one bank
+gets a reserve 1 to 3 below its free count, and single destinations are
+renamed one at a time, each after the previous one has left. Nothing is
+freed, so the model counts exactly what steering counts, and the bank must
+stop at its reserve.
+
 Reset, BIST and control outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -141,7 +150,9 @@ reset ``ret_ready`` is 1, and no control output (``dec_ready``, ``iss_ready``,
 ``ld_ready``, ``ret_ready``, ``ren_valid``, ``res_valid``, ``mbist_done``,
 ``mbist_fail``) may be unknown. While ``mbist_en`` is 1, every ready output
 and every valid output is 0 although the bench offers random transfers on
-every input.
+every input. Outside BIST ``mbist_done`` and ``mbist_fail`` are 0. After
+``mbist_en`` falls they are checked from the second edge on, since both are
+registers that clear at the first edge.
 
 Liveness
 ~~~~~~~~
@@ -205,8 +216,12 @@ Each run is one plusargs entry. All runs use ``+period_ns=1.111``.
        0 to 3 with traffic under the preference check, the reserve of 63 on
        every bank, fixed order, writes to unused addresses and the reset
        values; each is followed by a full-width group that must be renamed
-       within 100 edges
-     - DR3
+       within 100 edges; then 24 steps of a random mask of three or more
+       clusters, random banks at reserve 63 and a random policy under groups
+       of six destinations, so that the steering sees holes in every tier;
+       then every bank brought to its reserve (above) three times; then the
+       register file fill of the retire_chain run
+     - DR3, DR4
    * - ``+test=reset +seed=6`` with a random start state
      - after the power-up reset, random data shifted through every scan chain
        (1,400 shifts on the staggered test clocks, 10 ns period) and a reset;
@@ -218,8 +233,11 @@ Each run is one plusargs entry. All runs use ``+period_ns=1.111``.
      - DR2, DR11, DR15
    * - ``+test=bist +seed=7``
      - traffic, drain, BIST with random offers on every input, ``mbist_done``
-       within 40,000 edges and held, ``mbist_fail`` at 0, then a reset and
-       traffic again
+       within 40,000 edges and held, ``mbist_fail`` at 0, status at 0 once
+       ``mbist_en`` has fallen, then a reset and traffic again; a second pass
+       with a stuck-at-one read bit in every macro
+       (``models/fakeregfile_fault.sv``) must set every bit of
+       ``mbist_fail``
      - 
    * - ``+test=bypass +seed=8``
      - consumers of recent results with a random extra delay of 0 to 3 edges,
@@ -298,9 +316,14 @@ only what it fixes:
 * Only the first ready output is said to rise at the third edge after
   reset. The bench checks that none rises earlier and that offered accesses
   are taken within twelve edges.
-* ``mbist_done`` and ``mbist_fail`` are not specified after ``mbist_en``
-  falls or after reset, nor is the length of BIST. Outside BIST they are only
-  checked to be known.
+* ``mbist_done`` and ``mbist_fail`` are 0 while ``mbist_en`` is 0, but the
+  RTL clears them at the first edge after ``mbist_en`` falls, and ``mbist_*``
+  are static in each mode. The bench skips that first edge. The length of
+  BIST is not specified.
+* ``mbist_done`` is the AND of the partitions' done bits, but every partition
+  runs the same BIST from the same clock, reset and ``mbist_en`` and finishes
+  at the same edge. No stimulus within the interface can show a partition
+  that is left out of the AND.
 * ``ret_ready`` between the end of BIST and the reset that must follow it is
   not specified and not checked.
 * Whether ``res_valid`` may be withdrawn while ``res_ready`` is 0 is not
