@@ -60,8 +60,23 @@ set_input_delay {*}$outside -min 0 [get_ports xbar_*_in*]
 set_output_delay {*}$outside -max $chain_out [get_ports xbar_*_out*]
 set_output_delay {*}$outside -min 0 [get_ports xbar_*_out*]
 
-# feedthrough from a chain input to its twin output: the timer adds both port delays into a max delay
+# chain feedthrough, 70 ps raw with 5% OCV and the uncertainty
+# The timer adds both port delays into the max delay, and the reference register's clock latency
+# at the launch end alone. No register of this partition lies on a feedthrough, so it is timed
+# on an ideal virtual clock with the same port delays, and its core_clk twin is false.
+create_clock -name chain_clk -period $period
+set_clock_uncertainty -setup 30 [get_clocks chain_clk]
+set_clock_uncertainty -hold 8 [get_clocks chain_clk]
+set_input_delay -clock chain_clk -max $chain_in -add_delay [get_ports xbar_*_in*]
+set_input_delay -clock chain_clk -min 0 -add_delay [get_ports xbar_*_in*]
+set_output_delay -clock chain_clk -max $chain_out -add_delay [get_ports xbar_*_out*]
+set_output_delay -clock chain_clk -min 0 -add_delay [get_ports xbar_*_out*]
 set_max_delay [expr {$chain_in + $chain_through + $chain_out}] -from [get_ports xbar_*_in*] -to [get_ports xbar_*_out*]
+# the feedthrough on core_clk is the path timed on chain_clk above
+set_false_path -from [get_clocks core_clk] -through [get_ports xbar_*_in*] -to [get_ports xbar_*_out*]
+# chain_clk times the feedthrough alone, and chain paths to or from registers stay on core_clk
+set_false_path -from [get_clocks chain_clk] -through [get_ports xbar_*_in*] -to [get_clocks core_clk]
+set_false_path -from [get_clocks core_clk] -to [get_clocks chain_clk] -through [get_ports xbar_*_out*]
 
 # memory BIST status changes once, at the end of a run, and is read after it: the top's 400 ps,
 # and 450 ps for the run across the top to the AND of the done bits and to the port
