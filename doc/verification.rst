@@ -340,3 +340,66 @@ only what it fixes:
   the functional registers from the test clocks, and the random start state
   stands in for scan data. The model is not compared from the start of scan
   to the reset that follows it.
+
+Results
+-------
+
+The figures below come from the sign-off command on the RTL of commit
+``04668ed`` with the bench of this document. The top's coverage comes from
+``signoff run signoff/hunza_prf.toml --only bench,coverage -j 4``, its
+mutants from ``signoff run signoff/hunza_prf.toml --only mutants -j 4``, and
+the partition's figures from ``signoff run signoff/prf_cluster.toml --only
+mutants,coverage -j 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants, all
+     - mutants, control
+   * - ``hunza_prf``
+     - 704 of 704
+     - 180 of 180
+     - 29 of 30 (26 needed)
+     - 20 of 20 (14 needed)
+   * - ``prf_cluster``
+     - 217 of 217
+     - 77 of 77
+     - 28 of 30
+     - 17 of 20
+
+Both ``coverage/uncovered.txt`` files are empty. Before the zero-tag check
+and the steering steps, the top's draw caught 25 of 30. The mutants that
+they now catch are a stuck source enable in the input queue
+(``top_decode_queue.sv:135``), a free count one too high in bank 7
+(``top_free_list.sv:171``), and two dropped terms of the steering's
+thermometer adder (``top_steer.sv:40``), which give duplicate tags.
+
+The survivors have these reasons:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - mutant
+     - reason
+   * - ``hunza_prf.sv:377``
+     - partition 3's done bit stuck at 1 in ``mbist_done``
+     - every partition finishes BIST at the same edge (see Not checked)
+   * - ``cluster_result_queue.sv:100``
+     - bit 15 of ``res_uid`` stuck at 0 for entry 4
+     - no run reaches uid 8000h, so bit 15 is never 1
+   * - ``cluster_mbist.sv:76``
+     - ``all_ones`` stuck at 1
+     - the fault package injects only a stuck-at-one read bit, which the
+       reads of 1 cannot show
+   * - ``cluster_bank.sv:97``, ``cluster_bank.sv:118``
+     - a read data register's clock gate held enabled
+     - the register then loads zero when its bank is not addressed, the
+       value that it holds anyway
+   * - ``cluster_bank.sv:107``
+     - write history active during BIST
+     - BIST leaves a gap cycle after the read and write of each index, so a
+       registered read never meets a write and the history never hits
