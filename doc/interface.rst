@@ -571,7 +571,8 @@ descending, read 1 and write 0 descending, and read 0 everywhere. The
 sixteen macros are written through the shared write port and read through
 their own read ports. ``mbist_fail[c]`` is 1 if any read of cluster c
 differed, and ``mbist_done`` is 1 once every partition has finished. Both
-stay until ``mbist_en`` falls, and both are 0 while ``mbist_en`` is 0. BIST leaves the bank contents undefined, and a
+stay until ``mbist_en`` falls. Both are registers: they clear at the first
+edge at which ``mbist_en`` is 0 and stay 0 while it is 0. BIST leaves the bank contents undefined, and a
 reset must follow it.
 
 Partition ports
