@@ -10,18 +10,24 @@ foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 if {$level eq "hunza_prf"} { read_lef build/prf_cluster/prf_cluster.lef }
 
-# one corner a session, the slow one unless CORNER names another
+# one corner a session, the slow one unless CORNER names another; CORNERS loads several for repair
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set corner_tag [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {R L SL} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner_tag}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner_tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner_tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner_tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_220123.lib
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach corner_name $corners {
+  set corner_tag [dict get {slow SS typical TT fast FF} $corner_name]
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}]
+  foreach vt {R L SL} {
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner_tag}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner_tag}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner_tag}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner_tag}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_220123.lib
+  }
+  # the macro has a typical view only, so every corner reads it
+  read_liberty {*}$corner_option $lib_dir/fakeregfile_64x64.lib
+  if {$level eq "hunza_prf"} { read_liberty {*}$corner_option build/prf_cluster/prf_cluster_$corner_name.lib }
 }
-read_liberty $lib_dir/fakeregfile_64x64.lib
-if {$level eq "hunza_prf"} { read_liberty build/prf_cluster/prf_cluster_$corner.lib }
 
 # as in synthesis: no thin x1p and xp cells, no DFFHQx4, no scan flops but those swapped in
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF*_ASAP7*}
@@ -41,4 +47,20 @@ proc microns {value} {
 
 proc set_layer_parasitics {} {
   source $::platform/setRC.tcl
+}
+
+proc report_stage {name} {
+  set out [open $::build/$name.rpt w]
+  foreach corner_name $::corners {
+    set option [expr {[llength $::corners] > 1 ? [list -corner $corner_name] : {}}]
+    puts $out [format "%s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f" $corner_name \
+      [worst_slack {*}$option -max] [total_negative_slack {*}$option -max] \
+      [worst_slack {*}$option -min] [total_negative_slack {*}$option -min]]
+  }
+  close $out
+  report_clock_skew >> $::build/$name.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::build/$name.rpt
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 >> $::build/$name.rpt
+  report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 >> $::build/$name.rpt
+  report_design_area >> $::build/$name.rpt
 }
