@@ -56,10 +56,10 @@ set index 0
 foreach inst $macros {
   set row [expr {$index / $macro_columns}]
   set column [expr {$index % $macro_columns}]
-  set x [microns [lindex $columns_x $column]]
-  set y [microns [expr {$array_y + $row * $row_pitch}]]
-  $inst setOrient [lindex $macro_orients $column]
-  $inst setLocation $x $y
+  # place_macro moves the macro by less than a track pitch, so that its pins lie on the tracks
+  set x [lindex $columns_x $column]
+  set y [expr {$array_y + $row * $row_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $macro_orients $column]
   $inst setPlacementStatus FIRM
   incr index
 }
