@@ -3,7 +3,7 @@ load_stage 4_stitch
 read_sdc constraints/$level/func.sdc
 set_layer_parasitics
 
-global_placement -timing_driven -density $place_density -skip_io
+global_placement -timing_driven -routability_driven -density $place_density -skip_io
 estimate_parasitics -placement
 
 # electrical repair first (scan_en and other wide nets get their buffer trees here), then setup

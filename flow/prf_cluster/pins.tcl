@@ -117,6 +117,26 @@ proc port_pairs {port} {
 # first, since they have only the bands to draw on.
 set ports_per_row [expr {16 / [llength $rows]}]
 set row_share [expr {$macro_row_chain_pins / [llength $rows]}]
+# The bands between macro rows also carry the bank's own wiring, so chain pins take only a share of
+# their tracks; the rest go to the north and south parts.
+proc band_of {y rows} {
+  for {set index 0} {$index < [llength $rows] - 1} {incr index} {
+    if {$y > [lindex $rows $index 1] && $y < [lindex $rows [expr {$index + 1}] 0]} { return $index }
+  }
+  return -1
+}
+set band_limit [dict create]
+set band_used [dict create]
+for {set index 0} {$index < [llength $rows] - 1} {incr index} {
+  dict set band_limit $index 0
+  dict set band_used $index 0
+}
+foreach slot $other_slots {
+  set band [band_of [lindex $slot 0] $rows]
+  if {$band >= 0} { dict incr band_limit $band }
+}
+dict for {band slots} $band_limit { dict set band_limit $band [expr {int($slots * $band_chain_share)}] }
+
 set used [dict create]
 set assignments {}
 set macro_height_pins 0
@@ -140,6 +160,9 @@ foreach index {1 2 0 3} {
   foreach slot $ranked {
     if {[llength $chosen] >= [llength $pairs]} break
     if {[dict exists $used $slot]} continue
+    set band [band_of [lindex $slot 0] $rows]
+    if {$band >= 0 && [dict get $band_used $band] >= [dict get $band_limit $band]} continue
+    if {$band >= 0} { dict incr band_used $band }
     dict set used $slot 1
     lappend chosen $slot
   }
@@ -193,7 +216,8 @@ foreach net [$block getNets] {
     }
   }
 }
-set m5_clearance [microns [expr {0.04 + 0.012}]]
+# a strap wider than a track needs 72 nm of space, more than the layer's minimum
+set m5_clearance [microns [expr {0.072 + 0.012}]]
 set south_free {}
 foreach x [$m5_grid getGridX] {
   set blocked 0

@@ -13,7 +13,8 @@ set macro_orients {MY R0 MY R0}
 set pin_channel 9.72
 set macro_band 8.72
 set macro_halo 0.54
-set macro_row_chain_pins 1150
+set macro_row_chain_pins 800
+set band_chain_share 0.5
 
 # taps
 set tap_distance 25
@@ -32,7 +33,7 @@ set m6_macro_strap_width 0.16
 set macro_m5_pitch 2.7
 
 # placement
-set place_density 0.62
+set place_density 0.35
 
 # slack that a cell keeps when threshold recovery turns it from SLVT to LVT or from LVT to RVT (ps)
 set threshold_margin 15
@@ -41,3 +42,28 @@ set threshold_margin 15
 set scan_chains 3
 set scan_chain_max 1350
 set scan_exclude {*u_reset_sync* *sync*stage*}
+
+# clock tree (ps)
+set macro_clock_pins {wclk rclk}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_max_slew 50
+set clock_max_skew 20
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+
+# repair after the tree and at global route (ps)
+set setup_margin 5
+set hold_margin 0
+
+# global route: capacity taken off each layer
+set route_adjustments {M2 0.1 M3 0.0 M4 0.0 M5 0.0 M6 0.0}
+
+# detailed route runs only if global-route setup misses by no more than this (ps)
+# The chain paths miss their row budgets by up to 110 ps once the clock tree is built, which the
+# layout cannot recover, and the other paths meet.
+set route_setup_limit 120
+
+# fill
+# each threshold has its own fillers, which match its implant
+set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
