@@ -1,0 +1,39 @@
+source flow/load.tcl
+load_stage 7_groute
+set ::clock_tree_built 1
+read_sdc constraints/$level/func.sdc
+set_layer_parasitics
+set_wire_rc -clock -layer M5
+
+# the global routes again, which the database does not keep
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route
+
+# detailed routing only from a global route that meets setup
+estimate_parasitics -global_routing
+set slack [worst_slack -max]
+if {$slack < -$route_setup_limit} {
+  error [format "setup slack %.1f ps at global route, beyond the %s ps that detailed routing may start from" $slack $route_setup_limit]
+}
+
+detailed_route -output_drc $build/8_route_drc.rpt -verbose 1
+
+# ASAP7 has no antenna rules; the check runs so that a kit with rules is seen
+check_antennas -report_file $build/8_route_antenna.rpt
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage 8_route
+write_def $build/final.def
+write_db $build/final.odb
+write_verilog $build/final.v
+
+# timing on extracted wires, after the database is written
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage 8_route
+write_spef $build/final.spef
