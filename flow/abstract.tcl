@@ -1,5 +1,6 @@
 source flow/load.tcl
-load_stage 5_place
+load_stage final
+set ::clock_tree_built 1
 
 # The view is timed without the ports' driving cells, which would count into every arc. It serves
 # every mode, so the test clock is timed too, through the clock mux that test_mode sets.
@@ -17,7 +18,7 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports rst_n]] -filt
   if {![get_property $cell is_sequential]} { set_disable_timing $cell }
 }
 set_layer_parasitics
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $build/$level.lef }
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib

@@ -40,6 +40,33 @@ build/%/4_stitch.odb build/%/4_stitch.def: build/%/3_scan.odb flow/scan_stitch.t
 build/%/5_place.odb build/%/5_place.def build/%/5_place.v: build/%/4_stitch.odb flow/place.tcl $(FLOW_COMMON) constraints/%/func.sdc
 	LEVEL=$* $(PNR) -log build/$*/5_place.log flow/place.tcl
 
+# clock tree, routing and fill of the partition; repair at the slow and fast corners
+REPAIR_CORNERS := slow fast
+
+build/prf_cluster/6_cts.odb build/prf_cluster/6_cts.def: build/prf_cluster/5_place.odb flow/cts.tcl \
+		$(subst %,prf_cluster,$(FLOW_COMMON)) constraints/prf_cluster/func.sdc
+	LEVEL=prf_cluster CORNERS="$(REPAIR_CORNERS)" $(PNR) -log build/prf_cluster/6_cts.log flow/cts.tcl
+
+build/prf_cluster/7_groute.odb build/prf_cluster/7_groute.def: build/prf_cluster/6_cts.odb flow/global_route.tcl \
+		$(subst %,prf_cluster,$(FLOW_COMMON)) constraints/prf_cluster/func.sdc
+	LEVEL=prf_cluster CORNERS="$(REPAIR_CORNERS)" $(PNR) -log build/prf_cluster/7_groute.log flow/global_route.tcl
+
+# detailed route, fill and the final database, DEF and netlist
+build/prf_cluster/final.odb build/prf_cluster/final.def build/prf_cluster/final.v: build/prf_cluster/7_groute.odb \
+		flow/route.tcl $(subst %,prf_cluster,$(FLOW_COMMON)) constraints/prf_cluster/func.sdc
+	LEVEL=prf_cluster CORNERS="$(REPAIR_CORNERS)" $(PNR) -log build/prf_cluster/8_route.log flow/route.tcl
+
+# GDS: the cells' layouts merged with the routed DEF; the macro has no layout and stays a black box
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeregfile_64x64.lef
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+build/prf_cluster/final.gds: build/prf_cluster/final.def flow/gds_merge.py
+	$(PIN_CPUS) klayout -zz -r flow/gds_merge.py -rd design=build/prf_cluster/final.def \
+	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS)" -rd gds="$(CELL_GDS)" \
+	  -rd allow_empty='fakeregfile_64x64' -rd out=$@ > build/prf_cluster/gds.log 2>&1
+
 build/%/timing_func.rpt build/%/timing_shift.rpt build/%/timing_capture.rpt build/%/timing_bist.rpt &: \
 		build/%/5_place.odb flow/report_timing.tcl $(FLOW_COMMON) $(foreach mode,$(FLOW_MODES),constraints/%/$(mode).sdc)
 	for mode in $(FLOW_MODES); do \
@@ -49,10 +76,14 @@ build/%/timing_func.rpt build/%/timing_shift.rpt build/%/timing_capture.rpt buil
 build/%/5_place.png: build/%/5_place.odb flow/picture.tcl
 	LEVEL=$* STAGE=5_place $(VIEW) flow/picture.tcl
 
+# the routed partition for doc/ and the README, drawn by flow/picture.tcl from the final DEF (about 420 pixels wide)
+doc/prf_cluster.png: build/prf_cluster/final.def flow/picture.tcl
+	LEVEL=prf_cluster STAGE=final RESOLUTION=0.15 IMAGE=$@ $(VIEW) flow/picture.tcl
+
 # partition views for the top: abstract and one timing view a corner, each in a session of its own
 VIEW_CORNERS := slow typical fast
 build/prf_cluster/prf_cluster.lef $(foreach corner,$(VIEW_CORNERS),build/prf_cluster/prf_cluster_$(corner).lib) &: \
-		build/prf_cluster/5_place.odb flow/abstract.tcl constraints/prf_cluster/func.sdc
+		build/prf_cluster/final.odb flow/abstract.tcl constraints/prf_cluster/func.sdc
 	grep -v set_driving_cell constraints/prf_cluster/func.sdc > build/prf_cluster/abstract.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  LEVEL=prf_cluster CORNER=$$corner $(PNR) -log build/prf_cluster/abstract_$$corner.log flow/abstract.tcl || exit 1; \
@@ -64,6 +95,11 @@ $(foreach level,$(FLOW_LEVELS),$(eval synth-$(level): build/$(level)/synth.v))
 $(foreach level,$(FLOW_LEVELS),$(eval floorplan-$(level): build/$(level)/2_floorplan.odb))
 $(foreach level,$(FLOW_LEVELS),$(eval scan-$(level): build/$(level)/4_stitch.odb))
 $(foreach level,$(FLOW_LEVELS),$(eval place-$(level): build/$(level)/5_place.odb))
+cts-prf_cluster: build/prf_cluster/6_cts.odb
+groute-prf_cluster: build/prf_cluster/7_groute.odb
+route-prf_cluster: build/prf_cluster/final.def
+gds-prf_cluster: build/prf_cluster/final.gds
+picture-doc: doc/prf_cluster.png
 $(foreach level,$(FLOW_LEVELS),$(eval timing-$(level): build/$(level)/timing_func.rpt))
 $(foreach level,$(FLOW_LEVELS),$(eval picture-$(level): build/$(level)/5_place.png))
 
@@ -85,6 +121,6 @@ check-floorplan-bad:
 ci-flow: place-prf_cluster timing-prf_cluster check-floorplan-prf_cluster check-floorplan-bad
 
 .PHONY: $(foreach stage,synth floorplan scan place timing picture,$(foreach level,$(FLOW_LEVELS),$(stage)-$(level))) \
-	abstract-prf_cluster check-floorplan-bad ci-flow equiv-prf_cluster ci-equiv
+	cts-prf_cluster groute-prf_cluster route-prf_cluster gds-prf_cluster picture-doc abstract-prf_cluster check-floorplan-bad ci-flow equiv-prf_cluster ci-equiv
 
 .SECONDARY:

@@ -10,7 +10,9 @@ read_def build/$level/$stage.def
 
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.05 build/$level/$stage.png
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.05}]
+set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "build/$level/$stage.png"}]
+save_image -resolution $resolution $image
 if {[info exists ::env(DETAIL)]} {
   gui::set_display_controls "Nets/*" visible true
   save_image -resolution 0.02 -area $::env(DETAIL) build/$level/${stage}_detail.png
