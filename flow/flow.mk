@@ -76,9 +76,10 @@ build/%/timing_func.rpt build/%/timing_shift.rpt build/%/timing_capture.rpt buil
 build/%/5_place.png: build/%/5_place.odb flow/picture.tcl
 	LEVEL=$* STAGE=5_place $(VIEW) flow/picture.tcl
 
-# the routed partition for doc/ and the README, drawn by flow/picture.tcl from the final DEF (about 420 pixels wide)
+# the routed partition for doc/ and the README, drawn by flow/picture.tcl from the final DEF, 465 pixels
+# wide; M5 and M6 are left out, so that the macros and the chain wires on M4 show
 doc/prf_cluster.png: build/prf_cluster/final.def flow/picture.tcl
-	LEVEL=prf_cluster STAGE=final RESOLUTION=0.15 IMAGE=$@ $(VIEW) flow/picture.tcl
+	LEVEL=prf_cluster STAGE=final RESOLUTION=0.15 HIDE="Layers/M5 Layers/M6" IMAGE=$@ $(VIEW) flow/picture.tcl
 
 # partition views for the top: abstract and one timing view a corner, each in a session of its own
 VIEW_CORNERS := slow typical fast

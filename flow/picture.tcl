@@ -8,12 +8,14 @@ read_lef $platform/lef/fakeregfile_64x64.lef
 if {$level eq "hunza_prf"} { read_lef build/prf_cluster/prf_cluster.lef }
 read_def build/$level/$stage.def
 
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+# supplies are left out, and so are the layers in HIDE
+set options {}
+foreach control [concat {Nets/Power Nets/Ground} [expr {[info exists ::env(HIDE)] ? $::env(HIDE) : ""}]] {
+  lappend options -display_option [list $control false]
+}
 set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.05}]
 set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "build/$level/$stage.png"}]
-save_image -resolution $resolution $image
+save_image -resolution $resolution {*}$options $image
 if {[info exists ::env(DETAIL)]} {
-  gui::set_display_controls "Nets/*" visible true
   save_image -resolution 0.02 -area $::env(DETAIL) build/$level/${stage}_detail.png
 }
