@@ -84,7 +84,8 @@
   "spec": "doc/interface.rst",
   "model": "tb/prf_model.sv",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "prf_cluster"
   ],
   "platform": "asap7",
   "flow": {
