@@ -66,6 +66,7 @@ set_input_delay -clock chain_clk -max $neighbour -add_delay [get_ports xbar_*_in
 set_input_delay -clock chain_clk -min 0 -add_delay [get_ports xbar_*_in*]
 set_output_delay -clock chain_clk -max $neighbour -add_delay [get_ports xbar_*_out*]
 set_output_delay -clock chain_clk -min 0 -add_delay [get_ports xbar_*_out*]
+# feedthrough bound: both port delays and the 70 ps share inside
 set_max_delay [expr {$neighbour + $chain_through + $neighbour}] -from [get_ports xbar_*_in*] -to [get_ports xbar_*_out*]
 # the feedthrough on test_clk is the path timed on chain_clk above
 set_false_path -from [get_clocks test_clk] -through [get_ports xbar_*_in*] -to [get_ports xbar_*_out*]
