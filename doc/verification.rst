@@ -250,7 +250,7 @@ Each run is one plusargs entry. All runs use ``+period_ns=1.111``.
 
 The random start state comes from ``+verilator+rand+reset+2`` in Verilator
 and from the simulator's two-state random start of ``hunza_prf`` in
-``make bench-poppy`` (``SIM_RANDOM_START``, set in ``tools/``). A run that misses one of its required cases fails
+``make bench-four-state`` (``SIM_RANDOM_START``, set in ``tools/``). A run that misses one of its required cases fails
 with "not covered".
 
 Figures
@@ -285,7 +285,7 @@ Running
 -------
 
 ``make bench`` builds the testbench in Verilator at 1ns/1ps, as the sign-off
-builds do, and runs every entry, writing one log a run to ``build/bench/``. ``make bench-poppy`` runs four of
+builds do, and runs every entry, writing one log a run to ``build/bench/``. ``make bench-four-state`` runs four of
 them and a random-start reset run in the four-state simulator (see
 ``tools/``). The variables of ``tb/bench.mk`` hold the run list and the
 files. ``+trace`` prints every decode, rename, issue and load handshake.
