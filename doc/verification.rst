@@ -403,3 +403,131 @@ The survivors have these reasons:
      - write history active during BIST
      - BIST leaves a gap cycle after the read and write of each index, so a
        registered read never meets a write and the history never hits
+
+Netlist checks
+--------------
+
+Two short simulations run on the placed, scan-stitched netlists,
+``build/prf_cluster/5_place.v`` and ``build/hunza_prf/5_place.v``, in the
+four-state simulator. The top runs with its eight partitions, each an
+instance of the partition netlist, with the kit's cell models and the macro
+model. Specify paths are off, so the runs check connections and logic, not
+delays. The kit models only the R cells, and the L and SL cells have the same
+functions, so the copies that are simulated (``build/netlist/``) name the R
+cell throughout. ``CLUSTER_STAGE=final`` runs the routed partition netlist
+in place of the placed one. Both checks are in ``tb/scan/``.
+
+Scan shift
+~~~~~~~~~~
+
+``make scan-shift`` shifts every chain of the partition alone, and then every
+chain of the top with its partitions. ``test_mode`` and ``scan_en`` are 1 and
+the functional inputs 0. The four test clocks run at 10 ns, with rising edges
+2.5 ns apart, group 0 first, and each chain is driven and strobed on the
+clock of its own group, 0.5 ns before the rising edge.
+
+Each chain is first flushed with 3,000 zeros, after which ``scan_out`` shows
+the chain's polarity. A random pattern follows, drawn separately for each
+chain and starting with a one. The shift at which that one reaches
+``scan_out`` gives the chain's length, and one chain length of pattern bits
+is then compared bit by bit as it leaves. Each scan flop (SDFH) has only a
+QN output, so a chain of odd length inverts. A chain fails if:
+
+* ``scan_out`` is unknown after the flush or at any shift after it,
+* the leading one does not arrive within 3,000 shifts,
+* a pattern bit leaves with the wrong value,
+* ``scan_out`` changes other than in the 1 ns after its own group's edge, as
+  it would on a partition clocked by another group,
+* it holds more than 1,500 flops, the specification's limit.
+
+A polarity that does not match the length, as an inverter in a chain would
+give, is printed but does not fail. The figures below come from the netlists
+built at commit ``066350c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - chains
+     - flops per chain
+     - run time
+   * - ``prf_cluster``
+     - 0, 1, 2
+     - 915, 915, 914
+     - about 0.6 s
+   * - ``hunza_prf`` with partitions
+     - 0, 1, 2 (top)
+     - 1,107, 1,107, 1,106
+     - about 4 s
+   * -
+     - 3 + 3c to 5 + 3c (partition c)
+     - 915, 915, 914 in every partition
+     -
+
+The lengths match the chain counts that the stitch step reports, and the
+chains of 915 and 1,107 flops invert. The routed partition netlist gives the
+same lengths.
+
+Unknown outputs after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make xcheck`` runs the top with its partitions in functional mode from an
+unknown state. Every register and macro word starts at X, and ``rst_n`` is X
+until it falls a quarter period before the first edge of ``clk`` (1.111 ns).
+All other inputs are 0. ``rst_n`` stays low for four edges, the minimum
+length of a reset, and rises between the fourth and fifth. The control
+outputs are sampled a quarter period after every edge, up to 16 edges after
+the release, and any unknown bit fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - checked from
+   * - ``dec_ready``, ``iss_ready``, ``ld_ready``, ``ret_ready``
+     - the fall of ``rst_n``
+   * - ``ren_valid``, ``res_valid``, ``mbist_done``, ``mbist_fail``
+     - the first edge
+
+At the start every control output is X. At the last edge the ready outputs
+are 1 and the valid and BIST outputs 0. The run takes about 1 s.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+Each check has a target that passes only when the check fails on a broken
+input, for the reason expected. ``tests/cases/scan_break_chain.py`` makes the
+broken copies of the partition netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - broken input
+     - result
+   * - ``scan-shift-bad``
+     - SI of the middle scan flop left open (``cut``)
+     - chain 2: ``scan_out[2]`` is X after the flush
+   * -
+     - drivers of ``scan_out[0]`` and ``scan_out[1]`` exchanged (``swap``)
+     - chains 0 and 1: 438 of 915 pattern bits wrong in each
+   * -
+     - chain 0 continued into the head of chain 1 (``join``)
+     - chain 1: 1,830 flops, over the limit, and its pattern wrong
+   * - ``xcheck-bad``
+     - ``mbist_en`` held at X (``tests/cases/xcheck_bist_unknown.f``)
+     - every ready output X from the third edge after the release
+
+Not checked
+~~~~~~~~~~~
+
+* Shift timing and the hold paths between groups are left to the timing
+  sign-off, since the runs have no delays.
+* No capture cycle is run, so the scan flops' functional inputs and the
+  capture order of the groups are not simulated.
+* The reset synchronizers' flops are outside the chains, and no shift covers
+  them.
+* The X check holds every input at 0 and checks only the control outputs.
+  Data outputs such as ``ren_dst`` and ``res_data`` are not checked.
+* A reset longer than four edges, or asserted in mid-traffic, is left to the
+  testbench on RTL.
