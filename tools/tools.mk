@@ -16,6 +16,9 @@ VIEW = QT_QPA_PLATFORM=offscreen $(PIN_CPUS) openroad -no_splash -exit
 
 # simulation, and equivalence of a netlist with its RTL (eqcheck, by the script beside this file)
 SIM = poppy
+SIM_RUN = $(SIM) sim
+SIM_FLAGS = --timescale 1ns/1ps
+SIM_NETLIST_FLAGS = --timescale 1ns/1ps -nospecify --seed 1
 EQUIV = $(PIN_CPUS) tools/equiv.sh
 
 # four-state simulation from a random start state of the top and its partitions
