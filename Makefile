@@ -3,6 +3,7 @@ LEVELS := prf_cluster hunza_prf
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include tb/scan/scan.mk
 
 .DEFAULT_GOAL := all
 
