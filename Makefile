@@ -27,8 +27,9 @@ ci-early-hunza_prf: build/hunza_prf/synth.v build/prf_cluster/prf_cluster.lef
 
 ci-floorplan: check-floorplan-prf_cluster
 
-# sign-off of every level, partition first
-signoff: $(foreach level,$(LEVELS),signoff-$(level))
+# sign-off of every level, partition first, and the project's own checks
+signoff: $(foreach level,$(LEVELS),signoff-$(level)) scan-shift xcheck \
+	$(foreach level,$(LEVELS),check-floorplan-$(level))
 
 define signoff_rule
 signoff-$(1):
