@@ -117,3 +117,22 @@ copy for each macro row's pair of clusters. Run ``cluster_final_func``
 The worst is now ``xbar_e_data_in[962]`` to ``u_gather.operand_n_q[66]``
 through seven cells (OAI21, BUF, NAND2, NOR2, BUF, NAND2, NOR2), 172 ps from
 the pin against 150 ps, with the input pin's two loads 10 fF apart.
+
+Next step
+---------
+
+The gather stays long because the chain fields of a cluster's own two read
+ports lie at heights that follow ``cluster_id``, so every partition must
+collect all sixteen fields over the full height of its edges. Numbering the
+chain fields relative to the receiving partition would remove that select.
+Field j of the chain that enters partition c would carry read port
+(2c + j) mod 16, each partition would pass field j + 2 of its input to field
+j of its output, and macro j of every bank would serve relative port j. The
+own ports would then always arrive on fields 0 and 1, whose pins can stand
+beside the ALU, and the gather would be one OR of three terms. The select
+moves nowhere, since a bank that drives a port's data on both chains
+disturbs no reader (the copy that flows away from the reader meets no other
+driver of that field in the same cycle). The change keeps every port name
+and width and the behaviour at the top's ports, but it changes the chain
+layout of the plan, so it needs the plan's review before it is taken. It
+has not been tried.
