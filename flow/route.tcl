@@ -21,6 +21,10 @@ if {$slack < -$route_setup_limit} {
 
 detailed_route -output_drc $build/8_route_drc.rpt -verbose 1
 
+# repair on extracted wires; changed nets are routed again
+repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+  -setup_margin $setup_margin -hold_margin $hold_margin
+
 # ASAP7 has no antenna rules; the check runs so that a kit with rules is seen
 check_antennas -report_file $build/8_route_antenna.rpt
 

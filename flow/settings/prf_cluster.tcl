@@ -45,12 +45,12 @@ set scan_exclude {*u_reset_sync* *sync*stage*}
 
 # clock tree (ps)
 set macro_clock_pins {wclk rclk}
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_max_slew 50
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_cluster_size 30
+set clock_max_slew 60
 set clock_max_skew 20
-set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
 
 # repair after the tree and at global route (ps)
 set setup_margin 5
