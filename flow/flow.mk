@@ -76,6 +76,12 @@ build/%/timing_func.rpt build/%/timing_shift.rpt build/%/timing_capture.rpt buil
 build/%/5_place.png: build/%/5_place.odb flow/picture.tcl
 	LEVEL=$* STAGE=5_place $(VIEW) flow/picture.tcl
 
+# the macro's Liberty with its clock-pin energy set so that it draws the modelled 1.0 mW at the core
+# clock, for sign-off's power and drop
+build/prf_cluster/fakeregfile_64x64_power.lib: flow/macro_power.py
+	mkdir -p build/prf_cluster
+	python3 flow/macro_power.py $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib $@ 1.0 1.111
+
 # the routed partition for doc/ and the README, drawn by flow/picture.tcl from the final DEF, 465 pixels
 # wide; M5 and M6 are left out, so that the macros and the chain wires on M4 show
 doc/prf_cluster.png: build/prf_cluster/final.def flow/picture.tcl
@@ -99,7 +105,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval place-$(level): build/$(level)/5_place.odb
 cts-prf_cluster: build/prf_cluster/6_cts.odb
 groute-prf_cluster: build/prf_cluster/7_groute.odb
 route-prf_cluster: build/prf_cluster/final.def
-gds-prf_cluster: build/prf_cluster/final.gds
+gds-prf_cluster: build/prf_cluster/final.gds build/prf_cluster/fakeregfile_64x64_power.lib
 picture-doc: doc/prf_cluster.png
 $(foreach level,$(FLOW_LEVELS),$(eval timing-$(level): build/$(level)/timing_func.rpt))
 $(foreach level,$(FLOW_LEVELS),$(eval picture-$(level): build/$(level)/5_place.png))
