@@ -1,3 +1,4 @@
-# The macro's view already gives the modelled 1.0 mW in functional mode ([[macro]] lib), so nothing is added.
+# The macro's view already draws the modelled 1.0 mW in functional mode ([[macro]] lib), so
+# power.macro_mw adds nothing.
 [power]
-macro_mw.fakeregfile_64x64 = 0.0
+mode = "func"
