@@ -17,3 +17,10 @@ top_final_func,2026-12-23,hunza_prf,place func,-6.0,-14,-10.3,,,105956,578c8c4,f
 top_final_shift,2026-12-23,hunza_prf,place shift,807.5,0,-10.3,,,105956,578c8c4,
 top_final_capture,2026-12-23,hunza_prf,place capture,807.5,0,-10.3,,,105956,578c8c4,
 top_final_bist,2026-12-23,hunza_prf,place bist,-6.0,-14,-10.3,,,105956,578c8c4,as func
+cluster_cts_01,2026-12-24,prf_cluster,cts func,-302.5,-670196,1.1,,,,b36fc94,macro clock pins shared leaves: macros 150 ps late; feedthrough counted the reference latency
+cluster_cts_02,2026-12-24,prf_cluster,cts func,-48.2,-20559,-13.9,,,,545cc05,feedthrough on chain_clk; a sibling buffer per macro: skew 15.9 ps
+cluster_groute_01,2026-12-24,prf_cluster,groute func,,,,48643,,,b36fc94,1150 chain wires over macro rows and 0.62 density: 39% of the die over capacity
+cluster_groute_04,2026-12-24,prf_cluster,groute func,-76.1,-65423,7.6,0,,,24286b4,800 chain wires over rows; bands half full; routability driven at 0.35
+cluster_route_01,2026-12-24,prf_cluster,route func,-109.0,-45495,-10.7,0,0,6616,deb9311,first routed partition; chain paths miss their row budgets; no repair after routing
+cluster_route_02,2026-12-24,prf_cluster,route func,-64.3,-45185,-7.3,0,0,6616,5a72db4,repair after routing; SLVT tree in clusters of 30; FF hold on flush to res_valid
+cluster_signoff_01,2026-12-24,prf_cluster,signoff,-90.9,-18762,-12.6,0,0,6616,c3b5960,first whole sign-off; chain budgets; IR 12.4% with the kit's macro view and 2.18% at 1.0 mW a macro
