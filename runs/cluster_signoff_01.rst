@@ -30,6 +30,13 @@ Results
    * - ir
      - fail: 12.4% on VDD with the kit's macro view, 2.18% with the 1.0 mW
        view, against 0.4%
+   * - clocks, constrained, sdc
+     - pass (clock-pin slew, skew and port registers within 30 ps)
+   * - exceptions
+     - fail: 13 of 55 exceptions match no path, among them the
+       ``chain_clk`` bound and its false paths, and 4 had no reason
+   * - record
+     - error: no row in ``runs/signoff.csv``
 
 Some lines of the report::
 
@@ -81,9 +88,9 @@ Timing by mode and corner (ps), first route:
      - -45.3
 
 The shift and capture hold figures are the removal check of ``rst_n`` at
-the reset synchronizer. The feedthroughs on ``chain_clk`` passed every
-check they were read in, and ``exceptions`` and ``constrained`` had not
-printed when this record was written.
+the reset synchronizer. The verdict was SIGNOFF FAIL: 20 checks passed,
+and equiv, rtl, crossings, ir, slack, electrical, exceptions and record
+failed.
 
 Power
 -----
