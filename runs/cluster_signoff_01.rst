@@ -108,3 +108,47 @@ where current reaches the M6 pins only through the thin M6 straps over the
 macro rows. Not checked: the shift variant of power and drop, whose run
 was started at the end, and timing on the second route, whose
 ``--only slack,electrical,clocks`` run had not finished.
+
+Second route, timing alone
+--------------------------
+
+Run ``cluster_signoff_02``: ``--only slack,electrical,clocks`` on the
+second route (``cluster_route_02``), read from its session reports
+before the run had printed its verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - TT setup
+     - FF setup
+     - SS hold
+     - TT hold
+     - FF hold
+   * - func
+     - -67.4
+     - 0.0
+     - 16.9
+     - 8.5
+     - 5.9
+     - 1.3
+   * - bist
+     - -120.1
+     - 0.0
+     - 16.9
+     - 8.5
+     - 5.9
+     - 1.3
+   * - shift, capture
+     - -20.5
+     - 3.8
+     - 16.9
+     - -71.6
+     - -56.3
+     - -44.3
+
+Repair after routing closed hold in every mode but for the removal of
+``rst_n`` in shift and capture. The worst bist path, -120.1 ps from a
+read data register to ``u_mbist.fail_q``, was hidden behind the chain
+paths on the first route.
