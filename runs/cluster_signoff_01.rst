@@ -105,9 +105,10 @@ each). ``power.macro_mw`` must be above zero, so it is left unset.
 
 Drop stays 5.5 times the 0.4% share at the macros of the inner columns,
 where current reaches the M6 pins only through the thin M6 straps over the
-macro rows. Not checked: the shift variant of power and drop, whose run
-was started at the end, and timing on the second route, whose
-``--only slack,electrical,clocks`` run had not finished.
+macro rows. In the shift variant (``-D variant=shift``, the reset test's first 13 us
+of staggered shift) the partition draws 6.14 mW and drops 0.50% on VDD and
+0.47% on VSS, at the same macros. That figure overstates the macros, whose
+view gives 0.23 mW each at the test clock against the 0.1 mW model.
 
 Second route, timing alone
 --------------------------

@@ -25,3 +25,4 @@ cluster_route_01,2026-12-24,prf_cluster,route func,-109.0,-45495,-10.7,0,0,6616,
 cluster_route_02,2026-12-24,prf_cluster,route func,-64.3,-45185,-7.3,0,0,6616,5a72db4,repair after routing; SLVT tree in clusters of 30; FF hold on flush to res_valid
 cluster_signoff_01,2026-12-24,prf_cluster,signoff,-90.9,-18762,-12.6,0,0,6616,c3b5960,first whole sign-off; chain budgets; IR 12.4% with the kit's macro view and 2.18% at 1.0 mW a macro
 cluster_signoff_02,2026-12-24,prf_cluster,signoff slack,-67.4,-15851,1.3,0,0,6616,5a72db4,second route: func hold met at every corner; bist -120.1 to u_mbist.fail_q; shift removal -71.6
+cluster_ir_shift_01,2026-12-24,prf_cluster,signoff ir shift,,,,0,0,6616,e657598,shift variant: 6.14 mW and 0.50% drop against 0.4%
