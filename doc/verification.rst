@@ -345,7 +345,7 @@ Results
 -------
 
 The figures below come from the sign-off command on the RTL of commit
-``04668ed`` with the bench of this document. The top's coverage comes from
+``0ff38f3`` with the bench of this document. The top's coverage comes from
 ``signoff run signoff/hunza_prf.toml --only bench,coverage -j 4``, its
 mutants from ``signoff run signoff/hunza_prf.toml --only mutants -j 4``, and
 the partition's figures from ``signoff run signoff/prf_cluster.toml --only
@@ -442,7 +442,7 @@ QN output, so a chain of odd length inverts. A chain fails if:
 
 A polarity that does not match the length, as an inverter in a chain would
 give, is printed but does not fail. The figures below come from the netlists
-built at commit ``066350c``.
+built at commit ``a803fed``.
 
 .. list-table::
    :header-rows: 1

@@ -83,12 +83,12 @@ tree.
 After the RTL change
 --------------------
 
-The RTL of ``1b018e3`` and ``d58dbaa`` takes each chain input through one
+The RTL of ``c79bf1c`` and ``bdc6a6a`` takes each chain input through one
 select gate and a tree of two-input gates to operand registers that hold
 the complement, holds the read data and address copies inverted so that a
 flop drives each chain output through one AND-OR, and keeps one address
 copy for each macro row's pair of clusters. Run ``cluster_final_func``
-(commit ``578c8c4``):
+(commit ``3baeab1``):
 
 .. list-table::
    :header-rows: 1

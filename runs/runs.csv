@@ -9,20 +9,20 @@ cluster_vt_01,2026-12-23,prf_cluster,place func,-69.5,-7556,-7.0,,,6058,9911ebc,
 top_place_03,2026-12-23,hunza_prf,place func,-141.5,-757,-6.4,,,103336,9911ebc,partition view gave rst_n the test bypass as a 1040 ps setup arc
 cluster_rtl0ce_func,2026-12-23,prf_cluster,place func,-69.5,-7556,-7.0,,,6058,ef2b3c7,RTL 0ce27fe; chain input to gather registers and address chain drive
 top_rtl0ce_func,2026-12-23,hunza_prf,place func,-12.4,-45,-11.1,,,103336,ef2b3c7,RTL 0ce27fe; free vector allocate-and-clear loop
-cluster_final_func,2026-12-23,prf_cluster,place func,-26.7,-2048,-7.0,,,6301,578c8c4,RTL d58dbaa; chain input to gather registers and address chain drive
-cluster_final_shift,2026-12-23,prf_cluster,place shift,-12.0,-989,-33.4,,,6301,578c8c4,chain outputs and feedthroughs; hold before the clock tree
-cluster_final_capture,2026-12-23,prf_cluster,place capture,-12.0,-989,-33.4,,,6301,578c8c4,as shift
-cluster_final_bist,2026-12-23,prf_cluster,place bist,-26.7,-2048,-7.0,,,6301,578c8c4,as func
-top_final_func,2026-12-23,hunza_prf,place func,-6.0,-14,-10.3,,,105956,578c8c4,free vector to lean register; partitions by their slow views
-top_final_shift,2026-12-23,hunza_prf,place shift,807.5,0,-10.3,,,105956,578c8c4,
-top_final_capture,2026-12-23,hunza_prf,place capture,807.5,0,-10.3,,,105956,578c8c4,
-top_final_bist,2026-12-23,hunza_prf,place bist,-6.0,-14,-10.3,,,105956,578c8c4,as func
-cluster_cts_01,2026-12-24,prf_cluster,cts func,-302.5,-670196,1.1,,,,b36fc94,macro clock pins shared leaves: macros 150 ps late; feedthrough counted the reference latency
-cluster_cts_02,2026-12-24,prf_cluster,cts func,-48.2,-20559,-13.9,,,,545cc05,feedthrough on chain_clk; a sibling buffer per macro: skew 15.9 ps
-cluster_groute_01,2026-12-24,prf_cluster,groute func,,,,48643,,,b36fc94,1150 chain wires over macro rows and 0.62 density: 39% of the die over capacity
-cluster_groute_04,2026-12-24,prf_cluster,groute func,-76.1,-65423,7.6,0,,,24286b4,800 chain wires over rows; bands half full; routability driven at 0.35
-cluster_route_01,2026-12-24,prf_cluster,route func,-109.0,-45495,-10.7,0,0,6616,deb9311,first routed partition; chain paths miss their row budgets; no repair after routing
-cluster_route_02,2026-12-24,prf_cluster,route func,-64.3,-45185,-7.3,0,0,6616,5a72db4,repair after routing; SLVT tree in clusters of 30; FF hold on flush to res_valid
-cluster_signoff_01,2026-12-24,prf_cluster,signoff,-90.9,-18762,-12.6,0,0,6616,c3b5960,first whole sign-off; chain budgets; IR 12.4% with the kit's macro view and 2.18% at 1.0 mW a macro
-cluster_signoff_02,2026-12-24,prf_cluster,signoff slack,-67.4,-15851,1.3,0,0,6616,5a72db4,second route: func hold met at every corner; bist -120.1 to u_mbist.fail_q; shift removal -71.6
-cluster_ir_shift_01,2026-12-24,prf_cluster,signoff ir shift,,,,0,0,6616,e657598,shift variant: 6.14 mW and 0.50% drop against 0.4%
+cluster_final_func,2026-12-23,prf_cluster,place func,-26.7,-2048,-7.0,,,6301,3baeab1,RTL bdc6a6a; chain input to gather registers and address chain drive
+cluster_final_shift,2026-12-23,prf_cluster,place shift,-12.0,-989,-33.4,,,6301,3baeab1,chain outputs and feedthroughs; hold before the clock tree
+cluster_final_capture,2026-12-23,prf_cluster,place capture,-12.0,-989,-33.4,,,6301,3baeab1,as shift
+cluster_final_bist,2026-12-23,prf_cluster,place bist,-26.7,-2048,-7.0,,,6301,3baeab1,as func
+top_final_func,2026-12-23,hunza_prf,place func,-6.0,-14,-10.3,,,105956,3baeab1,free vector to lean register; partitions by their slow views
+top_final_shift,2026-12-23,hunza_prf,place shift,807.5,0,-10.3,,,105956,3baeab1,
+top_final_capture,2026-12-23,hunza_prf,place capture,807.5,0,-10.3,,,105956,3baeab1,
+top_final_bist,2026-12-23,hunza_prf,place bist,-6.0,-14,-10.3,,,105956,3baeab1,as func
+cluster_cts_01,2026-12-24,prf_cluster,cts func,-302.5,-670196,1.1,,,,8c96ce4,macro clock pins shared leaves: macros 150 ps late; feedthrough counted the reference latency
+cluster_cts_02,2026-12-24,prf_cluster,cts func,-48.2,-20559,-13.9,,,,28b902a,feedthrough on chain_clk; a sibling buffer per macro: skew 15.9 ps
+cluster_groute_01,2026-12-24,prf_cluster,groute func,,,,48643,,,8c96ce4,1150 chain wires over macro rows and 0.62 density: 39% of the die over capacity
+cluster_groute_04,2026-12-24,prf_cluster,groute func,-76.1,-65423,7.6,0,,,1d354bb,800 chain wires over rows; bands half full; routability driven at 0.35
+cluster_route_01,2026-12-24,prf_cluster,route func,-109.0,-45495,-10.7,0,0,6616,4fd61ee,first routed partition; chain paths miss their row budgets; no repair after routing
+cluster_route_02,2026-12-24,prf_cluster,route func,-64.3,-45185,-7.3,0,0,6616,cc391c7,repair after routing; SLVT tree in clusters of 30; FF hold on flush to res_valid
+cluster_signoff_01,2026-12-24,prf_cluster,signoff,-90.9,-18762,-12.6,0,0,6616,e004436,first whole sign-off; chain budgets; IR 12.4% with the kit's macro view and 2.18% at 1.0 mW a macro
+cluster_signoff_02,2026-12-24,prf_cluster,signoff slack,-67.4,-15851,1.3,0,0,6616,cc391c7,second route: func hold met at every corner; bist -120.1 to u_mbist.fail_q; shift removal -71.6
+cluster_ir_shift_01,2026-12-24,prf_cluster,signoff ir shift,,,,0,0,6616,1a83ef6,shift variant: 6.14 mW and 0.50% drop against 0.4%
