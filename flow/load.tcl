@@ -1,4 +1,4 @@
-# libraries, settings and helpers shared by every stage
+# libraries, settings and procedures shared by every stage
 set level $::env(LEVEL)
 set build build/$level
 set platform $::env(FLOW_HOME)/platforms/asap7
