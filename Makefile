@@ -19,7 +19,7 @@ ci-bench-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_bench_rule,$(level))))
 
-ci-early-prf_cluster: build/prf_cluster/5_place.def
+ci-early-prf_cluster: build/prf_cluster/5_place.def build/prf_cluster/fakeregfile_64x64_power.lib
 	signoff run signoff/prf_cluster.toml --early build/prf_cluster/5_place.def --out build/signoff-ci/prf_cluster.early
 
 ci-early-hunza_prf: build/hunza_prf/synth.v build/prf_cluster/prf_cluster.lef
@@ -31,8 +31,12 @@ ci-floorplan: check-floorplan-prf_cluster
 signoff: $(foreach level,$(LEVELS),signoff-$(level)) scan-shift xcheck \
 	$(foreach level,$(LEVELS),check-floorplan-$(level))
 
+# what each level's whole run reads
+SIGNOFF_INPUTS_prf_cluster := gds-prf_cluster
+SIGNOFF_INPUTS_hunza_prf := timing-hunza_prf
+
 define signoff_rule
-signoff-$(1):
+signoff-$(1): $(SIGNOFF_INPUTS_$(1))
 	signoff run signoff/$(1).toml
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rule,$(level))))
