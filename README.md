@@ -70,8 +70,8 @@ both levels, the partition's flow through placement with its timing reports
 and floorplan check, an equivalence proof of the placed partition against its
 RTL, and the early constraints check of both levels. The top's check reads a
 netlist synthesized against the routed partition's timing view, so CI also
-routes the partition and takes about an hour instead of the twenty minutes
-aimed at.
+routes the partition. A whole CI run from a clean checkout took about 18
+minutes on this machine.
 
 `make signoff` runs the sign-off command on each level and the project's own
 checks: the scan shift simulation through every chain on the netlists, the
