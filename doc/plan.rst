@@ -52,7 +52,7 @@ instance parameter. A partition learns its own index from the strap input
      - 9
      - cluster (3 bits) and bank index (6 bits)
    * - ``RESULT_QUEUE_DEPTH``
-     - 8
+     - 9
      - entries in each cluster's result queue
    * - ``CLUSTER_SCAN_CHAINS``
      - 3
@@ -96,13 +96,16 @@ Units
      - issue input register, drive of the cluster's two read addresses into the address chains
    * - partition
      - bank
-     - 16 macros, write slot register, read address registers, two-entry write history, gated read data registers
+     - 16 macros, write slot register, read address registers with the near ports' second stage, two-entry write history, gated read data registers
    * - partition
      - operand gather
-     - OR of the east chain, the west chain and the own bank for the cluster's two read ports
+     - OR of the east chain, the west chain and the own bank for the cluster's two read ports, pair 3 registers of both data chains
    * - partition
      - ALU
-     - 64-bit add, subtract, logic, shifts and compares in one stage, eight-entry result queue
+     - 64-bit add, subtract, logic, shifts and compares in one stage, nine-entry result queue
+   * - partition
+     - data chain
+     - OR of the bank into both data chains, pair 3 registers of both
    * - partition
      - load return
      - load input register, write slot arbitration
@@ -137,60 +140,98 @@ of a data output it ORs the read data of offset j + 1 (east) or offset 7 - j
 (west). Offset d takes its address from pair 7 - d of the east input or pair
 d - 1 of the west input, of which at most one is valid.
 
-Every partition is therefore wired the same way, and no chain path passes a
-select on ``cluster_id``. On the chains the strap is only compared with the
-bank bits of an address, to set the bank's read enable. Pair 7 would carry only
-clusters beyond the ends of the row, so its outputs are tied to zero and its
-inputs are not read, and the ports keep their width. No cut of the row
-carries more than 16 x 64 data bits in each direction. The field layout is
-given in Hunza-PRF interface, Read crossbar chains.
+An address names its bank by offset and not by number. The reading cluster c
+sends the offset (c - b) mod 8 of bank b in the address's bank bits, which it
+computes from ``cluster_id`` in its issue stage. Offset d of a bank is read
+when the address is valid and its bank bits equal d. The compare is with a
+constant, so no chain path passes ``cluster_id``. A bank on the wrong side of
+the reader sees the same bits at a port whose offset differs, because the
+pair that carries them is counted from the other end, and does not read.
+Pair 7 would carry only clusters beyond the ends of the row, so its outputs
+are tied to zero and its inputs are not read, and the ports keep their width.
+No cut of the row carries more than 16 x 64 data bits in each direction. The
+field layout is given in Hunza-PRF interface, Read crossbar chains.
 
 A macro that was not addressed gives zero read data. A bank drives its data
 into both data chains, and the copy that travels away from the reader stays
 in pairs of clusters beyond the row, which no partition reads. The operand
 register therefore loads the OR of pair 0 of its east input, pair 0 of its
-west input and its own bank, and only the addressed bank contributes. The
-read pipeline runs through these registers:
+west input and its own bank, and only the addressed bank contributes.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+A read takes five cycles from the registered address to the operand
+register, the architectural limit, for every bank. The data of a bank four
+or more partitions from the reader (a far read) is registered once on the
+way, in pair 3 of the data chain. Every partition registers pair 3 of both
+data outputs, so a far read crosses at most three partition edges before
+that register and four after it. A bank at most three partitions away, the
+own bank included (a near read), needs no chain register. Its port delays
+the read address by one cycle instead, so that all reads reach the operand
+register on the same edge and never meet in one pair.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - register
+     - far read
+     - near read
      - unit
    * - I0
      - issue register of the reading cluster
+     - the same
      - issue
    * - I1
-     - read address register of macro r in every bank
+     - read address register of the port
+     - the same
      - bank
    * - I2
-     - macro r samples the address
+     - macro samples the address
+     - second read address register of the port
      - bank
    * - I3
      - read data register, corrected by the write history
+     - macro samples the address
      - bank
    * - I4
+     - chain register, pair 3
+     - read data register, corrected by the write history
+     - data chain, bank
+   * - I5
      - operand register of the reading cluster
+     - the same
      - operand gather
 
-A read takes four cycles from the registered address to the operand
-register, one under the architectural limit of five. The spare cycle is held
-in reserve for placed timing. Using it would move the bypass window and change
-Hunza-PRF interface, so it needs the same review as any change of
-architecture.
+Whether a port is near is fixed by the partition's position. Offset d of
+partition c reads for cluster (c + d) mod 8, which lies d partitions east
+when c + d < 8 and 8 - d partitions west otherwise. The port is therefore
+near for d = 0, for d <= 3 when c + d < 8, and for d >= 5 when c + d >= 8. The select is decoded from
+``cluster_id`` and drives only the port's address register multiplexers, off
+the chains.
 
-The chain paths (I0 to I1 for addresses, I3 to I4 for data) cross up to six
-partitions and the top region within one cycle. They are budgeted as a sum
-over the row in Budgets below. The registers that drive the own address
-pairs stand at their chain pins, since the east pair leaves at the north-east
-corner, about 190 um from the issue logic.
+A near read samples its macro one cycle later than a far read issued at the
+same edge. Both see every write whose write slot loaded at or before I0 + 2.
+A write that loads the slot at I0 + 3 is seen by a near read and not by a far
+one. Such a read is issued before its producer's window opens, and its value
+is undefined in Hunza-PRF interface, so the difference is never visible to a
+scheduler that keeps the window. The bypass window, as seen at the ports,
+stays at two cycles.
+
+The address chain path (I0 to I1) crosses up to six partitions and the top
+region within one cycle. A data chain segment (I3 to I4 of a far read, I4 to
+I5 of both) crosses at most four partition edges. Both are budgeted as sums
+in Budgets below. The registers that drive the own address pairs and the
+pair 3 data registers stand at their chain pins, since the east pair leaves at
+the north-east corner, about 190 um from the issue logic.
 
 Each read data register has its own clock gate. The gate is enabled when its
 bank is addressed in this cycle, was addressed in the previous one, or the
 partition is in reset. The register loads zero whenever its bank is not
 addressed. It therefore returns to zero after every read, and no value left by
-power-up, scan or an earlier read can be ORed into another read.
+power-up, scan or an earlier read can be ORed into another read. The pair 3
+registers load at every edge. They hold zero one edge after the read data
+registers do, so they are zero after a reset of four edges.
 
 Write path and bypass window
 ----------------------------
@@ -200,21 +241,24 @@ load return and drives the write port of all sixteen macros, which write at
 the next edge. An ALU result with a destination has priority. A load return is
 registered on arrival and takes the first free write slot after that. While a
 load waits, the issue logic holds ``iss_ready`` low for one cycle, which frees
-a write slot five cycles later, so the wait is bounded. ``ld_ready`` is driven
-from registered state.
+a write slot six cycles later, so the wait is bounded at L + 8. ``ld_ready``
+is driven from registered state.
 
 A macro read at the same edge as a write to the same index returns an
 undefined value in the macro model. The bank therefore keeps the last two
-write slot values with their indices. The read data register at I3 takes the
-write slot value loaded at I2 when its index matches, else the one loaded at
-I1, else the macro output. This gives the two-cycle bypass window stated in
-Hunza-PRF interface, Issue, read and write timing.
+write slot values with their indices. The read data register takes the write
+slot value loaded at the macro's sampling edge when its index matches, else
+the one loaded at the edge before, else the macro output. This gives the
+two-cycle bypass window stated in Hunza-PRF interface, Issue, read and write
+timing. The ALU result loads the write slot at I6, so a consumer of an ALU
+result can be issued four edges after its producer.
 
-Every issued operation leaves on its cluster's result bus through an
-eight-entry result queue. An issue credit is held from the issue handshake to
-the queue's pop, which is seven cycles at the earliest. Eight entries
-therefore sustain one issue a cycle while ``res_ready`` is high. Issue credit
-keeps the queue from overflowing.
+Every issued operation leaves on its cluster's result bus through a
+nine-entry result queue. An issue credit is held from the issue handshake to
+the queue's pop, which is eight cycles at the earliest, and the pop of the
+current edge is not counted, to keep ``res_ready`` off the ready path. Nine
+entries therefore sustain one issue a cycle while ``res_ready`` is high. Issue
+credit keeps the queue from overflowing.
 
 Rename, allocation and recovery
 -------------------------------
@@ -427,6 +471,11 @@ At RTL freeze the synthesized partition has 12,328 cells in 1,649.2 um2
 198.18 um a width of 59.174 um, rounded up to the 0.432 um step: the frozen
 partition is 59.18 x 198.18 um (11,728 um2).
 
+The fifth read cycle adds 256 pair 3 registers and 98 second-stage address
+registers, and every switching port gets a buffer, about 3,500 cells. The
+outline is therefore derived again from the next frozen synthesis, at 46%
+and the same height.
+
 .. list-table::
    :header-rows: 1
 
@@ -587,8 +636,9 @@ and 2m + 1 stand in row m, counted from the south.
      -
 
 A jog is 26 um on average and 35 um at most, so a feedthrough runs about
-85 um against 59 um for a straight crossing. The 70 ps feedthrough budget has
-not been checked on a placed partition with this pin order. The read data
+85 um against 59 um for a straight crossing, within the 70 ps of an address
+feedthrough and the 140 ps of a data feedthrough (Chain paths below). The
+pair 3 data registers stand at place 3 of the edge that they drive. The read data
 registers of offset d drive place d - 1 on the east edge and place 7 - d on
 the west edge, which are six places apart for offsets 1 and 7.
 
@@ -675,10 +725,14 @@ Budgets
      - about 13,150 um2 at 46% utilization
    * - die
      - about 640 x 213 um
-   * - chain feedthrough in one partition
+   * - address chain feedthrough in one partition
      - at most 70 ps
-   * - chain path, partition 0 to 7
-     - about 560 um, about 890 ps against 1,111 ps
+   * - address chain path, partition 0 to 7
+     - about 890 ps against 1,111 ps
+   * - data chain feedthrough in one partition
+     - at most 140 ps
+   * - data chain segment, four partition edges
+     - about 890 ps against 1,111 ps
    * - scan chain
      - at most 1,350 flops
    * - static IR at peak
@@ -724,46 +778,66 @@ map take about 4,400. Both are inside the planned size of 34,000 cells.
      -
      - eight partitions and the top
 
-Chain path
-~~~~~~~~~~
+Chain paths
+~~~~~~~~~~~
 
-The worst chain path runs from partition 0 to partition 7, or the reverse,
-through six partitions and the top region. It is budgeted as a sum, and each
-partition's chain constraints are derived from its terms. Each partition then
-meets its own terms, and the flat timing script checks the whole path.
+Each chain path is budgeted as a sum of raw delays, and each partition's chain
+constraints are derived from its terms. Each partition then meets its own
+terms, and the flat timing script checks the whole path.
+
+The address chain path runs from the issue register of partition 0 to a read
+address register of partition 7, or the reverse, through six partitions and
+the top region. Each feedthrough is a wire with one port buffer, which is
+also the hop's repeater. A data chain segment crosses at most four partition
+edges: from a read data register through two partitions into the pair 3
+register of a third (I3 to I4), or from a pair 3 register or a near read data
+register through three partitions to an operand register (I4 to I5). A data
+feedthrough holds two port buffers and the OR of the bank.
 
 .. list-table::
    :header-rows: 1
 
    * - term
-     - ps
+     - address chain, ps
+     - data segment, ps
    * - launch, register to the partition's edge
      - 150
-   * - six feedthroughs at 70
-     - 420
+     - 150
+   * - feedthroughs
+     - six at 70, 420
+     - three at 140, 420
    * - across the top region
+     - 50
      - 50
    * - capture, partition edge to register
      - 150
+     - 150
    * - sum before derates
+     - 770
      - 770
    * - 5% OCV
      - about 40
+     - about 40
    * - setup uncertainty
+     - 30
      - 30
    * - setup of the capturing register
      - about 50
+     - about 50
    * - total
+     - about 890
      - about 890
    * - clock period
      - 1,111
+     - 1,111
 
-The path keeps about 220 ps of margin at the slow corner. Each partition's
+Both paths keep about 220 ps of margin at the slow corner. Each partition's
 constraints turn its terms into port delays: a term, with 5% OCV and the
 30 ps uncertainty added (and 25 ps of setup at the capturing end), is the
 part of the period inside the partition, and the rest is the port delay. A
 chain input therefore has 1,111 - 213 = 898 ps outside, a chain output
-1,111 - 188 = 923 ps, and a feedthrough is bounded by 898 + 104 + 923 ps,
-because the timer counts both port delays into a maximum delay. The data chain
-starts at the read data registers and ends at the operand registers, so no
-macro lies on it, and its figures do not rest on the macro Liberty.
+1,111 - 188 = 923 ps. An address feedthrough is bounded by 898 + 104 + 923 ps
+and a data feedthrough by 898 + 177 + 923 ps, because the timer counts both
+port delays into a maximum delay. The data chain starts and ends at
+registers, so no macro lies on it, and its figures do not rest on the macro
+Liberty.
