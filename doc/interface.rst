@@ -63,7 +63,9 @@ or while the logic behind a port is in reset. ``ren_valid`` and
 
 The minimum length of a reset is four ``clk`` edges with ``rst_n`` low. Two of
 them pass the synchronizer and two clear the synchronously reset registers,
-the read data registers included. The first ready output rises at the third
+the read data registers included. The pair 3 registers of the data chains
+have no reset and load zero from the cleared read data registers at the
+second of those edges. The first ready output rises at the third
 edge after ``rst_n`` rises. The test clocks have no reset of their own: the
 flip-flops that they clock in test mode are the functional ones.
 
@@ -389,30 +391,42 @@ Each cluster c has one issue port. An operation issued at edge I0 reads
    * - I1
      - every bank's read address registers load the addresses
    * - I2
-     - the addressed macros sample the read address
+     - the addressed macros of far banks sample the read address; near banks
+       load it into a second read address register
    * - I3
-     - the read data registers load the data, corrected by the write history
+     - far banks' read data registers load the data, corrected by the write
+       history; the addressed macros of near banks sample the read address
    * - I4
-     - the operand registers load the gathered operands
+     - pair 3 registers of the data chains load far banks' data; near banks'
+       read data registers load the data, corrected by the write history
    * - I5
+     - the operand registers load the gathered operands
+   * - I6
      - the ALU result loads the write slot and the result queue
-   * - I5 + 1
+   * - I6 + 1
      - the bank's macros write the value
+
+A bank is near when it lies at most three partitions from the reading
+cluster, the reader's own bank included, and far otherwise. Every read
+reaches the operand register at I5, five edges after the issue register
+loaded.
 
 Bypass window. A read issued at edge I0 returns the value of the latest write
 whose write slot loaded at or before edge I0 + 2. The schedulers must
 therefore issue a consumer no earlier than two edges before its producer's
-write slot loads: for an ALU producer issued at edge P, at edge P + 3 or
-later, in any cluster. A read issued earlier returns an undefined value.
+write slot loads: for an ALU producer issued at edge P, at edge P + 4 or
+later, in any cluster. A read issued earlier returns an undefined value. Note
+that a write whose slot loads at edge I0 + 3 is seen by a read of a near bank
+and not by a read of a far one, which is one case of this undefined value.
 
 The write slot of a cluster loads at most one value an edge. An ALU result
 with a destination has priority. A load accepted at edge L loads the write
 slot at the first edge from L + 1 on at which no ALU result with a
-destination is due, and no later than L + 7. While a load waits, the cluster
-holds ``iss_ready`` at 0 for one cycle, which leaves a free write slot five
+destination is due, and no later than L + 8. While a load waits, the cluster
+holds ``iss_ready`` at 0 for one cycle, which leaves a free write slot six
 edges later. ``ld_ready`` is computed from registered state and is 0 while
 the load register is full and will stay full after the edge. A consumer of a
-loaded register may be issued from edge L + 5 on; a testbench that wants the
+loaded register may be issued from edge L + 6 on; a testbench that wants the
 exact edge must not rely on it.
 
 If an ALU result and a load write the same index, the one that loads the write
@@ -422,10 +436,10 @@ Result bus
 ~~~~~~~~~~
 
 Every issued operation, with or without destination, leaves exactly once on
-its cluster's result bus, in issue order, through an eight-entry result
+its cluster's result bus, in issue order, through a nine-entry result
 queue. ``res_tag`` is ``{c, iss_dst}``, ``res_dst_en`` is ``iss_dst_en``,
 ``res_uid`` is ``iss_uid`` and ``res_data`` is the ALU result. The earliest
-edge at which a result can leave is I5 + 1. Issue credit keeps the queue from
+edge at which a result can leave is I6 + 1. Issue credit keeps the queue from
 overflowing: ``iss_ready`` is 0 while the operations in the pipeline and the
 queue could fill it. With ``res_ready`` at 1, a cluster accepts an issue at
 every edge.
@@ -532,12 +546,12 @@ Requests that meet
 
    * - case
      - outcome
-   * - read and write of one register, consumer issued at P + 3 or later
+   * - read and write of one register, consumer issued at P + 4 or later
      - the read returns the new value (write history or macro)
-   * - read and write of one register, consumer issued before P + 3
+   * - read and write of one register, consumer issued before P + 4
      - undefined value; the schedulers never do this
    * - ALU result and load return for one write slot edge
-     - the ALU result takes the slot; the load waits (at most to L + 7)
+     - the ALU result takes the slot; the load waits (at most to L + 8)
    * - two destinations of one architectural register in a group
      - both allocate; the younger's ``ren_old`` is the older's new tag; the map keeps the younger
    * - a source naming an older slot's destination in the group
@@ -636,7 +650,9 @@ Read crossbar chains
 ~~~~~~~~~~~~~~~~~~~~
 
 Field f of an address chain (bits 10f + 9 to 10f) holds one read address:
-valid in bit 9, bank in bits 8 to 6 and index in bits 5 to 0. Field f of a
+valid in bit 9, the bank's offset in bits 8 to 6 and index in bits 5 to 0.
+The reading cluster c writes the offset of bank b as (c - b) mod 8, so the
+bits name the bank relative to the reader and not by its number. Field f of a
 data chain (bits 64f + 63 to 64f) holds one read data word. Fields 2j and
 2j + 1 form pair j, which carries the first and the second operand
 (``iss_src1`` and ``iss_src2``) of one cluster's read. Pairs are numbered
@@ -688,14 +704,20 @@ follows, with j from 0 to 6:
    * - pair j of ``xbar_w_data_out``
      - pair j + 1 of ``xbar_w_data_in`` OR the read data of offset 7 - j
        (for pair 6, the read data of offset 1 alone)
-   * - operand registers (I4)
+   * - pair 3 of both data outputs
+     - a register that loads the value above at every edge
+   * - operand registers (I5)
      - pair 0 of ``xbar_e_data_in`` OR pair 0 of ``xbar_w_data_in`` OR the
        read data of offset 0
    * - pair 7 of every output
      - zero; pair 7 of every input is not read
 
-A macro is read when its address is valid and the bank bits equal
-``cluster_id``. Its read data is zero when it was not read. The east inputs of
+A macro of offset d is read when its address is valid and its offset bits
+equal d. Offset d serves cluster (c + d) mod 8, which lies d partitions east
+when c + d < 8 and 8 - d partitions west otherwise. When that distance is at
+most three (and for d = 0), the port is near: its address passes a second
+read address register, and the macro samples it one edge later than a far
+port's macro does. Its read data is zero when it was not read. The east inputs of
 partition 0 and the west inputs of partition 7 are tied to zero at the top,
 so an address pair that belongs to a cluster outside 0 to 7 is zero, and at
 most one of the two address inputs of an offset is valid. Every bank drives
