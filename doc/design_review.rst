@@ -5,7 +5,9 @@ The plan was reviewed by reading, against the requirements, by reviewers who
 took no part in it. Each row gives the failing case that they worked through,
 its severity, the fix made in the plan and the test or run that covers it.
 Rows R1 to R9 are cases found after the plan was fixed. They held for the plan
-as well and were fixed in the same way. The table records no results, which
+as well and were fixed in the same way. Rows R10 to R13 come from the same
+kind of review of the changed plan, when the read path took its fifth cycle
+and the address fields took the bank's offset. The table records no results, which
 are kept with the run records.
 
 .. list-table::
@@ -221,3 +223,40 @@ are kept with the run records.
      - The macro grid has M5 straps every 1.08 um, the core's M6 straps run
        across the macro rows, and the core's M5 straps stand every 2.7 um.
      - the partition's drop in the sign-off run, functional and shift
+   * - R10
+     - The note on the partition's size held the height and did not show that
+       the wider partition still fits the frozen die. With the port buffers
+       counted at the floorplan, a 64.4 um partition breaks the 64.8 um pitch,
+       and the 10.8 um grid then needs a 75.6 um pitch and about 704 um of row.
+     - serious
+     - The outline is derived from the synthesized cells at 46%, as at the
+       first freeze, and the port buffers count in the placed utilization (56%
+       at most), like the repair buffers. The pitch holds up to a 63.8 um
+       partition (2,071 um2 of synthesized cells), which the plan now states.
+     - the partition's floorplan and placement, the floorplan check, and the
+       outline goal in the sign-off run
+   * - R11
+     - The chain sum took about 50 ps for the capturing register's setup and
+       the port delays 25 ps. With 50 ps, a capture term leaves 127 ps
+       instead of 150 ps inside the partition.
+     - minor
+     - One figure, 25 ps, in both. The sums are about 865 ps.
+     - the partition's chain timing and flat timing
+   * - R12
+     - Near ports read one edge later than far ports, and which ports are near
+       depends on ``cluster_id``. If BIST entered before the second address
+       stage, offset 0 would mismatch in every partition.
+     - minor
+     - BIST drives the macro's address after the near select, so all sixteen
+       ports read at one edge. The plan says so.
+     - ``+test=bist``, the netlist BIST simulation with a planted fault
+   * - R13
+     - The plan did not say that the row-end chain inputs are tied. An open
+       east address input of partition 0 could read on an unknown valid bit
+       and OR the data into cluster 1's operands.
+     - minor
+     - The top ties the east inputs of partition 0 and the west inputs of
+       partition 7, addresses and data, to zero. The plan says so, as the
+       interface did.
+     - the four-state simulation after reset and the top's early constraints
+       check

@@ -208,7 +208,12 @@ partition c reads for cluster (c + d) mod 8, which lies d partitions east
 when c + d < 8 and 8 - d partitions west otherwise. The port is therefore
 near for d = 0, for d <= 3 when c + d < 8, and for d >= 5 when c + d >= 8. The select is decoded from
 ``cluster_id`` and drives only the port's address register multiplexers, off
-the chains.
+the chains. Memory BIST drives the macro's address after this select, so all
+sixteen ports of a bank are read by BIST at the same edge.
+
+The top ties the east chain inputs of partition 0 and the west chain inputs
+of partition 7 to zero, data and addresses alike, so every address pair that
+belongs to a cluster beyond the row is invalid.
 
 A near read samples its macro one cycle later than a far read issued at the
 same edge. Both see every write whose write slot loaded at or before I0 + 2.
@@ -472,9 +477,13 @@ At RTL freeze the synthesized partition has 12,328 cells in 1,649.2 um2
 partition is 59.18 x 198.18 um (11,728 um2).
 
 The fifth read cycle adds 256 pair 3 registers and 98 second-stage address
-registers, and every switching port gets a buffer, about 3,500 cells. The
-outline is therefore derived again from the next frozen synthesis, at 46%
-and the same height.
+registers. The outline is therefore derived again from the next frozen
+synthesis, at 46% and the same height, as at the first freeze. Every
+switching port also gets a buffer, about 4,000 cells (two for each data
+feedthrough and one for each address feedthrough). They are placed cells like
+the repair buffers and count in the placed utilization, which is held at 56%
+at most. The die keeps its 64.8 um partition pitch while the partition is at
+most 63.8 um wide, which is 12,644 um2 or 2,071 um2 of synthesized cells.
 
 .. list-table::
    :header-rows: 1
@@ -728,11 +737,11 @@ Budgets
    * - address chain feedthrough in one partition
      - at most 70 ps
    * - address chain path, partition 0 to 7
-     - about 890 ps against 1,111 ps
+     - about 865 ps against 1,111 ps
    * - data chain feedthrough in one partition
      - at most 140 ps
    * - data chain segment, four partition edges
-     - about 890 ps against 1,111 ps
+     - about 865 ps against 1,111 ps
    * - scan chain
      - at most 1,350 flops
    * - static IR at peak
@@ -822,16 +831,16 @@ feedthrough holds two port buffers and the OR of the bank.
      - 30
      - 30
    * - setup of the capturing register
-     - about 50
-     - about 50
+     - about 25
+     - about 25
    * - total
-     - about 890
-     - about 890
+     - about 865
+     - about 865
    * - clock period
      - 1,111
      - 1,111
 
-Both paths keep about 220 ps of margin at the slow corner. Each partition's
+Both paths keep about 245 ps of margin at the slow corner. Each partition's
 constraints turn its terms into port delays: a term, with 5% OCV and the
 30 ps uncertainty added (and 25 ps of setup at the capturing end), is the
 part of the period inside the partition, and the rest is the port delay. A
