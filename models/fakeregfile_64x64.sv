@@ -11,13 +11,16 @@ module fakeregfile_64x64 (
 );
 
   logic [63:0] mem [64];
+  string path;
+
+  initial path = fakeregfile_fault::plain($sformatf("%m"));
 
   // read and write of one index at one edge: the read data is undefined
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       if (wen_in && waddr_in == raddr_in) begin
         rdata_out <= 'x;
-      end else if (fakeregfile_fault::stuck_enable) begin
+      end else if (fakeregfile_fault::stuck_enable && fakeregfile_fault::stuck_here(path, raddr_in)) begin
         rdata_out <= mem[raddr_in] | (64'd1 << fakeregfile_fault::stuck_bit);
       end else begin
         rdata_out <= mem[raddr_in];

@@ -1,7 +1,34 @@
 package fakeregfile_fault;
 
-  // a stuck-at-one read bit in every macro, set by the testbench to prove the BIST's compare
+  // a stuck-at-one read bit, set by the testbench to prove the BIST's compare
   bit stuck_enable = 1'b0;
   int unsigned stuck_bit = 0;
+
+  // With stuck_macro empty and stuck_index at -1 the bit is stuck in every word of every macro.
+  // Otherwise stuck_macro is the end of one macro's instance path, written as plain() gives it.
+  string stuck_macro = "";
+  int stuck_index = -1;
+  int unsigned stuck_reads = 0;
+
+  // instance path without the escapes of netlist names
+  function automatic string plain(string path);
+    string result = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path.getc(i) != "\\" && path.getc(i) != " ") result = {result, path.substr(i, i)};
+    end
+    return result;
+  endfunction
+
+  function automatic bit stuck_here(string path, int index);
+    int start;
+    if (stuck_index >= 0 && index != stuck_index) return 1'b0;
+    if (stuck_macro != "") begin
+      start = path.len() - stuck_macro.len();
+      if (start < 0 || path.substr(start, path.len() - 1) != stuck_macro) return 1'b0;
+      if (start > 0 && path.getc(start - 1) != ".") return 1'b0;
+    end
+    stuck_reads++;
+    return 1'b1;
+  endfunction
 
 endpackage
