@@ -6,6 +6,7 @@ include flow/checks.mk
 include flow/flat.mk
 include tb/bench.mk
 include tb/scan/scan.mk
+include tb/bist/bist.mk
 
 .DEFAULT_GOAL := all
 
