@@ -405,14 +405,15 @@ The survivors have these reasons:
 Netlist checks
 --------------
 
-Two short simulations run on the routed netlists, ``build/prf_cluster/final.v``
+Three short simulations run on the routed netlists, ``build/prf_cluster/final.v``
 and ``build/hunza_prf/final.v``, in the four-state simulator. The top runs with its eight partitions, each an
 instance of the partition netlist, with the kit's cell models and the macro
 model. Specify paths are off, so the runs check connections and logic, not
 delays. The kit models only the R cells, and the L and SL cells have the same
 functions, so the copies that are simulated (``build/netlist/``) name the R
 cell throughout. ``NETLIST_STAGE=5_place`` runs the placed netlists of both
-levels in place of the routed ones. Both checks are in ``tb/scan/``.
+levels in place of the routed ones. The scan and X checks are in ``tb/scan/``,
+the BIST run in ``tb/bist/``.
 
 Scan shift
 ~~~~~~~~~~
@@ -489,12 +490,80 @@ the release, and any unknown bit fails.
 At the start every control output is X. At the last edge the ready outputs
 are 1 and the valid and BIST outputs 0. The run takes about 1 s.
 
+Memory BIST
+~~~~~~~~~~~
+
+``make bist-netlist`` runs March C- over the 128 macros of the top with its
+partitions, from the top's ports. Every register and macro word starts at X.
+``rst_n`` falls a quarter period before the first edge of ``clk`` (1.111 ns),
+stays low for four edges and rises between the fourth and fifth.
+``mbist_en`` rises a quarter period after the third edge after the release,
+when the block is idle, and every other input is 0. The outputs are sampled a
+quarter period after each edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - when
+     - checked
+   * - third edge after each reset
+     - every ready output 1, ``ren_valid``, ``res_valid`` and the BIST status 0
+   * - every edge until ``mbist_done``
+     - every ready output 0, ``mbist_done`` and ``mbist_fail`` known
+   * - ``mbist_done`` rises
+     - from edge 768 to edge 784 after ``mbist_en``, ``mbist_fail`` 0
+   * - four edges after that
+     - ``mbist_done`` and ``mbist_fail`` held
+   * - first edge after ``mbist_en`` falls
+     - ``mbist_done`` and ``mbist_fail`` 0
+
+A reset of four edges follows, since BIST leaves the banks undefined. March
+C- has six elements, and each visits the 64 words of ``BANK_ENTRIES`` in two
+edges, so the sequence takes 768 edges. The start, the two-edge compare and
+the done register add three, and ``mbist_done`` rises at edge 771. The bound
+of 784 edges is derived from ``BANK_ENTRIES`` with a margin of 16 edges, so
+that a longer read pipeline still passes. Because the macros start at X, a
+macro that is never written, or whose read data does not reach the compare,
+leaves ``mbist_fail`` unknown and fails the run.
+
+``make bist-netlist-fault`` runs the same sequence with a stuck-at-one read
+bit in one word of one macro, planted through the fault package
+(``models/fakeregfile_fault.sv``). The plusargs ``+stuck_cluster``,
+``+stuck_macro`` (read port r, ``gen_port[r]``), ``+stuck_index`` and
+``+stuck_bit`` choose it, and ``BIST_STUCK`` in ``tb/bist/bist.mk`` sets them
+to cluster 5, macro 11, word 42 and bit 17. The run passes only when
+``mbist_fail`` is exactly that cluster's bit and the word was read five times,
+once in each read element, which shows that the fault sat in exactly one
+macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``mbist_done``
+     - ``mbist_fail``
+     - run time
+   * - ``bist-netlist``
+     - edge 771
+     - 00000000
+     - about 12 s
+   * - ``bist-netlist-fault``
+     - edge 771
+     - 00100000
+     - about 12 s
+
+The figures come from the netlists built at commit ``553d33d``. Each run
+time includes about 6 s of compiling the netlists, on one core shared with
+other jobs. ``bist_netlist_tb`` also runs on the RTL unchanged, where ``mbist_done``
+rises at the same edge.
+
 Failing inputs
 ~~~~~~~~~~~~~~
 
 Each check has a target that passes only when the check fails on a broken
 input, for the reason expected. ``tests/cases/scan_break_chain.py`` makes the
-broken copies of the partition netlist.
+broken copies of the partition netlist, and ``tests/cases/bist_break_top.py``
+those of the top.
 
 .. list-table::
    :header-rows: 1
@@ -514,6 +583,13 @@ broken copies of the partition netlist.
    * - ``xcheck-bad``
      - ``mbist_en`` held at X (``tests/cases/xcheck_bist_unknown.f``)
      - every ready output X from the third edge after the release
+   * - ``bist-netlist-bad``
+     - ``mbist_fail`` of partitions 5 and 6 exchanged in the top, with the
+       stuck bit in cluster 5 (``swap``)
+     - ``mbist_fail`` 01000000, expected 00100000
+   * -
+     - ``mbist_done`` of partition 5 left open in the top (``open``)
+     - ``mbist_done`` X at edge 771, when the other partitions finish
 
 Not checked
 ~~~~~~~~~~~
@@ -528,6 +604,11 @@ Not checked
   Data outputs such as ``ren_dst`` and ``res_data`` are not checked.
 * A reset longer than four edges, or asserted in mid-traffic, is left to the
   testbench on RTL.
+* The BIST run starts from an idle block after power-up, with every input at
+  0. BIST after traffic, with offers on the inputs, is left to the testbench
+  on RTL.
+* Only a stuck-at-one read bit is planted. Stuck-at-zero, coupling and
+  address faults, which March C- also detects, are not simulated.
 
 Layout checks
 -------------
