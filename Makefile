@@ -37,7 +37,7 @@ ci-floorplan: check-floorplan-prf_cluster targets-bad
 # The layouts are built first, one at a time. The steps then run side by side, each recording its
 # exit status, the top's run after the partition's (it reads the partition's power and verdict) and
 # flat timing after both. The target fails if any step failed.
-SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level) signoff-shift-$(level)) flat-timing scan-shift xcheck \
+SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level) signoff-shift-$(level)) flat-timing scan-shift xcheck bist-netlist-all \
 	$(foreach level,$(LEVELS),check-floorplan-$(level) targets-$(level))
 SIGNOFF_STATUS := build/signoff-status
 SIGNOFF_PARALLEL ?= 3
