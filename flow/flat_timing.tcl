@@ -29,7 +29,7 @@ proc section {name} {
 # A run that stops early leaves sections out, so only a run without misses must have them all.
 proc finish {} {
   if {![llength $::misses]} {
-    foreach name {inputs link parasitics constraints slack chains "port registers"} {
+    foreach name {inputs link parasitics constraints slack "worst paths" chains "port registers"} {
       if {$name ni $::sections} { miss "the report has no $name section" }
     }
   }
@@ -75,6 +75,37 @@ proc level_of {name} {
     if {[string first $prefix $name] == 0} { return $index }
   }
   return top
+}
+
+# the levels that a path crosses, from launch to capture, each with the time spent in it from the
+# startpoint on, so without the launch clock and its clock-to-output delay; the wire into a level
+# counts with that level
+proc crossing {end} {
+  set crossed {}
+  set level ""
+  foreach point [get_property $end points] {
+    set time [get_property $point arrival]
+    set here [level_of [get_full_name [get_property $point pin]]]
+    if {$level eq ""} { set from $time }
+    if {$here ne $level} {
+      if {$level ne ""} {
+        lappend crossed "$level [ps [expr {$last - $from}]]"
+        set from $last
+      }
+      set level $here
+    }
+    set last $time
+  }
+  lappend crossed "$level [ps [expr {$last - $from}]]"
+  return $crossed
+}
+
+proc route {end} {
+  join [lmap share [crossing $end] { lindex $share 0 }] " > "
+}
+
+proc ends {end} {
+  return "[get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"
 }
 
 # inputs
@@ -264,6 +295,34 @@ foreach {delay check} {max setup min hold} {
   if {$worst < 0} { miss "$check slack [ps $worst] ps" }
 }
 
+# worst paths
+# Endpoints under 0 are counted by kind, the names of start and end without their indices, so that
+# a cause shared by many ports or bits shows as one row.
+section "worst paths"
+foreach {delay check} {max setup min hold} {
+  set failing [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  set kinds {}
+  foreach end $failing {
+    regsub -all {\[\d+\]} [ends $end] {[*]} kind
+    dict incr kinds $kind
+  }
+  say "$check, [llength $failing] endpoints under 0[expr {[llength $failing] ? ", by kind:" : ""}]"
+  foreach {kind count} [lrange [lsort -integer -decreasing -stride 2 -index 1 $kinds] 0 15] {
+    say [format "  %6d  %s" $count $kind]
+  }
+  set ranked [lsort -real -index 0 [lmap end [find_timing_paths -path_delay $delay -group_path_count 5 \
+    -endpoint_path_count 1 -sort_by_slack] { list [get_property $end slack] $end }]]
+  if {![llength $ranked]} continue
+  say "$check, worst endpoints:"
+  foreach entry [lrange $ranked 0 4] {
+    lassign $entry slack end
+    say [format "  %8s ps  %s  %s" [ps $slack] [route $end] [ends $end]]
+  }
+  set worst [lindex $ranked 0 1]
+  say "  time in each level on the worst: [join [crossing $worst] {, }] ps"
+  if {[dict exists $figures $check]} { dict set figures $check "[dict get $figures $check] ([route $worst])" }
+}
+
 # chains across the partitions
 section chains
 set chain_pins {}
@@ -287,14 +346,9 @@ foreach chain {address data} {
     say "$chain chain $check, $failing endpoints under 0:"
     foreach entry [lrange $ranked 0 4] {
       lassign $entry slack end
-      set crossed {}
-      foreach point [get_property $end points] {
-        set level [level_of [get_full_name [get_property $point pin]]]
-        if {[lindex $crossed end] ne $level} { lappend crossed $level }
-      }
-      say [format "  %8s ps  %s  %s -> %s" [ps $slack] [join $crossed " > "] \
-        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+      say [format "  %8s ps  %s  %s" [ps $slack] [route $end] [ends $end]]
     }
+    say "  time in each level on the worst: [join [crossing [lindex $ranked 0 1]] {, }] ps"
     set worst [lindex $ranked 0 0]
     set key chain_$check
     if {![dict exists $figures $key] || $worst < [lindex [dict get $figures $key] 0]} {
@@ -346,6 +400,36 @@ foreach delay {max min} {
     dict set arrivals $capture_clock $capture_name $capture_time
     dict set pairs [list $launch_name $capture_name] [expr {$launch_time - $capture_time}]
   }
+}
+
+# Clock arrival by level. The constraints take their reference from the mean over every register,
+# macros included, since no LEF names them here, where sign-off leaves macros out.
+say "mean clock arrival at the registers, and at those of each level without macros:"
+foreach clock [all_clocks] {
+  set levels {}
+  set macros {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set time [latency $pin $clock]
+    if {$time eq "" || [get_property [$pin instance] is_clock_gate]} continue
+    if {[get_property [$pin instance] is_memory]} {
+      lappend macros $time
+    } else {
+      dict lappend levels [level_of [get_full_name $pin]] $time
+    }
+  }
+  if {![dict size $levels]} continue
+  set all [concat {*}[dict values $levels]]
+  set line "  [get_name $clock]: [ps [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]] ps over [llength $all] registers"
+  if {[llength $macros]} {
+    set with [concat $all $macros]
+    append line " ([ps [expr {[tcl::mathop::+ {*}$with] / [llength $with]}]] ps with the [llength $macros] macros)"
+  }
+  set shares {}
+  foreach level [lsort [dict keys $levels]] {
+    set times [dict get $levels $level]
+    lappend shares "$level [ps [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]"
+  }
+  say "$line; [join $shares {, }] ps"
 }
 
 # The window is the specification's port-register limit as the sign-off timing rules give it for
