@@ -307,7 +307,9 @@ foreach {delay check} {max setup min hold} {
     dict incr kinds $kind
   }
   say "$check, [llength $failing] endpoints under 0[expr {[llength $failing] ? ", by kind:" : ""}]"
-  foreach {kind count} [lrange [lsort -integer -decreasing -stride 2 -index 1 $kinds] 0 15] {
+  set ranked [lsort -integer -decreasing -index 1 [lmap {kind count} $kinds { list $kind $count }]]
+  foreach entry [lrange $ranked 0 15] {
+    lassign $entry kind count
     say [format "  %6d  %s" $count $kind]
   }
   set ranked [lsort -real -index 0 [lmap end [find_timing_paths -path_delay $delay -group_path_count 5 \
