@@ -53,3 +53,5 @@ layout_eco_07t,2026-12-24,hunza_prf,final,12.4,0,39.0,,0,,c44ea0d,build: test-cl
 layout_check_01,2026-12-24,hunza_prf,signoff timing,,,-0.95,,,,c44ea0d,timing group only, stopped at 30 min: slack OPEN (2 FF hold ends in shift and capture), electrical parasitics corners pass
 layout_check_02,2026-12-24,prf_cluster,signoff timing,-38.5,,-9.8,,,,c44ea0d,timing group: setup -38.5 ps at SS; hold FF -8.5 ps func and -9.8 ps shift at the gather; slew 408 ps on the clock mux A2; port buffers open
 layout_check_03,2026-12-24,hunza_prf,signoff timing,8.0,0,9.9,,,,d6a4ce5,timing group: every slack item passes in every mode and corner; electrical passes
+flat_03,2026-12-24,hunza_prf,flat timing,-238.7,-24404,-18.9,,,,472975b,layout d6a4ce5; worst is each partition's last scan flop to scan_out in func and bist (views without wires); data chain -58.8 ps at SS; shift hold +0.7 ps at SS and -18.9 ps at FF on ren_* outputs
+flat_03_view,2026-12-24,hunza_prf,timing view trial,-316.2,,-91.0,,,,472975b,trial not committed: partition views with their extraction read back; the top's own timing reads -316.2 ps on scan_out[23] at SS (+172.6 ps with the committed view) and shift hold -91.0 ps at FF
