@@ -52,13 +52,15 @@ Scheduling rules
 
 The bench keeps the schedulers' side of the interface:
 
-* A consumer of an ALU result issued at edge P is issued at P + 3 or later,
-  and a consumer of a load accepted at edge L at L + 5 or later.
+* A consumer of an ALU result issued at edge P is issued at P + 4 or later,
+  and a consumer of a load accepted at edge L at L + 6 or later. The model
+  fails the run if the bench reads a register earlier.
 * Every register is written before it is read. After each reset the 32
   mapped registers are written through load returns, four on each cluster.
 * An operation leaves the window only when every issue of it has returned its
-  result, and a load only eight edges after its return was accepted, so that
-  no register is freed while a read or write of it is in flight.
+  result, and a load only nine edges after its return was accepted, once its
+  write slot has loaded (by L + 8), so that no register is freed while a read
+  or write of it is in flight.
 * A replay issues an operation again with the same sources. It writes the
   same value, so the model is unchanged. Replays keep all eight issue ports
   busy in the sustained workload.
@@ -103,7 +105,12 @@ and the expected results of each cluster in issue order. It checks:
    * - result
      - the oldest expected result of the cluster: ``res_uid``,
        ``res_dst_en``, ``res_tag`` (``{c, iss_dst}``) and ``res_data``,
-       computed from the model's register values, no earlier than I5 + 1
+       computed from the model's register values, no earlier than I6 + 1
+   * - load return
+     - a write slot is left free for it by L + 8: the ALU results with
+       destination due on its cluster, one for each issue with destination
+       six edges before and not dropped by a flush, may not take every edge
+       from L + 1 to L + 8
    * - retire transfer
      - updates the retirement map slot by slot, so that a repeated
        architectural register frees the previous slot's tag
@@ -179,7 +186,8 @@ Each run is one plusargs entry. All runs use ``+period_ns=1.111``.
      - review findings
    * - ``+test=workload``
      - six-wide groups of ALU operations with two sources each, every slot
-       valid, ``ren_ready`` and ``res_ready`` always 1, six retires a cycle;
+       valid, sources written five or more groups earlier, ``ren_ready`` and
+       ``res_ready`` always 1, six retires a cycle;
        all eight ports issue every cycle (replays fill the gaps); measures
        renames, reads and writes a cycle over 1,000 edges after 200 edges of
        warm-up, fails below 6, 16 and 8, and gives the activity for power
@@ -242,10 +250,16 @@ Each run is one plusargs entry. All runs use ``+period_ns=1.111``.
    * - ``+test=bypass +seed=8``
      - consumers of recent results with a random extra delay of 0 to 3 edges,
        loads among them, replays that keep the write slots busy, and fillers
-       that change bank on every read; requires consumers at exactly P + 3,
-       P + 4, P + 5, P + 6 and L + 5, back-to-back reads of one port from
-       different banks, a load return against an ALU result for one write
-       slot, and operations without destination
+       that change bank on every read, for 1,800 edges; then 400 edges each
+       with clusters 0, 1 and 7 enabled, with 0, 6 and 7, and with all eight,
+       so that producers and consumers stand at both ends of the row;
+       requires consumers at exactly P + 4, P + 5, P + 6 and P + 7 at every
+       distance from reader to bank (-7 to 7, so near and far in both
+       directions), consumers at L + 6 of a near and of a far bank,
+       consumers of loads whose write slot loaded at I0 + 2, I0 + 1 and I0,
+       back-to-back reads of one port from different banks in each order of
+       near and far, a load return against an ALU result for one write slot,
+       and operations without destination
      - DR15, DR16
 
 The random start state comes from ``+verilator+rand+reset+2`` in Verilator
@@ -299,6 +313,22 @@ Not checked
 Some behaviour is left open by Hunza-PRF interface, and the bench checks
 only what it fixes:
 
+* A read issued before its producer's window opens returns an undefined
+  value, and the bench never issues one. A write whose slot loads at I0 + 3,
+  which a near bank's read sees and a far one's does not, is therefore never
+  compared.
+* The chain address fields, the bank offset in them and the pair 3 registers
+  lie inside the top. The bench sees them only through the reads that they
+  carry, at every distance and direction above.
+* The pair 3 registers' reset (zero from the cleared read data registers)
+  cannot be seen at the ports. They load at every edge, so they hold
+  read data again long before the first read of a written register.
+* The edge at which a load's write slot loads is derived from the priority
+  rule, only for the L + 8 check and for coverage. Consumers of loads are
+  still issued from L + 6, as the interface asks.
+* How many issues a cluster takes while ``res_ready`` is held at 0 is not
+  stated. The nine-entry queue is checked only as the sustained issue rate
+  with ``res_ready`` at 1 (Liveness).
 * The latency from decode to rename has a minimum of three edges and no
   maximum. The bench uses the liveness bounds above instead.
 * A freed register "can appear on ``ren_dst`` from edge t + 4". Following
@@ -344,10 +374,12 @@ only what it fixes:
 Results
 -------
 
-The figures below come from the sign-off command on the RTL of commit
-``9d8dd94`` with the bench of this document, from ``signoff run
-signoff/LEVEL.toml --only lock,design,bench,mutants`` and ``signoff run
-signoff/LEVEL.toml --only coverage`` at each level.
+The figures below come from the sign-off command on the four-cycle RTL of
+commit ``9d8dd94`` with the bench of that read path (consumers from P + 3 and
+L + 5, results from I5 + 1), from ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,mutants`` and ``signoff run signoff/LEVEL.toml --only
+coverage`` at each level. They have not been taken again for the five-cycle
+read.
 
 .. list-table::
    :header-rows: 1
