@@ -4,7 +4,6 @@ module cluster_bank
   input  logic                                      clk,
   input  logic                                      rst,
   input  logic                                      scan_en,
-  input  logic [CLUSTER_BITS-1:0]                   cluster_id,
 
   input  logic [READ_PORTS-1:0][XBAR_ADDR_BITS-1:0] port_address,
 
@@ -54,6 +53,8 @@ module cluster_bank
 
   // ports 2d and 2d + 1 read for cluster (cluster_id + d) mod CLUSTERS
   for (genvar r = 0; r < READ_PORTS; r++) begin : gen_port
+    localparam int OFFSET = r / 2;
+
     logic                  read_enable_q;
     logic [INDEX_BITS-1:0] read_index_q;
     logic                  macro_enable;
@@ -71,12 +72,12 @@ module cluster_bank
     logic [DATA_BITS-1:0]  read_data_d;
     logic [DATA_BITS-1:0]  read_data_n_q;
 
-    // read address register (I1), enabled only in the addressed bank
+    // read address register (I1), enabled only for an address of this offset
     always_ff @(posedge clk) begin
       if (rst) begin
         read_enable_q <= 1'b0;
       end else begin
-        read_enable_q <= port_address[r][XBAR_ADDR_BITS-1] & (port_address[r][INDEX_BITS +: CLUSTER_BITS] == cluster_id);
+        read_enable_q <= port_address[r][XBAR_ADDR_BITS-1] & (port_address[r][INDEX_BITS +: CLUSTER_BITS] == CLUSTER_BITS'(OFFSET));
       end
       read_index_q <= port_address[r][INDEX_BITS-1:0];
     end

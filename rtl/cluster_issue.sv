@@ -4,6 +4,7 @@ module cluster_issue
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  rst_n_sync,
+  input  logic [CLUSTER_BITS-1:0] cluster_id,
   input  logic                  flush,
   input  logic                  mbist_en,
 
@@ -56,6 +57,7 @@ module cluster_issue
   logic [CREDIT_BITS-1:0] outstanding;
   logic [CREDIT_BITS-1:0] outstanding_next;
 
+  logic [1:0][CLUSTER_BITS-1:0]   offset;
   logic [1:0][XBAR_ADDR_BITS-1:0] address_d;
   logic [1:0][XBAR_ADDR_BITS-1:0] east_address_n_q;
   logic [1:0][XBAR_ADDR_BITS-1:0] west_address_n_q;
@@ -112,11 +114,15 @@ module cluster_issue
   end
 
   // read addresses, zero unless accepted
+  // The bank bits leave as the bank's offset from this cluster, (cluster_id - bank) mod 8, so that
+  // each port compares them with a constant and the strap stays off the chain paths.
   // The bank and each chain have their own copy of the issue register, since the two chain
   // outputs stand at opposite ends of the partition. The chain copies are held inverted, so that
   // the flops' inverted outputs drive the chain ports without an inverter.
-  assign address_d[0] = {accept, iss_src1 & {TAG_BITS{accept}}};
-  assign address_d[1] = {accept, iss_src2 & {TAG_BITS{accept}}};
+  assign offset[0] = cluster_id - iss_src1[INDEX_BITS +: CLUSTER_BITS];
+  assign offset[1] = cluster_id - iss_src2[INDEX_BITS +: CLUSTER_BITS];
+  assign address_d[0] = {accept, {offset[0], iss_src1[INDEX_BITS-1:0]} & {TAG_BITS{accept}}};
+  assign address_d[1] = {accept, {offset[1], iss_src2[INDEX_BITS-1:0]} & {TAG_BITS{accept}}};
 
   always_ff @(posedge clk) begin
     east_address_n_q <= ~address_d;

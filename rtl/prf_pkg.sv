@@ -20,7 +20,7 @@ package prf_pkg;
   localparam int FN_BITS = 4;
   localparam int IMM_BITS = 32;
 
-  // read crossbar chains: valid, bank and index for each read port
+  // read crossbar chains: valid, bank offset and index for each read port
   localparam int XBAR_ADDR_BITS = 1 + CLUSTER_BITS + INDEX_BITS;
   localparam int XBAR_ADDR_WIDTH = READ_PORTS * XBAR_ADDR_BITS;
   localparam int XBAR_DATA_WIDTH = READ_PORTS * DATA_BITS;
