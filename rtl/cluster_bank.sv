@@ -4,6 +4,7 @@ module cluster_bank
   input  logic                                      clk,
   input  logic                                      rst,
   input  logic                                      scan_en,
+  input  logic [CLUSTER_BITS-1:0]                   cluster_id,
 
   input  logic [READ_PORTS-1:0][XBAR_ADDR_BITS-1:0] port_address,
 
@@ -57,6 +58,8 @@ module cluster_bank
 
     logic                  read_enable_q;
     logic [INDEX_BITS-1:0] read_index_q;
+    logic                  port_enable;
+    logic [INDEX_BITS-1:0] port_index;
     logic                  macro_enable;
     logic [INDEX_BITS-1:0] macro_index;
     logic [DATA_BITS-1:0]  macro_data;
@@ -82,8 +85,41 @@ module cluster_bank
       read_index_q <= port_address[r][INDEX_BITS-1:0];
     end
 
-    assign macro_enable = read_enable_q | bist_read;
-    assign macro_index = bist_active ? bist_index : read_index_q;
+    // A near port passes its address through a second register (I2), so that its data meets the
+    // operand register on the same edge as a far read, which is registered once in the data chain.
+    // Offset 0 is always near and offset 4 always far. The select of the others comes from the
+    // strap and stays behind the address registers, off the chain path.
+    if (OFFSET == CLUSTERS / 2) begin : gen_far
+      assign port_enable = read_enable_q;
+      assign port_index = read_index_q;
+    end else begin : gen_second
+      logic                  near;
+      logic                  second_enable_q;
+      logic [INDEX_BITS-1:0] second_index_q;
+
+      if (OFFSET == 0) begin : gen_own
+        assign near = 1'b1;
+      end else if (OFFSET < CLUSTERS / 2) begin : gen_east
+        assign near = cluster_id < CLUSTER_BITS'(CLUSTERS - OFFSET);
+      end else begin : gen_west
+        assign near = cluster_id >= CLUSTER_BITS'(CLUSTERS - OFFSET);
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          second_enable_q <= 1'b0;
+        end else begin
+          second_enable_q <= read_enable_q;
+        end
+        second_index_q <= read_index_q;
+      end
+
+      assign port_enable = near ? second_enable_q : read_enable_q;
+      assign port_index = near ? second_index_q : read_index_q;
+    end
+
+    assign macro_enable = port_enable | bist_read;
+    assign macro_index = bist_active ? bist_index : port_index;
 
     regfile_64x64 u_regfile (
       .clk           (clk),
@@ -95,7 +131,7 @@ module cluster_bank
       .write_data    (write_slot_data)
     );
 
-    // write history match, decided when the macro samples (I2)
+    // write history match, decided when the macro samples (I2 far, I3 near)
     always_ff @(posedge clk) begin
       if (rst) begin
         sampled_q <= 1'b0;
@@ -105,8 +141,8 @@ module cluster_bank
       end else begin
         sampled_q <= macro_enable;
         held_q <= sampled_q;
-        hit_slot_q <= read_enable_q & ~bist_active & slot_load & (slot_index == read_index_q);
-        hit_history_q <= read_enable_q & ~bist_active & write_slot_valid & (write_slot_index == read_index_q);
+        hit_slot_q <= port_enable & ~bist_active & slot_load & (slot_index == port_index);
+        hit_history_q <= port_enable & ~bist_active & write_slot_valid & (write_slot_index == port_index);
       end
     end
 
@@ -116,7 +152,7 @@ module cluster_bank
     assign take_macro = sampled_q & ~hit_slot_q & ~hit_history_q & ~rst;
     assign read_data_d = ({DATA_BITS{take_slot}} & write_slot_data) | ({DATA_BITS{take_history}} & write_history_data) | ({DATA_BITS{take_macro}} & macro_data);
 
-    // read data register (I3)
+    // read data register (I3 far, I4 near)
     assign gate_enable = sampled_q | held_q | rst;
 
     clock_gate u_read_gate (

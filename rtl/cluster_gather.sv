@@ -39,7 +39,7 @@ module cluster_gather
     assign gathered_n[k] = ~((chain[k] & {DATA_BITS{keep_read[k]}}) | early_term[k]);
   end
 
-  // operand registers (I4)
+  // operand registers (I5)
   // The shifter keeps its own copy of the amount, so that the adder inputs carry a light load.
   // It is left ungated, because the result select masks the shifter for other functions.
   always_ff @(posedge clk) begin

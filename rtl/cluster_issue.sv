@@ -45,8 +45,8 @@ module cluster_issue
   output logic                  write_due_next
 );
 
-  // stage s holds the operation issued s edges ago, I0 to I4
-  localparam int STAGES = 5;
+  // stage s holds the operation issued s edges ago, I0 to I5
+  localparam int STAGES = 6;
   localparam int CREDIT_BITS = 4;
   localparam logic [CREDIT_BITS-1:0] CREDIT_LIMIT = CREDIT_BITS'(RESULT_QUEUE_DEPTH - 1);
 
@@ -180,11 +180,11 @@ module cluster_issue
     control_q <= control_d;
   end
 
-  // the immediate goes into the operand register (I4)
+  // the immediate goes into the operand register (I5)
   assign gather_imm = stage_imm[STAGES-2];
   assign gather_use_imm = stage_use_imm[STAGES-2];
 
-  // execute stage (I4)
+  // execute stage (I5)
   assign execute_valid = stage_valid[STAGES-1];
   assign execute_dst_en = stage_dst_en[STAGES-1];
   assign execute_dst = stage_dst[STAGES-1];

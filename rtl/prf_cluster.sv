@@ -177,6 +177,7 @@ module prf_cluster
     .clk          (core_clk),
     .rst          (rst),
     .scan_en      (scan_en),
+    .cluster_id   (cluster_id),
     .port_address (port_address),
     .slot_load    (slot_load),
     .slot_index   (slot_index),
@@ -189,6 +190,7 @@ module prf_cluster
 
   // data chains and operand gather
   cluster_data_chain u_data_chain (
+    .clk         (core_clk),
     .read_data   (read_data),
     .east_in     (xbar_e_data_in),
     .east_out    (xbar_e_data_out),

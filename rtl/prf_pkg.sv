@@ -26,7 +26,7 @@ package prf_pkg;
   localparam int XBAR_DATA_WIDTH = READ_PORTS * DATA_BITS;
 
   // result queue
-  localparam int RESULT_QUEUE_DEPTH = 8;
+  localparam int RESULT_QUEUE_DEPTH = 9;
 
   // scan chains
   localparam int CLUSTER_SCAN_CHAINS = 3;
