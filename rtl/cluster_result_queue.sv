@@ -29,6 +29,7 @@ module cluster_result_queue
   logic                  push;
   logic                  occupied_q;
   logic [DEPTH-1:0]      head_q;
+  logic [DEPTH-1:0]      head_data_q;
   logic [DEPTH-1:0]      tail_q;
   logic [COUNT_BITS-1:0] count_q;
   logic [COUNT_BITS-1:0] count_next;
@@ -54,9 +55,11 @@ module cluster_result_queue
   end
 
   // pointers, one-hot
+  // The data select has its own copy of the head, which halves the load on the path to res_data.
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       head_q <= DEPTH'(1);
+      head_data_q <= DEPTH'(1);
       tail_q <= DEPTH'(1);
       count_q <= '0;
       occupied_q <= 1'b0;
@@ -66,6 +69,7 @@ module cluster_result_queue
       end
       if (pop) begin
         head_q <= {head_q[DEPTH-2:0], head_q[DEPTH-1]};
+        head_data_q <= {head_data_q[DEPTH-2:0], head_data_q[DEPTH-1]};
       end
       count_q <= count_next;
       occupied_q <= count_next != '0;
@@ -99,7 +103,7 @@ module cluster_result_queue
     assign head_dst_en[e] = entry_dst_en & head_q[e];
     assign head_dst[e] = entry_dst & {INDEX_BITS{head_q[e]}};
     assign head_uid[e] = entry_uid & {UID_BITS{head_q[e]}};
-    assign head_data[e] = entry_data & {DATA_BITS{head_q[e]}};
+    assign head_data[e] = entry_data & {DATA_BITS{head_data_q[e]}};
   end
 
   // head select
