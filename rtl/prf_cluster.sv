@@ -123,6 +123,7 @@ module prf_cluster
     .clk             (core_clk),
     .rst             (rst),
     .rst_n_sync      (rst_n_sync),
+    .cluster_id      (cluster_id),
     .flush           (flush),
     .mbist_en        (mbist_en),
     .iss_valid       (iss_valid),
@@ -189,6 +190,7 @@ module prf_cluster
 
   // data chains and operand gather
   cluster_data_chain u_data_chain (
+    .clk         (core_clk),
     .read_data   (read_data),
     .east_in     (xbar_e_data_in),
     .east_out    (xbar_e_data_out),
