@@ -240,7 +240,7 @@ are kept with the run records.
        the port delays 25 ps. With 50 ps, a capture term leaves 127 ps
        instead of 150 ps inside the partition.
      - minor
-     - One figure, 25 ps, in both. The sums are about 865 ps.
+     - One figure, 25 ps, in both.
      - the partition's chain timing and flat timing
    * - R12
      - Near ports read one edge later than far ports, and which ports are near

@@ -645,8 +645,8 @@ and 2m + 1 stand in row m, counted from the south.
      -
 
 A jog is 26 um on average and 35 um at most, so a feedthrough runs about
-85 um against 59 um for a straight crossing, within the 70 ps of an address
-feedthrough and the 140 ps of a data feedthrough (Chain paths below). The
+85 um against 59 um for a straight crossing, within the 90 ps of an address
+feedthrough and the 150 ps of a data feedthrough (Chain paths below). The
 pair 3 data registers stand at place 3 of the edge that they drive. The read data
 registers of offset d drive place d - 1 on the east edge and place 7 - d on
 the west edge, which are six places apart for offsets 1 and 7.
@@ -735,13 +735,13 @@ Budgets
    * - die
      - about 640 x 213 um
    * - address chain feedthrough in one partition
-     - at most 70 ps
+     - at most 90 ps
    * - address chain path, partition 0 to 7
-     - about 865 ps against 1,111 ps
+     - about 1,063 ps against 1,111 ps
    * - data chain feedthrough in one partition
-     - at most 140 ps
+     - at most 150 ps
    * - data chain segment, four partition edges
-     - about 865 ps against 1,111 ps
+     - about 1,032 ps against 1,111 ps
    * - scan chain
      - at most 1,350 flops
    * - static IR at peak
@@ -811,22 +811,22 @@ feedthrough holds two port buffers and the OR of the bank.
      - data segment, ps
    * - launch, register to the partition's edge
      - 150
-     - 150
+     - 190
    * - feedthroughs
-     - six at 70, 420
-     - three at 140, 420
+     - six at 90, 540
+     - three at 150, 450
    * - across the top region
-     - 50
-     - 50
+     - 100
+     - 100
    * - capture, partition edge to register
-     - 150
-     - 150
+     - 170
+     - 190
    * - sum before derates
-     - 770
-     - 770
+     - 960
+     - 930
    * - 5% OCV
-     - about 40
-     - about 40
+     - 48
+     - 47
    * - setup uncertainty
      - 30
      - 30
@@ -834,19 +834,39 @@ feedthrough holds two port buffers and the OR of the bank.
      - about 25
      - about 25
    * - total
-     - about 865
-     - about 865
+     - about 1,063
+     - about 1,032
    * - clock period
      - 1,111
      - 1,111
 
-Both paths keep about 245 ps of margin at the slow corner. Each partition's
+The address chain keeps about 48 ps of margin at the slow corner and a data
+segment about 79 ps. The terms follow the placed partition. An address
+register stands at its pin, but its flop drives the pin directly, and each
+capture path holds the hold buffers that a chain input's zero minimum delay
+asks for. A data launch starts at a read data register beside the macros, up
+to 100 um from its pin. The top region is 85 um wide. Each partition's
 constraints turn its terms into port delays: a term, with 5% OCV and the
 30 ps uncertainty added (and 25 ps of setup at the capturing end), is the
-part of the period inside the partition, and the rest is the port delay. A
-chain input therefore has 1,111 - 213 = 898 ps outside, a chain output
-1,111 - 188 = 923 ps. An address feedthrough is bounded by 898 + 104 + 923 ps
-and a data feedthrough by 898 + 177 + 923 ps, because the timer counts both
-port delays into a maximum delay. The data chain starts and ends at
-registers, so no macro lies on it, and its figures do not rest on the macro
-Liberty.
+part of the period inside the partition, and the rest is the port delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain port
+     - input, outside (ps)
+     - output, outside (ps)
+     - feedthrough inside (ps)
+   * - address
+     - 1,111 - 234 = 877
+     - 1,111 - 188 = 923
+     - 95
+   * - data
+     - 1,111 - 255 = 856
+     - 1,111 - 230 = 881
+     - 188
+
+The timer counts both port delays into a feedthrough's maximum delay, so an
+address feedthrough is bounded by 877 + 95 + 923 ps and a data feedthrough by
+856 + 188 + 881 ps. The data chain starts and ends at registers, so no macro
+lies on it, and its figures do not rest on the macro Liberty.

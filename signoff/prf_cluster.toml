@@ -70,10 +70,16 @@ modes = ["func", "bist"]
 input_ns = [0.0, 0.50]
 
 [[timing.port]]
-name = ["xbar_*"]
+name = ["xbar_*_addr_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.898]
+input_ns = [0.0, 0.877]
 output_ns = [0.0, 0.923]
+
+[[timing.port]]
+name = ["xbar_*_data_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.856]
+output_ns = [0.0, 0.881]
 
 [[timing.port]]
 name = ["mbist_*"]

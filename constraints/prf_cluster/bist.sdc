@@ -47,32 +47,43 @@ set_input_delay {*}$outside -min 0 [get_ports flush]
 
 
 # read crossbar chains
-# The row budget is a sum of raw delays: 150 ps to leave the launching partition, 70 ps through each
-# partition between, 50 ps across the top region and 150 ps from the edge to the capturing register.
-# Each share here adds 5% OCV and the 30 ps uncertainty, and the capturing end 25 ps of setup.
-set chain_launch [expr {round(150 * 1.05) + 30}]
-set chain_capture [expr {round(150 * 1.05) + 30 + 25}]
-set chain_through [expr {round(70 * 1.05) + 30}]
-set chain_in [expr {$period - $chain_capture}]
-set chain_out [expr {$period - $chain_launch}]
-set_input_delay {*}$outside -max $chain_in [get_ports xbar_*_in*]
+# Each chain path is a sum of raw delays over the row (Budgets in the plan). The address chain takes
+# 150 ps to leave the launching partition, 90 ps through each partition between, 100 ps across the top
+# region and 170 ps from the edge to the capturing register. A data segment takes 190, 150, 100 and
+# 190 ps. Each share here adds 5% OCV and the 30 ps uncertainty, and the capturing end 25 ps of setup.
+set address_in [expr {$period - round(170 * 1.05) - 30 - 25}]
+set address_out [expr {$period - round(150 * 1.05) - 30}]
+set address_through [expr {round(90 * 1.05) + 30}]
+set data_in [expr {$period - round(190 * 1.05) - 30 - 25}]
+set data_out [expr {$period - round(190 * 1.05) - 30}]
+set data_through [expr {round(150 * 1.05) + 30}]
+set address_inputs [get_ports xbar_*_addr_in*]
+set address_outputs [get_ports xbar_*_addr_out*]
+set data_inputs [get_ports xbar_*_data_in*]
+set data_outputs [get_ports xbar_*_data_out*]
+set_input_delay {*}$outside -max $address_in $address_inputs
+set_input_delay {*}$outside -max $data_in $data_inputs
 set_input_delay {*}$outside -min 0 [get_ports xbar_*_in*]
-set_output_delay {*}$outside -max $chain_out [get_ports xbar_*_out*]
+set_output_delay {*}$outside -max $address_out $address_outputs
+set_output_delay {*}$outside -max $data_out $data_outputs
 set_output_delay {*}$outside -min 0 [get_ports xbar_*_out*]
 
-# chain feedthrough, 70 ps raw with 5% OCV and the uncertainty
+# chain feedthroughs
 # The timer adds both port delays into the max delay, and the reference register's clock latency
 # at the launch end alone. No register of this partition lies on a feedthrough, so it is timed
 # on an ideal virtual clock with the same port delays, and its core_clk twin is false.
 create_clock -name chain_clk -period $period
 set_clock_uncertainty -setup 30 [get_clocks chain_clk]
 set_clock_uncertainty -hold 8 [get_clocks chain_clk]
-set_input_delay -clock chain_clk -max $chain_in -add_delay [get_ports xbar_*_in*]
+set_input_delay -clock chain_clk -max $address_in -add_delay $address_inputs
+set_input_delay -clock chain_clk -max $data_in -add_delay $data_inputs
 set_input_delay -clock chain_clk -min 0 -add_delay [get_ports xbar_*_in*]
-set_output_delay -clock chain_clk -max $chain_out -add_delay [get_ports xbar_*_out*]
+set_output_delay -clock chain_clk -max $address_out -add_delay $address_outputs
+set_output_delay -clock chain_clk -max $data_out -add_delay $data_outputs
 set_output_delay -clock chain_clk -min 0 -add_delay [get_ports xbar_*_out*]
-# feedthrough bound: both port delays and the 70 ps share inside
-set_max_delay [expr {$chain_in + $chain_through + $chain_out}] -from [get_ports xbar_*_in*] -to [get_ports xbar_*_out*]
+# feedthrough bounds: both port delays and the share inside
+set_max_delay [expr {$address_in + $address_through + $address_out}] -from $address_inputs -to $address_outputs
+set_max_delay [expr {$data_in + $data_through + $data_out}] -from $data_inputs -to $data_outputs
 # the feedthrough on core_clk is the path timed on chain_clk above
 set_false_path -from [get_clocks core_clk] -through [get_ports xbar_*_in*] -to [get_ports xbar_*_out*]
 # chain_clk times the feedthrough alone, and chain paths to or from registers stay on core_clk

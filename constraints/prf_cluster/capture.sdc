@@ -54,11 +54,12 @@ set_input_delay {*}$outside -min 0 [get_ports {rst_n flush xbar_*_in*}]
 set_output_delay {*}$outside -max $neighbour [get_ports {mbist_done mbist_fail xbar_*_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {mbist_done mbist_fail xbar_*_out*}]
 
-# chain feedthrough, 70 ps raw with 5% OCV and the uncertainty
+# chain feedthroughs, 90 ps raw for an address and 150 ps for data, with 5% OCV and the uncertainty
 # The timer adds both port delays into the max delay, and the reference register's clock latency
 # at the launch end alone. No register of this partition lies on a feedthrough, so it is timed
 # on an ideal virtual clock with the same port delays, and its test_clk twin is false.
-set chain_through [expr {round(70 * 1.05) + 30}]
+set address_through [expr {round(90 * 1.05) + 30}]
+set data_through [expr {round(150 * 1.05) + 30}]
 create_clock -name chain_clk -period $period
 set_clock_uncertainty -setup 30 [get_clocks chain_clk]
 set_clock_uncertainty -hold 8 [get_clocks chain_clk]
@@ -66,8 +67,9 @@ set_input_delay -clock chain_clk -max $neighbour -add_delay [get_ports xbar_*_in
 set_input_delay -clock chain_clk -min 0 -add_delay [get_ports xbar_*_in*]
 set_output_delay -clock chain_clk -max $neighbour -add_delay [get_ports xbar_*_out*]
 set_output_delay -clock chain_clk -min 0 -add_delay [get_ports xbar_*_out*]
-# feedthrough bound: both port delays and the 70 ps share inside
-set_max_delay [expr {$neighbour + $chain_through + $neighbour}] -from [get_ports xbar_*_in*] -to [get_ports xbar_*_out*]
+# feedthrough bounds: both port delays and the share inside
+set_max_delay [expr {$neighbour + $address_through + $neighbour}] -from [get_ports xbar_*_addr_in*] -to [get_ports xbar_*_addr_out*]
+set_max_delay [expr {$neighbour + $data_through + $neighbour}] -from [get_ports xbar_*_data_in*] -to [get_ports xbar_*_data_out*]
 # the feedthrough on test_clk is the path timed on chain_clk above
 set_false_path -from [get_clocks test_clk] -through [get_ports xbar_*_in*] -to [get_ports xbar_*_out*]
 # chain_clk times the feedthrough alone, and chain paths to or from registers stay on test_clk

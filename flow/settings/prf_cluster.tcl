@@ -83,4 +83,4 @@ set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLER
 set test_clock_ports {}
 
 # output ports whose registers stand at their pins: the own address pairs of the chains
-set pin_registers {xbar_e_addr_out* xbar_w_addr_out*}
+set pin_registers {xbar_e_addr_out* xbar_w_addr_out* {xbar_?_data_out\[38[4-9]\]} {xbar_?_data_out\[39[0-9]\]} {xbar_?_data_out\[4[0-9][0-9]\]} {xbar_?_data_out\[50[0-9]\]} {xbar_?_data_out\[51[01]\]}}
