@@ -55,3 +55,5 @@ layout_check_02,2026-12-24,prf_cluster,signoff timing,-38.5,,-9.8,,,,c44ea0d,tim
 layout_check_03,2026-12-24,hunza_prf,signoff timing,8.0,0,9.9,,,,d6a4ce5,timing group: every slack item passes in every mode and corner; electrical passes
 flat_03,2026-12-24,hunza_prf,flat timing,-238.7,-24404,-18.9,,,,472975b,layout d6a4ce5; worst is each partition's last scan flop to scan_out in func and bist (views without wires); data chain -58.8 ps at SS; shift hold +0.7 ps at SS and -18.9 ps at FF on ren_* outputs
 flat_03_view,2026-12-24,hunza_prf,timing view trial,-316.2,,-91.0,,,,472975b,trial not committed: partition views with their extraction read back; the top's own timing reads -316.2 ps on scan_out[23] at SS (+172.6 ps with the committed view) and shift hold -91.0 ps at FF
+read_cycle_01,2026-12-24,prf_cluster,global route func,-25.7,-4976,6.1,0,,6116,2b87339,five-cycle read RTL with the four-cycle chain budgets; gather capture -27 ps (102 ends) read data launch -24 ps (460) address feedthrough -21 ps (156) read address capture -19 ps (33) pair 3 capture -16 ps (21)
+read_cycle_02,2026-12-24,prf_cluster,global route func,-6.9,-36,16.1,0,,,dae277e,chain budgets derived again (address 150/90/100/170 ps; data 190/150/100/190 ps); 5 ends under 0; no port buffers yet
