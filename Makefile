@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
 include flow/flat.mk
+include flow/handoff.mk
 include tb/bench.mk
 include tb/scan/scan.mk
 
