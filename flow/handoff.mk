@@ -24,7 +24,7 @@ $(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds
 
 $(HANDOFF)/$(1)/$(1).v: build/$(1)/final.odb flow/handoff_netlist.tcl
 	mkdir -p $$(@D)
-	LEVEL=$(1) OUT=$$@ $$(PNR) -log $(HANDOFF)/$(1)/netlist.log flow/handoff_netlist.tcl
+	LEVEL=$(1) OUT=$$@ $$(PNR) -log build/$(1)/handoff_netlist.log flow/handoff_netlist.tcl
 
 $(addprefix $(HANDOFF)/$(1)/,$(call handoff_signed,$(1))) &: build/$(1)/final.def $(HANDOFF_SIGNOFF)/$(1)/report.json flow/handoff.py
 	python3 flow/handoff.py signoff $(HANDOFF_SIGNOFF) $(1) build/$(1)/final.def $(HANDOFF)/$(1) \
@@ -43,12 +43,11 @@ $(addprefix $(HANDOFF)/prf_cluster/,$(call handoff_timing,prf_cluster)) &: \
 $(addprefix $(HANDOFF)/hunza_prf/,$(call handoff_timing,hunza_prf)) &: build/hunza_prf/final.odb flow/top_views.tcl \
 		constraints/hunza_prf/func.sdc $(foreach corner,$(HANDOFF_CORNERS),build/prf_cluster/prf_cluster_$(corner).lib)
 	mkdir -p $(HANDOFF)/hunza_prf
-	grep -v set_driving_cell constraints/hunza_prf/func.sdc > $(HANDOFF)/hunza_prf/views.sdc
+	grep -v set_driving_cell constraints/hunza_prf/func.sdc > build/hunza_prf/views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	  LEVEL=hunza_prf CORNER=$$corner VIEW_SDC=$(HANDOFF)/hunza_prf/views.sdc VIEW_DIR=$(HANDOFF)/hunza_prf \
-	    $(PNR) -log $(HANDOFF)/hunza_prf/views_$$corner.log flow/top_views.tcl || exit 1; \
+	  LEVEL=hunza_prf CORNER=$$corner VIEW_SDC=build/hunza_prf/views.sdc VIEW_DIR=$(HANDOFF)/hunza_prf \
+	    $(PNR) -log build/hunza_prf/views_$$corner.log flow/top_views.tcl || exit 1; \
 	done
-	rm $(HANDOFF)/hunza_prf/views.sdc
 
 # the manifest names every view with its stage; a missing or empty view fails the target
 HANDOFF_STAGE_prf_cluster := flow/abstract.tcl on final.odb, one session a corner

@@ -77,6 +77,11 @@ def write_manifest(arguments):
         return 1
     with open(os.path.join(arguments.out, "manifest.tsv"), "w") as out:
         out.write(f"# commit {arguments.commit}\n")
+        # the sign-off run's record goes into the header, so that a run of another layout shows there
+        for name, _, _, _ in rows:
+            if name.endswith("_signoff_run.txt"):
+                with open(os.path.join(arguments.out, name)) as record:
+                    out.writelines(f"# {line}" for line in record)
         out.write("file\tbytes\tsha256\tstage\n")
         for row in rows:
             out.write("\t".join(str(value) for value in row) + "\n")
