@@ -103,16 +103,6 @@ doc/prf_cluster.png: build/prf_cluster/final.def flow/picture.tcl
 doc/hunza_prf.png: build/hunza_prf/final.def build/prf_cluster/prf_cluster.lef flow/picture.tcl
 	LEVEL=hunza_prf STAGE=final RESOLUTION=0.7 IMAGE=$@ $(VIEW) flow/picture.tcl
 
-# static drop maps of VDD from each level's sign-off runs, functional and shift
-IR_SUPPLY := 0.7
-doc/ir/%_func.png: build/signoff/%/ir/VDD.voltage.csv flow/ir_map.py
-	mkdir -p doc/ir
-	python3 flow/ir_map.py $< $(IR_SUPPLY) $@ --scale $(if $(findstring hunza,$*),1.5,3)
-
-doc/ir/%_shift.png: build/signoff/%_shift/ir/VDD.voltage.csv flow/ir_map.py
-	mkdir -p doc/ir
-	python3 flow/ir_map.py $< $(IR_SUPPLY) $@ --scale $(if $(findstring hunza,$*),1.5,3)
-
 # partition views for the top: abstract and one timing view a corner, each in a session of its own
 VIEW_CORNERS := slow typical fast
 build/prf_cluster/prf_cluster.lef $(foreach corner,$(VIEW_CORNERS),build/prf_cluster/prf_cluster_$(corner).lib) &: \
@@ -136,7 +126,6 @@ $(foreach level,$(FLOW_LEVELS),$(eval finish-$(level): build/$(level)/final.def)
 gds-prf_cluster: build/prf_cluster/final.gds build/prf_cluster/fakeregfile_64x64_power.lib
 gds-hunza_prf: build/hunza_prf/final.gds
 picture-doc: doc/prf_cluster.png doc/hunza_prf.png
-ir-maps: $(foreach level,$(FLOW_LEVELS),doc/ir/$(level)_func.png doc/ir/$(level)_shift.png)
 $(foreach level,$(FLOW_LEVELS),$(eval timing-$(level): build/$(level)/timing_func.rpt))
 $(foreach level,$(FLOW_LEVELS),$(eval picture-$(level): build/$(level)/5_place.png))
 
@@ -158,6 +147,6 @@ check-floorplan-bad:
 ci-flow: place-prf_cluster timing-prf_cluster check-floorplan-prf_cluster check-floorplan-bad
 
 .PHONY: $(foreach stage,synth floorplan scan place timing picture,$(foreach level,$(FLOW_LEVELS),$(stage)-$(level))) \
-	$(foreach stage,cts groute route eco finish gds,$(foreach level,$(FLOW_LEVELS),$(stage)-$(level))) picture-doc ir-maps abstract-prf_cluster check-floorplan-bad ci-flow equiv-prf_cluster ci-equiv
+	$(foreach stage,cts groute route eco finish gds,$(foreach level,$(FLOW_LEVELS),$(stage)-$(level))) picture-doc abstract-prf_cluster check-floorplan-bad ci-flow equiv-prf_cluster ci-equiv
 
 .SECONDARY:

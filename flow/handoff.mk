@@ -86,7 +86,7 @@ IR_SHARE_prf_cluster := 0.4
 IR_SHARE_hunza_prf := 2.0
 IR_SCALE_prf_cluster := 3
 IR_SCALE_hunza_prf := 1.5
-IR_NOTE_hunza_prf := The top's run takes each partition as a macro drawing its power at its supply pins. Its own drop, on the prf_cluster map, adds to this.
+IR_NOTE_hunza_prf := The top's run takes each partition as one macro, the single point in each blank area. The partition's own drop (prf_cluster map) adds to the top's there.
 
 define ir_map_rule
 doc/ir/$(1)_$(2).svg: $(IR_SIGNOFF)/$(1)$(if $(filter shift,$(2)),_shift)/ir/VDD.voltage.csv flow/ir_map.py
@@ -97,6 +97,14 @@ doc/ir/$(1)_$(2).svg: $(IR_SIGNOFF)/$(1)$(if $(filter shift,$(2)),_shift)/ir/VDD
 endef
 $(foreach level,$(FLOW_LEVELS),$(foreach mode,func shift,$(eval $(call ir_map_rule,$(level),$(mode)))))
 
+IR_FOLDERS := $(foreach level,$(FLOW_LEVELS),$(IR_SIGNOFF)/$(level)/ir $(IR_SIGNOFF)/$(level)_shift/ir)
+
+# .SECONDARY lets a map stand when its run is gone, so the run's results are looked for here
 ir-maps: $(foreach level,$(FLOW_LEVELS),doc/ir/$(level)_func.svg doc/ir/$(level)_shift.svg)
+	@for folder in $(IR_FOLDERS); do \
+	  for rail in VDD VSS; do \
+	    test -s $$folder/$$rail.voltage.csv || { echo "ir-maps: no $$folder/$$rail.voltage.csv"; exit 1; }; \
+	  done; \
+	done
 
 .PHONY: handoff handoff-bad ir-maps $(foreach level,$(FLOW_LEVELS),handoff-$(level))
