@@ -143,6 +143,13 @@ of each rail fall over the block. The static IR limit is split between the
 two levels as given in Hunza-PRF plan, Power and clock distribution. The
 block's IR figures take each bump as an ideal source spread across its pad.
 
+The static drop maps of both rails, in functional mode and in shift, are in
+``doc/ir/`` (``make ir-maps IR_SIGNOFF=... IR_RUN=...``). Each names its run
+and layout, gives the drop in mV and in percent of 0.63 V, and marks the worst
+instance and the level's share. The top's run takes each partition as a macro
+that draws its power at its supply pins, so the partition's own drop adds to
+the top's figure there.
+
 Reset
 -----
 
@@ -168,30 +175,105 @@ resets and modes. The chip runs it in this order:
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. Timing views are made at
-the slow corner (SS, 0.63 V, 100 C) and at the fast corner.
+``make handoff`` writes the views of both levels into ``build/handoff/prf_cluster``
+and ``build/handoff/hunza_prf``. Each view is taken from the level's final
+database or from the sign-off run of that database, so no layout stage runs
+again. The views are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - ``prf_cluster``
-     - ``hunza_prf``
+     - file
+     - made by
+     - rests on
    * - GDS
-     - partition layout
-     - block layout with the eight partitions merged in
-   * - LEF
-     - abstract used by the top level
-     - abstract for the chip, pins on the south edge
+     - ``LEVEL.gds``
+     - the flow's GDS merge (``flow/gds_merge.py``) of the final DEF
+     - the kit's cell layouts and, at the top, the partition's GDS in each of the eight places
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - ``write_abstract_lef`` on the final database
+     - pins, one obstruction on each layer, and the supply pins (M6 in the partition, M9 at the top)
    * - Liberty
-     - timing views at each corner, used by the top level
-     - timing views at each corner for the chip
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - ``write_timing_model``, one session a corner with only that corner's libraries loaded
+     - the final database, the functional constraints without port drivers, both clocks propagated
    * - netlist
-     - scan-stitched Verilog
-     - scan-stitched Verilog, partitions as instances
+     - ``LEVEL.v``
+     - ``flow/handoff_netlist.tcl`` on the final database
+     - the routed netlist with scan chains, without fill and taps
    * - SPEF
-     - extracted parasitics at each corner
-     - extracted parasitics of the top level
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - the sign-off run's extraction
+     - the routed layout of the run
    * - SDC
-     - one file for each mode (func, shift, capture, bist)
-     - one file for each mode (func, shift, capture, bist)
+     - ``LEVEL_func.sdc``, ``_shift``, ``_capture``, ``_bist``
+     - the sign-off run's effective constraints of each mode at the slow corner
+     - the project's constraints of that mode, resolved on the run's layout
+
+Each folder also holds ``LEVEL_signoff_run.txt``, which names the sign-off run
+and the two final DEF checksums, and ``manifest.tsv``, which lists every file
+with its size, SHA-256 and the stage that wrote it, under the commit of the
+checkout. The target fails when a view is missing or empty. ``make
+handoff-bad`` takes a view out of a linked copy of the partition's folder and
+expects the manifest step to fail.
+
+Sign-off run
+^^^^^^^^^^^^
+
+SPEF and SDC are taken from ``HANDOFF_SIGNOFF`` (``build/signoff`` by
+default, where ``make signoff`` writes). The run's report lists the checksum
+of the final DEF that it judged. If that differs from the DEF of the build,
+the target stops, because the parasitics and the constraints' reference
+registers would belong to another layout. ``HANDOFF_OTHER_LAYOUT=1`` lets the
+rules be tried against an older run. The manifest header then states that the
+files come from another layout, and such a folder must not be handed over.
+
+Timing views
+^^^^^^^^^^^^
+
+The partition's views are the ones that the top was built and signed off
+with (``flow/abstract.tcl``). The top's views are written the same way by
+``flow/top_views.tcl``, with each partition as its Liberty view of the same
+corner. Both serve every mode. The test clocks (``test_clk`` in the partition,
+``test_clk_g0`` to ``test_clk_g3`` at the top, 2.5 ns apart) are timed through
+the clock muxes, asynchronous to ``core_clk``. Port driving cells are left out
+of the arcs, so the chip adds its own drivers.
+
+The macro has a typical view only, which every corner reads. Every arc that
+passes a macro pin is therefore an estimate at the slow and fast corners.
+
+The partition's views are written after a plain extraction, which the timer
+does not see until a SPEF is read back. Their arcs hold cell delays without
+the extracted wires. On the clock to ``xbar_e_data_out[0]`` arc at the slow
+corner, the current view gives 217 ps at the smallest load, and a view
+written with the extracted wires 339 ps (an estimate, from the macro's
+typical model). The top's views read the extracted wires of the top, but take
+the partitions' arcs as they are. Until the partition's views are rewritten,
+flat timing, which reads both netlists with their SPEF, is the reference for
+paths across the partition boundary.
+
+Netlist
+^^^^^^^
+
+The flow's ``final.v`` is written after fill, and holds every filler and tap
+instance. Of its 198,210 partition instances 180,755 are fill and taps, and
+of its 924,524 top instances 867,159. The hand-off netlist is written again
+from the final database with the masters ``FILLER*``, ``TAPCELL*`` and
+``DECAP*`` left out, which leaves 17,455 instances in the partition and
+57,365 at the top, the eight partitions included. Scan flops, tie cells,
+clock tree and repair buffers stay.
+
+Parasitics and constraints
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The kit has one extraction model, so the three SPEF files of a run are equal.
+They keep the corner names that sign-off times them under. The SDC files give
+times in ns and loads in fF, as the timer writes them. Each port delay refers to the register
+that sign-off took for the mean clock arrival at the slow corner
+(``-reference_pin``). At the fast corner the run may take another register
+near the same arrival.
+
+The GDS of the partition holds an empty cell for ``fakeregfile_64x64``,
+because the kit has no layout for it.
