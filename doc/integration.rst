@@ -146,9 +146,9 @@ block's IR figures take each bump as an ideal source spread across its pad.
 The static drop maps of both rails, in functional mode and in shift, are in
 ``doc/ir/`` (``make ir-maps IR_SIGNOFF=... IR_RUN=...``). Each names its run
 and layout, gives the drop in mV and in percent of 0.63 V, and marks the worst
-instance and the level's share. The top's run takes each partition as a macro
-that draws its power at its supply pins, so the partition's own drop adds to
-the top's figure there.
+instance and the level's share. The top's run takes each partition as one macro
+instance that carries the partition's power, drawn as a single point in its
+blank area, and the partition's own drop adds to the top's figure there.
 
 Reset
 -----
