@@ -49,7 +49,7 @@ $(addprefix $(HANDOFF)/hunza_prf/,$(call handoff_timing,hunza_prf)) &: build/hun
 	    $(PNR) -log build/hunza_prf/views_$$corner.log flow/top_views.tcl || exit 1; \
 	done
 
-# the manifest names every view with its stage; a missing or empty view fails the target
+# manifest of every view with its stage; a missing or empty view fails the target
 HANDOFF_STAGE_prf_cluster := flow/abstract.tcl on final.odb, one session a corner
 HANDOFF_STAGE_hunza_prf := flow/top_views.tcl on final.odb, one session a corner
 handoff_entries = \
@@ -62,7 +62,9 @@ handoff_entries = \
 handoff_views = $(1).gds $(call handoff_timing,$(1)) $(1).v $(call handoff_signed,$(1))
 
 define handoff_manifest
+# .SECONDARY would let the copies stand without their run, so the run is looked for here
 handoff-$(1): $(addprefix $(HANDOFF)/$(1)/,$(call handoff_views,$(1)))
+	@test -s $(HANDOFF_SIGNOFF)/$(1)/report.json || { echo "handoff: no sign-off run in $(HANDOFF_SIGNOFF)/$(1)"; exit 1; }
 	python3 flow/handoff.py manifest $(HANDOFF)/$(1) $(HANDOFF_COMMIT) $(call handoff_entries,$(1))
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call handoff_manifest,$(level))))
