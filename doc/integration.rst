@@ -1,29 +1,44 @@
 Hunza-PRF integration notes
 ===========================
 
-Hunza-PRF is delivered as one hard block, ``hunza_prf``, about 640 x 213 um
-in its first cut, with the eight ``prf_cluster`` partitions placed inside it.
-Every signal port lies on the long south edge. The block uses M1 to M7 for
-signals and carries its own M8 and M9 power mesh, fed by the bump array over
-it. This manual gives what the chip needs to place, connect, clock, test and
-power the block. Port behaviour is specified in Hunza-PRF interface, and the
-block's sizes are derived in Hunza-PRF plan.
+Hunza-PRF is delivered as one hard block, ``hunza_prf``, of 623.70 x
+207.90 um (Hunza-PRF plan, Die outline), with the eight ``prf_cluster``
+partitions placed inside it in one row. Every signal port lies on the long
+south edge. The block uses M1 to M7 for signals and carries its own M8 and M9
+power mesh, fed by the bump array over it. These notes give what the chip
+needs to place, connect, clock, test and power the block. Port behaviour is
+specified in Hunza-PRF interface, and the block's sizes are derived in
+Hunza-PRF plan. The views, their corners and how they are built are listed
+under Hand-off views below.
+
+The read path takes five cycles (Hunza-PRF interface, Issue, read and write
+timing). That RTL has been taken through global route of the partition only
+(run ``read_cycle_02``). Unless a run of it is named, the layout figures in
+these notes therefore come from the four-cycle layout of commit ``d6a4ce5`` or
+from the sign-off runs at commit ``607e6bc``, and the final figure of each
+comes from the release run.
 
 Clocks
 ------
 
-The core clock enters at ``clk``, in the middle of the south edge. The top's
-tree drives the top's registers and the clock pins of the eight partitions.
-It is balanced to the arrival at the partitions' internal registers, which the
-partition timing views give, so that the port registers of both levels are
-clocked within a 30 ps window. The port budgets in Hunza-PRF interface, Port
-timing count from the mean arrival of ``clk`` at those registers. The chip
-balances its own tree to the insertion delay given in the block's Liberty
-view.
+The clocks and their periods are listed in Hunza-PRF interface, Clocks and
+reset. The core clock enters at ``clk``, in the middle of the south edge. The
+top's tree drives the top's registers and the clock pins of the eight
+partitions. It is balanced to the arrival at the partitions' internal
+registers, which the partition timing views give, so that the port registers
+of both levels are clocked within the plan's 30 ps. The port budgets count
+from the mean arrival of ``clk`` at the block's registers, and the chip
+balances its own tree to that arrival. Flat timing of the four-cycle layout
+put it at 371.8 ps at SS (315.4 ps at the top's own registers, 376.4 to
+382.9 ps in the partitions, run ``flat_03``). The release run gives the final
+figure.
 
-The four test clocks ``test_clk_g0`` to ``test_clk_g3`` are 10 ns clocks,
-asynchronous to ``clk``. ``test_mode`` selects them in the top and in every
-partition.
+The test clocks are asynchronous to ``clk``, and each has a tree of its own
+at the top. ``test_mode`` selects them in the top and in every partition. The
+chip holds the test clocks low in the functional and BIST modes, and ``clk``
+low in shift and capture, because the top's constraints set them to 0 in
+those modes. The levels of ``test_mode``, ``scan_en`` and ``mbist_en`` in
+each mode are listed in Hunza-PRF plan, Clocks, resets and modes.
 
 Test clocks and scan
 --------------------
@@ -55,22 +70,109 @@ never shifts on one edge. The top joins group 0.
      - partitions 6 and 7
      - 21 to 26
 
-Bits 0 to 2 of ``scan_in`` and ``scan_out`` are the top's three chains.
-Partition c owns bits 3 + 3c to 5 + 3c. Each chain stays inside its level,
-so no chain crosses a group.
+The tester makes the four group clocks from one clock and pulses the groups in
+order 0, 1, 2, 3, with rising edges 2.5 ns apart, in shift and in capture
+alike. The specification asks for at least 2 ns between group edges, and the
+targets check of ``make signoff`` at ``607e6bc`` read 2.50 ns. Capture is
+staggered like shift, because the skew of the tester and package between the
+four test clock inputs is unknown. A path from one group to a later group is
+timed against the offset between them, so a later group captures the state
+that the earlier group has just captured. Patterns must be generated for this
+order.
 
-The tester pulses the groups in order 0, 1, 2, 3, with rising edges 2.5 ns
-apart, in shift and in capture alike. The specification asks for at least
-2 ns between group edges. Capture is not simultaneous, because the skew of the
-tester and package between the four test clock inputs is unknown. The
-patterns are generated for this order. A path from one group to a later group
-is timed against the offset between them, and a later group therefore
-captures the state that the earlier group has just captured.
+In both scan modes the tester times the ports as follows:
 
-In both scan modes the tester changes the functional inputs between 1 ns and
-4 ns after the edge of the group that reads them, and strobes the functional
-outputs 1 ns before group 0's edge. Scan inputs change up to 4 ns after their
-group's edge.
+* A functional input changes between 1 ns and 4 ns after the edge of the group
+  that reads it. Bits of cluster c in a per-cluster field (``iss_``, ``ld_``,
+  ``res_ready``) are read by group c / 2, and ``dec_``, ``ren_ready`` and
+  ``ret_`` by group 0.
+* Functional outputs are strobed 1 ns before group 0's edge, which leaves
+  group 3 1.5 ns after its own edge.
+* ``scan_in`` changes up to 4 ns after the edge of its chain's group, and
+  ``scan_out`` must be valid 4 ns before the group's next edge.
+* ``rst_n`` changes within 1 ns after group 0's edge, and in capture only
+  between capture pulses.
+
+Scan chains
+~~~~~~~~~~~
+
+Scan uses mux-D scan flops, stitched by location after a first placement.
+Each chain stays inside its level, so no chain crosses a group. Bits 0 to 2 of
+``scan_in`` and ``scan_out`` are the top's three chains, and partition c owns
+bits 3 + 3c to 5 + 3c. The flops of the reset synchronizers are left out of
+the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - level
+     - flops per chain, layout of ``d6a4ce5``
+   * - 0, 1, 2
+     - top
+     - 1,107, 1,107, 1,106
+   * - 3 + 3c, 4 + 3c, 5 + 3c
+     - partition c
+     - 875, 875, 874
+
+The stitch step of that layout reports these lengths, and the scan shift
+simulation of ``make signoff`` at ``607e6bc`` (run ``top_signoff_02``) read
+the same. A chain holds at most 1,350 flops by plan, against the
+specification's 1,500. The scan flop has only an inverted output, so a chain
+of odd length inverts (Hunza-PRF verification, Scan shift). The fifth read
+cycle adds 256 pair 3 registers and 98 second-stage address registers to each
+partition (Hunza-PRF plan, Partition size), about 118 flops a chain. The
+lengths and polarities of the five-cycle chains come from the release run.
+
+Reset
+-----
+
+``rst_n`` is active low and is the block's only reset. It is asserted
+asynchronously, and every ready output falls with it, so it may be asserted
+in mid-traffic. It is released through a two-stage synchronizer at the top
+and in each partition, so the chip needs no synchronizer of its own.
+
+It must stay low for at least four ``clk`` edges, with ``clk`` running. The
+pair 3 chain registers of the fifth read cycle have no reset of their own but
+are zero by the fourth edge, so the minimum is unchanged. The behaviour at the
+ports, edge by edge, is given in Hunza-PRF interface, Clocks and reset.
+
+In test mode the synchronizers are bypassed and ``rst_n`` acts directly on
+every register, timed as in Test clocks and scan. A reset must follow every
+BIST run and every scan session before functional traffic, because both leave
+the registers or the banks undefined.
+
+Memory BIST
+-----------
+
+BIST runs at the core clock in the bist mode. Every partition runs March C-
+over its sixteen macros in parallel, and all sixteen read ports of a bank are
+read at the same edge. The chip runs it in this order:
+
+#. Stop sending decode groups, issues, loads and retires, and wait until the
+   block is idle.
+#. Raise ``mbist_en`` and hold it.
+#. Wait for ``mbist_done``.
+#. Read ``mbist_fail``. Bit c set means that a macro of cluster c failed.
+#. Lower ``mbist_en``.
+#. Reset the block, because BIST leaves the bank contents undefined.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - meaning
+   * - ``mbist_done``
+     - every partition has finished
+   * - ``mbist_fail[c]``
+     - a read of cluster c differed
+
+Both outputs are registers. They hold until ``mbist_en`` falls and clear at
+the first edge at which it is 0. No ready output is 1 while ``mbist_en`` is 1.
+On the four-cycle netlists of ``553d33d``, ``mbist_done`` rose 771 edges
+after ``mbist_en`` (Hunza-PRF verification, Memory BIST), and the netlist
+check fails a run that takes more than 784 edges. The interface sets no
+bound, and the five-cycle figure comes from the release run.
 
 Straps and chain ends
 ---------------------
@@ -94,33 +196,125 @@ the netlist only.
    * - ``xbar_e_*_out`` of partition 7, ``xbar_w_*_out`` of partition 0
      - left open
 
+The address fields of the chains carry the bank's offset from the reader and
+not its number, so no chain path passes ``cluster_id``, which is static. The
+field layout is given in Hunza-PRF interface, Read crossbar chains.
+
 Pin order
 ---------
 
-All wide interfaces sit on the south edge in the schedulers' pin order. The
-pins of cluster c (``iss_``, ``ld_`` and ``res_``) lie under partition c,
-so partitions 0 to 3 serve the west half and 4 to 7 the east half. The
-decode, renamed and retire pins (``dec_``, ``ren_`` and ``ret_``) lie under
-the top region, with ``clk``, ``rst_n`` and the test and BIST ports beside
-them. Within an interface the pins keep the bit order of the packed vectors.
+All 2,676 signal pins lie on the south edge, on M5, each 24 nm wide and 84 nm
+deep. The ports of cluster c (``iss_``, ``ld_`` and ``res_``) stand under the
+pins of partition c that they feed, so partitions 0 to 3 serve the west part
+of the edge and 4 to 7 the east part. The decode, renamed and retire ports
+lie under the top region, with ``clk`` at the middle of the die and the test
+and BIST ports beside it. Within a field the bits ascend from west to east,
+and the bits of cluster c in a per-cluster field lie under partition c.
+
+The order and positions below are those of the layout of ``d6a4ce5``, placed
+by ``flow/hunza_prf/pins.tcl``. Positions are from the block's south-west
+corner. Within each group of four, the partitions stand on a 64.8 um pitch.
 
 .. list-table::
    :header-rows: 1
 
-   * - south edge segment
-     - width
+   * - segment, west to east
+     - x (um)
      - pins
-     - average pitch
-   * - under each partition (``iss_`` 80, ``ld_`` 72, ``res_`` 92)
-     - 66.5 um
-     - 244
-     - 270 nm
-   * - under the top region (``dec_`` 217, ``ren_`` 343, ``ret_`` 92, clock, reset, test and BIST 56)
-     - about 60 um
-     - 708
-     - 85 nm
+     - order
+   * - cluster c, c from 0 to 3
+     - 21.32 + 64.8c to 52.09 + 64.8c
+     - 244 each
+     - ``iss_valid``, ``iss_ready``, ``iss_src1``, ``iss_src2``,
+       ``iss_dst_en``, ``iss_dst``, ``iss_fn``, ``iss_imm``, ``iss_use_imm``,
+       ``iss_uid``, ``ld_valid``, ``ld_ready``, ``ld_dst``, ``ld_data``,
+       ``res_valid``, ``res_ready``, ``res_dst_en``, ``res_tag``, ``res_uid``,
+       ``res_data``
+   * - top region, west of ``clk``
+     - 276.40 to 311.77
+     - 344
+     - the ``dec_`` fields and then the ``ret_`` fields (each set in the
+       alphabetical order of the field names), then ``rst_n``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``mbist_en`` and
+       ``test_clk_g0`` to ``test_clk_g3``
+   * - ``clk``
+     - 311.87
+     - 1
+     -
+   * - top region, east of ``clk``
+     - 311.96 to 351.13
+     - 379
+     - ``scan_out``, ``mbist_done``, ``mbist_fail``, then the ``ren_`` fields
+       in the alphabetical order of the field names
+   * - cluster c, c from 4 to 7
+     - 377.72 + 64.8(c - 4) to 408.49 + 64.8(c - 4)
+     - 244 each
+     - as for clusters 0 to 3
 
-The pins under the top region are the densest on the edge.
+The 724 pins under the top region, at an average pitch of about 103 nm, are
+the densest on the edge. Under a partition the average is about 127 nm. The
+five-cycle partition is wider (61.34 um in run ``read_cycle_01``) on the same
+64.8 um pitch, so the positions under the partitions move and the order stays.
+The positions of the release layout come from the release run.
+
+Port budgets
+------------
+
+The budgets of the top level in the functional and BIST modes are given in
+Hunza-PRF interface, Port timing, and those of the scan modes in Test clocks
+and scan above. Both levels time every input as driven by a
+``BUFx4_ASAP7_75t_R`` and every output into 3 fF. In the functional and BIST
+modes every minimum delay is 0, so an input must hold until the mean clock
+arrival and an output may change from it. In these modes ``scan_in`` and
+``scan_out`` are given half a period (555 ps) outside at both levels and the
+BIST status 400 ps at the top, and ``rst_n`` is bounded by one period from
+its port rather than clocked.
+
+The partition's budgets follow from the top's. In the functional and BIST
+modes each cluster port has the top's budget plus 30 ps for the port buffer
+and the strip wire. In shift and capture an input takes the tester's 4 ns in
+the same way, an output that the tester strobes has 1.5 ns after its own
+group's edge less those 30 ps, and a port that faces the top region or a
+neighbour takes half of the 2.5 ns between groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``prf_cluster`` ports
+     - func and bist (ps)
+     - shift and capture (ps)
+   * - ``iss_*`` and ``res_ready`` inputs
+     - 530
+     - 4,030
+   * - ``ld_*`` inputs
+     - 640
+     - 4,030
+   * - ``res_*`` outputs
+     - 530
+     - 8,530
+   * - ``iss_ready``, ``ld_ready``
+     - 590
+     - 8,530
+   * - ``flush``
+     - 500
+     - 8,750
+   * - ``xbar_*``
+     - Hunza-PRF plan, Chain paths
+     - 8,750
+   * - ``mbist_done``, ``mbist_fail``
+     - 850
+     - 8,750
+   * - ``scan_in``, ``scan_out``
+     - 555
+     - 4,030
+   * - ``rst_n``
+     - bounded by 1,111 from the port
+     - 8,750
+
+Each figure is the input or output delay outside the partition
+(``constraints/prf_cluster/``). In the scan modes ``rst_n`` and ``flush``
+have 7.5 ns inside the partition to the ready and result outputs, since the
+top times both ends from group 0.
 
 Layers and power
 ----------------
@@ -131,39 +325,115 @@ Layers and power
    * - layers
      - use
    * - M1 to M6
-     - partitions, signals and grid
+     - partitions, signals and grid, power pins on M6
    * - M1 to M7
-     - top level, signals and M7 straps
+     - top level, signals, and M7 straps (0.544 um every 5.4 um)
    * - M8 and M9
-     - power mesh over the whole block, no signals
+     - power mesh over the whole block (1.6 um every 12.5 um), power pins on
+       M9, no signals
 
 The chip routes no signal over the block. The mesh is fed from one bump array
-at 50 um pitch, with VDD and VSS alternating in a checkerboard. About 27 bumps
-of each rail fall over the block. The static IR limit is split between the
-two levels as given in Hunza-PRF plan, Power and clock distribution. The
-block's IR figures take each bump as an ideal source spread across its pad.
+at 50 um pitch, with VDD and VSS alternating in a checkerboard and 16 um pads
+(``flow/settings/hunza_prf.tcl``). The bumps stand at (25 + 50i, 25 + 50j) um
+from the block's south-west corner, i from 0 to 11 and j from 0 to 3, with
+VDD where i + j is even. On the frozen die that gives 24 bumps of each rail,
+as the floorplan log of ``d6a4ce5`` reports. Each VDD pad covers two M9
+straps of its net and each VSS pad one (144 and 72 feed points). The block's
+drop figures take each bump as an ideal source spread across its pad, so they
+leave out the drop of the bumps and the package.
 
-Reset
------
+Static IR drop is limited by the specification to 3% a rail at 1.25 times
+peak, 2.4% at peak, and split between the levels as given in Hunza-PRF plan,
+Power and clock distribution.
 
-``rst_n`` is active low and is the block's only reset. It must stay low for at
-least four ``clk`` edges, with ``clk`` running. It may be asserted in
-mid-traffic, because the ready outputs fall with it. Its behaviour is given in
-Hunza-PRF interface, Clocks and reset.
+.. list-table::
+   :header-rows: 1
 
-Memory BIST
------------
+   * - figure
+     - value
+     - run
+   * - partition power, functional and shift
+     - 24.97 mW, 5.79 mW
+     - ``cluster_signoff_03``, ``cluster_ir_shift_02``
+   * - block power in shift, eight partitions and the top
+     - 48.8 mW
+     - ``top_ir_shift_02``
+   * - partition drop, functional and shift, against 0.4%
+     - 0.392%, 0.051%
+     - ``cluster_signoff_03``, ``cluster_ir_shift_02``
+   * - top drop, functional, against 2.0%
+     - 1.02% on VDD, 1.93% on VSS
+     - ``top_signoff_02``
+   * - top drop in shift
+     - 0.22%
+     - ``top_ir_shift_02``
 
-BIST runs at the core clock in the bist mode of Hunza-PRF plan, Clocks,
-resets and modes. The chip runs it in this order:
+All of them come from the four-cycle layout at ``607e6bc`` and are estimates
+(below). The block's functional power and the five-cycle figures come from the
+release run.
 
-#. Stop sending decode groups, issues, loads and retires, and wait until the
-   block is idle.
-#. Raise ``mbist_en`` and hold it.
-#. Wait for ``mbist_done``.
-#. Read ``mbist_fail``. Bit c set means that a macro of cluster c failed.
-#. Lower ``mbist_en``.
-#. Reset the block, because BIST leaves the bank contents undefined.
+What the chip provides
+----------------------
+
+* ``clk`` from a tree balanced to the block's mean register arrival, and the
+  four group test clocks in the stagger sequence, each clock held low in the
+  modes that do not use it (Clocks, Test clocks and scan).
+* ``test_mode``, ``scan_en`` and ``mbist_en`` held static at the levels of
+  each mode.
+* A reset of at least the minimum length after power-up, after BIST and after
+  scan (Reset).
+* Port timing within the budgets of Hunza-PRF interface, Port timing, with
+  the driver and load of Port budgets.
+* Schedulers that keep the bypass window of Hunza-PRF interface, Issue, read
+  and write timing. A consumer of an ALU result issued at edge P is issued at
+  P + 4 or later, and a consumer of a load accepted at edge L at L + 6 or
+  later. The load wait bound (L + 8) and the nine-entry result queue are
+  described in the same section.
+* An idle block while ``mbist_en`` is 1, and the sequence of Memory BIST.
+* The bump array of Layers and power over the whole block, and no signal
+  routing over it.
+
+The straps, the tied chain ends and the scan stitching are made inside the
+block and need no connection from the chip.
+
+Estimates and open items
+------------------------
+
+The register-file macro has a typical Liberty view only. Every figure that
+rests on it is an estimate:
+
+* the timing of every path through a macro, which the constraints derate by
+  10% in place of corner views,
+* the macro power, modelled at 1.0 mW in the functional mode and 0.1 mW in
+  shift, and with it the partition and block power,
+* every drop figure in these notes.
+
+The shift figures of the partition overstate the macro's power, because its
+view gives 0.23 mW a macro at the test clock against the model's 0.1 mW. The
+data chain starts and ends at registers and does not rest on the macro view.
+
+These items were not run or not met:
+
+* The five-cycle RTL has been placed and globally routed as a partition only,
+  without port buffers, at -6.9 ps and five failing ends at SS (run
+  ``read_cycle_02``). It has not been routed, signed off, timed flat, or run
+  through the netlist scan, X and BIST checks, and its drop was not analysed.
+  The testbench figures in Hunza-PRF verification, Results are those of the
+  four-cycle RTL.
+* Flat timing of the four-cycle layout missed at SS by up to 238.7 ps in the
+  functional and BIST modes, on each partition's last scan flop to
+  ``scan_out``, with 527 misses on ``res_*`` and the data chain at -58.8 ps.
+  The port registers were spread over 78.5 ps against the 55.6 ps window, and
+  shift hold missed by 18.9 ps at FF on ``ren_*`` (run ``flat_03``). The
+  partitions' timing views leave out their extracted wires, so the top's trees
+  were balanced to an insertion delay about 107 ps short. None of these is
+  fixed.
+* The typical corner was not timed flat.
+* No capture cycle was simulated and no test pattern was generated. The scan
+  shift simulation has no delays, so shift timing and the hold between groups
+  rest on the timing sign-off alone.
+* BIST was simulated with a stuck-at-one read bit only, and BIST-mode power
+  and drop were not analysed.
 
 Hand-off views
 --------------
