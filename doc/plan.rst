@@ -860,13 +860,13 @@ part of the period inside the partition, and the rest is the port delay.
    * - address
      - 1,111 - 234 = 877
      - 1,111 - 188 = 923
-     - 95
+     - 125
    * - data
      - 1,111 - 255 = 856
      - 1,111 - 230 = 881
      - 188
 
 The timer counts both port delays into a feedthrough's maximum delay, so an
-address feedthrough is bounded by 877 + 95 + 923 ps and a data feedthrough by
+address feedthrough is bounded by 877 + 125 + 923 ps and a data feedthrough by
 856 + 188 + 881 ps. The data chain starts and ends at registers, so no macro
 lies on it, and its figures do not rest on the macro Liberty.
