@@ -374,12 +374,13 @@ only what it fixes:
 Results
 -------
 
-The figures below come from the sign-off command on the four-cycle RTL of
-commit ``9d8dd94`` with the bench of that read path (consumers from P + 3 and
-L + 5, results from I5 + 1), from ``signoff run signoff/LEVEL.toml --only
-lock,design,bench,mutants`` and ``signoff run signoff/LEVEL.toml --only
-coverage`` at each level. They have not been taken again for the five-cycle
-read.
+The figures below come from the sign-off command on the five-cycle RTL of
+commit ``5cd27f5`` with the bench of this document, from ``signoff run
+signoff/LEVEL.toml --only bench,mutants`` and ``signoff run
+signoff/LEVEL.toml --only coverage`` at each level. ``make bench`` and
+``make bench-four-state`` pass on the same sources. On the four-cycle RTL of
+commit ``9a787bb`` every run fails, at the first result that leaves at
+I5 + 1 (the bypass run at edge 14, for an issue at edge 8).
 
 .. list-table::
    :header-rows: 1
@@ -390,15 +391,15 @@ read.
      - mutants, all
      - mutants, control
    * - ``hunza_prf``
-     - 683 of 683
-     - 175 of 175
+     - 694 of 694
+     - 181 of 181
      - 29 of 30 (26 needed)
      - 20 of 20 (14 needed)
    * - ``prf_cluster``
-     - 196 of 196
-     - 72 of 72
+     - 207 of 207
+     - 78 of 78
      - 28 of 30
-     - 17 of 20
+     - 18 of 20
 
 Both ``coverage/uncovered.txt`` files are empty. Before the zero-tag check
 and the steering steps, the top's draw caught 25 of 30. The mutants that
@@ -415,21 +416,21 @@ The survivors have these reasons:
    * - place
      - mutant
      - reason
-   * - ``hunza_prf.sv:377``
+   * - ``hunza_prf.sv:381``
      - partition 3's done bit stuck at 1 in ``mbist_done``
      - every partition finishes BIST at the same edge (see Not checked)
-   * - ``cluster_result_queue.sv:100``
+   * - ``cluster_result_queue.sv:101``
      - bit 15 of ``res_uid`` stuck at 0 for entry 4
      - no run reaches uid 8000h, so bit 15 is never 1
    * - ``cluster_mbist.sv:76``
      - ``all_ones`` stuck at 1
      - the fault package injects only a stuck-at-one read bit, which the
        reads of 1 cannot show
-   * - ``cluster_bank.sv:98``, ``cluster_bank.sv:119``
+   * - ``cluster_bank.sv:156``
      - a read data register's clock gate held enabled
      - the register then loads zero when its bank is not addressed, the
        value that it holds anyway
-   * - ``cluster_bank.sv:108``
+   * - ``cluster_bank.sv:145``
      - write history active during BIST
      - BIST leaves a gap cycle after the read and write of each index, so a
        registered read never meets a write and the history never hits
