@@ -17,7 +17,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # M5 straps over each macro carry its M4 supply stripes up to the core's M6 straps, which run on over
 # the macro rows. Without M5 of its own, the macro grid made no straps at all, and the macro's current
 # reached M6 along the one core M5 strap that crossed it.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_master -halo $macro_halo
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_master -halo $macro_grid_halo
 add_pdn_stripe -grid macros -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $macro_m5_pitch -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -28,11 +28,16 @@ set top_layer M6
 set rail_width 0.018
 set strap_pitch 5.4
 set m5_strap_width 0.12
-# M5 every 2.7 um, half the M6 pitch, so that the thin M1 and M2 rails run at most 2.7 um to a strap
+# M5 every 2.7 um, half the M6 pitch, so that the thin M1 and M2 rails run at most 2.7 um to a strap.
+# At 1.8 um the drop fell by a third, but the via stacks to the rails took M3 and M4 tracks and global
+# route crowded half the die.
 set m5_strap_pitch 2.7
 set m6_strap_width 0.288
 # M5 straps over the macros, every 1.08 um, so that each M4 stripe of a macro meets seven of each net
 set macro_m5_pitch 1.08
+# The core straps stop 0.27 um from a macro, inside its 0.54 um placement halo. At the halo's width
+# they stopped short of the rail just below it, which then fed a row of cells from the next channel.
+set macro_grid_halo 0.27
 
 # placement
 # The chain ports take no buffers: two on each feedthrough would take a third of its 70 ps share.
