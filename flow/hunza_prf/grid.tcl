@@ -44,18 +44,23 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# The array is centred on the die and takes every site whose pad lies inside it. Started half a pitch
+# from the west edge, it left 49 um bare at the east edge, over most of the last partition.
+set step [expr {$bump_pattern eq "offset" ? $bump_pitch / 2 : $bump_pitch}]
+set columns [expr {int(($die_x - $bump_pad) / $step) + 1}]
+set rows [expr {int(($die_y - $bump_pad) / $step) + 1}]
+set x_first [expr {($die_x - ($columns - 1) * $step) / 2}]
+set y_first [expr {($die_y - ($rows - 1) * $step) / 2}]
 set bumps {}
-for {set x [expr {$bump_pitch / 2}]} {$x < $die_x} {set x [expr {$x + $bump_pitch / ($bump_pattern eq "offset" ? 2 : 1)}]} {
-  for {set y [expr {$bump_pitch / 2}]} {$y < $die_y} {set y [expr {$y + $bump_pitch / ($bump_pattern eq "offset" ? 2 : 1)}]} {
-    set column [expr {int(round(($x - $bump_pitch / 2) / ($bump_pitch / ($bump_pattern eq "offset" ? 2 : 1))))}]
-    set row [expr {int(round(($y - $bump_pitch / 2) / ($bump_pitch / ($bump_pattern eq "offset" ? 2 : 1))))}]
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
     if {$bump_pattern eq "offset"} {
       if {$column % 2 != $row % 2} continue
       set net_name [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
     } else {
       set net_name [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
     }
-    lappend bumps [list $net_name $x $y]
+    lappend bumps [list $net_name [expr {$x_first + $column * $step}] [expr {$y_first + $row * $step}]]
   }
 }
 

@@ -35,9 +35,10 @@ set m7_strap_width 0.544
 # M7 every 5.4 um, so that both nets cross each M6 supply pin of a partition, the 9.4 um pieces
 # over its macros included
 set m7_strap_pitch 5.4
-set mesh_width 1.6
-# M8 and M9 every 12.5 um, so that each bump's 16 um pad stands over one or two straps of its net
-set mesh_pitch 12.5
+# M8 and M9 at the layers' widest, every 10 um, five pairs to a bump pitch. At 1.6 um every 12.5 um
+# the mesh held 1.93% of the 2.0% drop share.
+set mesh_width 2.0
+set mesh_pitch 10.0
 
 # bumps: one 50 um array over the die, VDD and VSS alternating as on a checkerboard; "offset" gives
 # each net its own 50 um array, the two 25 um apart, which doubles the bumps of each net
