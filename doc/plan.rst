@@ -667,13 +667,19 @@ Power and clock distribution
      - M1 to M7
      - M7 straps, M8 and M9 mesh fed by the bump array
 
+In the partition, the core's M5 straps stand every 2.7 um and stop 0.27 um
+from a macro, inside its 0.54 um placement halo, so that the rail of the row
+beside the halo has its own vias to M5. At the top, the M8 and M9 mesh straps
+are 2.0 um wide, the widest the layers allow, every 10 um.
+
 The bump array over the block is a single array at 50 um pitch with VDD and
 VSS alternating in a checkerboard. Each bump is modelled as points across its
-pad on the top straps. The block's 640 x 213 um holds about 54 bump sites,
-so each rail has about 27. The 128 macros at 1.0 mW draw 128 mW, about 203 mA
-at 0.63 V, or about 7.5 mA a bump. Two offset 50 um grids, one for each rail,
-would halve that current but need twice the bumps that a 50 um pitch allows,
-with VDD and VSS bumps only 35 um apart.
+pad on the top straps. The array is centred on the die and takes every site
+whose 16 um pad lies inside it, which is 13 columns by 4 rows on the
+623.7 x 207.9 um die, so each rail has 26 bumps. The 128 macros at 1.0 mW draw
+128 mW, about 203 mA at 0.63 V, or about 7.8 mA a bump. Two offset 50 um
+grids, one for each rail, would halve that current but need twice the bumps
+that a 50 um pitch allows, with VDD and VSS bumps only 35 um apart.
 
 Static IR drop is limited by the specification to 3% a rail at 1.25 times
 peak, which is 2.4% at peak. The functional workload is the peak. The drops of
