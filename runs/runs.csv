@@ -53,3 +53,10 @@ layout_eco_07t,2026-12-24,hunza_prf,final,12.4,0,39.0,,0,,c44ea0d,build: test-cl
 layout_check_01,2026-12-24,hunza_prf,signoff timing,,,-0.95,,,,c44ea0d,timing group only, stopped at 30 min: slack OPEN (2 FF hold ends in shift and capture), electrical parasitics corners pass
 layout_check_02,2026-12-24,prf_cluster,signoff timing,-38.5,,-9.8,,,,c44ea0d,timing group: setup -38.5 ps at SS; hold FF -8.5 ps func and -9.8 ps shift at the gather; slew 408 ps on the clock mux A2; port buffers open
 layout_check_03,2026-12-24,hunza_prf,signoff timing,8.0,0,9.9,,,,d6a4ce5,timing group: every slack item passes in every mode and corner; electrical passes
+grid_margin_01p,2026-12-24,prf_cluster,ir estimate func,,,,,,,4ecfc77,routed layout with its grid rebuilt: VDD 0.42% to 0.30% and VSS 0.29% at 25.08 mW; core straps 0.27 um from the macros
+grid_margin_01g,2026-12-24,prf_cluster,groute func,-41.5,-24577,3.8,0,,,4ecfc77,new grid from the floorplan: 6325 tracks over 115% against 5795; M5 every 1.8 um gave 10454 and -78.8 ps; every 1.35 um overflowed on M4
+grid_margin_01s,2026-12-24,prf_cluster,signoff ir func,,,,,,,4ecfc77,power and ir groups on the routed layout with the new grid: 24.65 mW; VDD 0.315% and VSS 0.318% at clkbuf_0__03292_
+grid_margin_01ss,2026-12-24,prf_cluster,signoff ir shift,,,,,,,4ecfc77,shift variant: 5.70 mW; VDD 0.054% and VSS 0.040%
+grid_margin_01t,2026-12-24,hunza_prf,ir estimate func,,,,,,,e720ef3,centred bumps and M8 and M9 mesh of 2.0 um every 10 um: VSS 1.93% to 1.02% and VDD 1.01% to 0.80% at 215.9 mW
+grid_margin_01te,2026-12-24,hunza_prf,ir estimate shift,,,,,,,e720ef3,shift at 48.9 mW: VSS 0.45% to 0.19% and VDD 0.22% to 0.15%
+grid_margin_01ts,2026-12-24,hunza_prf,signoff ir shift,,,,,,,e720ef3,power and ir groups on the routed layout with the new grid and bumps: 48.93 mW; VDD 0.154% and VSS 0.183%; the functional run counted the partitions at 0 mW and confirms nothing
