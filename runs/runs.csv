@@ -57,3 +57,10 @@ flat_03,2026-12-24,hunza_prf,flat timing,-238.7,-24404,-18.9,,,,472975b,layout d
 flat_03_view,2026-12-24,hunza_prf,timing view trial,-316.2,,-91.0,,,,472975b,trial not committed: partition views with their extraction read back; the top's own timing reads -316.2 ps on scan_out[23] at SS (+172.6 ps with the committed view) and shift hold -91.0 ps at FF
 read_cycle_01,2026-12-24,prf_cluster,global route func,-25.7,-4976,6.1,0,,6116,2b87339,five-cycle read RTL with the four-cycle chain budgets; gather capture -27 ps (102 ends) read data launch -24 ps (460) address feedthrough -21 ps (156) read address capture -19 ps (33) pair 3 capture -16 ps (21)
 read_cycle_02,2026-12-24,prf_cluster,global route func,-6.9,-36,16.1,0,,,dae277e,chain budgets derived again (address 150/90/100/170 ps; data 190/150/100/190 ps); 5 ends under 0; no port buffers yet
+grid_margin_01p,2026-12-24,prf_cluster,ir estimate func,,,,,,,4ecfc77,routed layout with its grid rebuilt: VDD 0.42% to 0.30% and VSS 0.29% at 25.08 mW; core straps 0.27 um from the macros
+grid_margin_01g,2026-12-24,prf_cluster,groute func,-41.5,-24577,3.8,0,,,4ecfc77,new grid from the floorplan: 6325 tracks over 115% against 5795; M5 every 1.8 um gave 10454 and -78.8 ps; every 1.35 um overflowed on M4
+grid_margin_01s,2026-12-24,prf_cluster,signoff ir func,,,,,,,4ecfc77,power and ir groups on the routed layout with the new grid: 24.65 mW; VDD 0.315% and VSS 0.318% at clkbuf_0__03292_
+grid_margin_01ss,2026-12-24,prf_cluster,signoff ir shift,,,,,,,4ecfc77,shift variant: 5.70 mW; VDD 0.054% and VSS 0.040%
+grid_margin_01t,2026-12-24,hunza_prf,ir estimate func,,,,,,,e720ef3,centred bumps and M8 and M9 mesh of 2.0 um every 10 um: VSS 1.93% to 1.02% and VDD 1.01% to 0.80% at 215.9 mW
+grid_margin_01te,2026-12-24,hunza_prf,ir estimate shift,,,,,,,e720ef3,shift at 48.9 mW: VSS 0.45% to 0.19% and VDD 0.22% to 0.15%
+grid_margin_01ts,2026-12-24,hunza_prf,signoff ir shift,,,,,,,e720ef3,power and ir groups on the routed layout with the new grid and bumps: 48.93 mW; VDD 0.154% and VSS 0.183%; the functional run counted the partitions at 0 mW and confirms nothing
