@@ -743,7 +743,7 @@ Budgets
    * - address chain feedthrough in one partition
      - at most 90 ps
    * - address chain path, partition 0 to 7
-     - about 1,063 ps against 1,111 ps
+     - about 1,089 ps against 1,111 ps
    * - data chain feedthrough in one partition
      - at most 150 ps
    * - data chain segment, four partition edges
@@ -825,13 +825,13 @@ feedthrough holds two port buffers and the OR of the bank.
      - 100
      - 100
    * - capture, partition edge to register
-     - 170
+     - 195
      - 190
    * - sum before derates
-     - 960
+     - 985
      - 930
    * - 5% OCV
-     - 48
+     - 49
      - 47
    * - setup uncertainty
      - 30
@@ -840,13 +840,13 @@ feedthrough holds two port buffers and the OR of the bank.
      - about 25
      - about 25
    * - total
-     - about 1,063
+     - about 1,089
      - about 1,032
    * - clock period
      - 1,111
      - 1,111
 
-The address chain keeps about 48 ps of margin at the slow corner and a data
+The address chain keeps about 22 ps of margin at the slow corner and a data
 segment about 79 ps. The terms follow the placed partition. An address
 register stands at its pin, but its flop drives the pin directly, and each
 capture path holds the hold buffers that a chain input's zero minimum delay
@@ -864,7 +864,7 @@ part of the period inside the partition, and the rest is the port delay.
      - output, outside (ps)
      - feedthrough inside (ps)
    * - address
-     - 1,111 - 234 = 877
+     - 1,111 - 260 = 851
      - 1,111 - 188 = 923
      - 125
    * - data
@@ -873,6 +873,6 @@ part of the period inside the partition, and the rest is the port delay.
      - 188
 
 The timer counts both port delays into a feedthrough's maximum delay, so an
-address feedthrough is bounded by 877 + 125 + 923 ps and a data feedthrough by
+address feedthrough is bounded by 851 + 125 + 923 ps and a data feedthrough by
 856 + 188 + 881 ps. The data chain starts and ends at registers, so no macro
 lies on it, and its figures do not rest on the macro Liberty.

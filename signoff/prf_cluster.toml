@@ -72,7 +72,7 @@ input_ns = [0.0, 0.50]
 [[timing.port]]
 name = ["xbar_*_addr_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.877]
+input_ns = [0.0, 0.851]
 output_ns = [0.0, 0.923]
 
 [[timing.port]]

@@ -49,9 +49,9 @@ set_input_delay {*}$outside -min 0 [get_ports flush]
 # read crossbar chains
 # Each chain path is a sum of raw delays over the row (Budgets in the plan). The address chain takes
 # 150 ps to leave the launching partition, 90 ps through each partition between, 100 ps across the top
-# region and 170 ps from the edge to the capturing register. A data segment takes 190, 150, 100 and
+# region and 195 ps from the edge to the capturing register. A data segment takes 190, 150, 100 and
 # 190 ps. Each share here adds 5% OCV and the 30 ps uncertainty, and the capturing end 25 ps of setup.
-set address_in [expr {$period - round(170 * 1.05) - 30 - 25}]
+set address_in [expr {$period - round(195 * 1.05) - 30 - 25}]
 set address_out [expr {$period - round(150 * 1.05) - 30}]
 set address_through [expr {round(90 * 1.05) + 30}]
 set data_in [expr {$period - round(190 * 1.05) - 30 - 25}]
