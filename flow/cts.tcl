@@ -119,6 +119,7 @@ report_stage 6_cts
 # both the scan and the functional paths are timed on the test clocks; hold repair then pads only
 # the ends that miss, to the margin given.
 set_mode $test_hold_mode
+estimate_parasitics -placement
 read_sdc constraints/$level/$test_hold_mode.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]

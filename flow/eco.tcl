@@ -12,6 +12,7 @@ set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 # past the margin by the distance given, and changed nets are routed again. The next stage, in a
 # session of its own with the functional constraints alone, mends what that took.
 set_mode $test_hold_mode
+extract_parasitics -for_timing {*}$extract_args
 read_sdc constraints/$level/$test_hold_mode.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]

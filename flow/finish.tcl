@@ -1,13 +1,17 @@
 source flow/load.tcl
 load_stage 9_eco
 set ::clock_tree_built 1
-read_sdc constraints/$level/func.sdc
 set_layer_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-set_propagated_clock [all_clocks]
 
 # the functional mode after the test-mode ECO, on extracted wires; changed nets are routed again
+# The port delays refer to the register nearest the mean clock arrival, which the constraints pick
+# as they are read. Read before extraction, they pick it on bare pins, up to 7 ps later at FF than
+# on the wires, which sign-off reads first; the wires are extracted again for the port loads.
+extract_parasitics -for_timing {*}$extract_args
+read_sdc constraints/$level/func.sdc
+set_propagated_clock [all_clocks]
 extract_parasitics -for_timing {*}$extract_args
 report_stage 10_finish_before
 repair_routed_timing -extract_args $extract_args -setup_margin $setup_margin -hold_margin $hold_margin

@@ -1,9 +1,11 @@
 source flow/load.tcl
 load_stage 6_cts
 set ::clock_tree_built 1
-read_sdc constraints/$level/func.sdc
 set_layer_parasitics
 set_wire_rc -clock -layer M5
+# constraints after the wires, so that the port delays' reference register is picked on them
+estimate_parasitics -placement
+read_sdc constraints/$level/func.sdc
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {

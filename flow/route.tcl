@@ -1,7 +1,6 @@
 source flow/load.tcl
 load_stage 7_groute
 set ::clock_tree_built 1
-read_sdc constraints/$level/func.sdc
 set_layer_parasitics
 set_wire_rc -clock -layer M5
 
@@ -13,6 +12,9 @@ foreach {layer adjustment} $route_adjustments {
 global_route
 
 # detailed routing only from a global route that meets setup
+# constraints after the wires, so that the port delays' reference register is picked on them
+estimate_parasitics -global_routing
+read_sdc constraints/$level/func.sdc
 estimate_parasitics -global_routing
 set slack [worst_slack -max]
 if {$slack < -$route_setup_limit} {

@@ -64,7 +64,8 @@ set hold_margin 8
 set test_hold_mode shift
 set test_hold_beyond 15
 # hold margin of the routed test-mode ECO (ps)
-set test_hold_margin 0
+# Its own extraction reads hold at the gather about 6 ps kinder at FF than sign-off's does.
+set test_hold_margin 8
 
 # global route: capacity taken off each layer
 set route_adjustments {M2 0.1 M3 0.0 M4 0.0 M5 0.0 M6 0.0}
