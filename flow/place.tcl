@@ -43,6 +43,15 @@ if {$port_buffers} { buffer_ports -inputs -outputs }
 
 # electrical repair first (scan_en and other wide nets get their buffer trees here), then setup
 repair_design
+
+# the mode ports change only between tests, so every mode holds them constant and the repair
+# leaves their nets; with the case analysis lifted, those nets get trees too
+if {[info exists mode_ports] && [llength $mode_ports]} {
+  unset_case_analysis [get_ports $mode_ports]
+  repair_design
+  # as the functional constraints hold them
+  set_case_analysis 0 [get_ports $mode_ports]
+}
 repair_timing -setup
 source flow/threshold_recovery.tcl
 detailed_placement

@@ -37,6 +37,7 @@ set macro_m5_pitch 1.08
 # placement
 # The chain ports take no buffers: two on each feedthrough would take a third of its 70 ps share.
 set port_buffers 0
+set mode_ports {test_mode scan_en mbist_en}
 set place_density 0.35
 
 # slack that a cell keeps when threshold recovery turns it from SLVT to LVT or from LVT to RVT (ps)
