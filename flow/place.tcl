@@ -38,8 +38,13 @@ puts "registers at their output pins: $moved"
 detailed_placement
 estimate_parasitics -placement
 
-# a buffer at each port, where the level has room for one
-if {$port_buffers} { buffer_ports -inputs -outputs }
+# a cell at each port; a level that names its port cells places them itself
+if {$port_buffers && [info exists port_inverter_cell]} {
+  source flow/port_buffers.tcl
+  estimate_parasitics -placement
+} elseif {$port_buffers} {
+  buffer_ports -inputs -outputs
+}
 
 # electrical repair first (scan_en and other wide nets get their buffer trees here), then setup
 repair_design

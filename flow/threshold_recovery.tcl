@@ -15,6 +15,7 @@ proc cell_slack {inst} {
 foreach slower {L R} {
   set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} continue
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} continue
     if {($slower eq "L" && $vt ne "SL") || ($slower eq "R" && $vt ne "L")} continue

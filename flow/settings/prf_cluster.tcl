@@ -35,9 +35,14 @@ set m6_strap_width 0.288
 set macro_m5_pitch 1.08
 
 # placement
-# The chain ports take no buffers: two on each feedthrough would take a third of its 70 ps share.
-set port_buffers 0
+# a cell at each port that switches; the clocks meet one cell each, and the mode ports are held
+# constant in every mode
+set port_buffers 1
+set port_inverter_cell INVx4_ASAP7_75t_SL
+set port_buffer_cell BUFx6f_ASAP7_75t_SL
+set feedthrough_buffer_cell BUFx6f_ASAP7_75t_SL
 set mode_ports {test_mode scan_en mbist_en}
+set unbuffered_ports [concat clk test_clk $mode_ports]
 set place_density 0.35
 
 # slack that a cell keeps when threshold recovery turns it from SLVT to LVT or from LVT to RVT (ps)
