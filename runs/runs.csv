@@ -53,3 +53,9 @@ layout_eco_07t,2026-12-24,hunza_prf,final,12.4,0,39.0,,0,,c44ea0d,build: test-cl
 layout_check_01,2026-12-24,hunza_prf,signoff timing,,,-0.95,,,,c44ea0d,timing group only, stopped at 30 min: slack OPEN (2 FF hold ends in shift and capture), electrical parasitics corners pass
 layout_check_02,2026-12-24,prf_cluster,signoff timing,-38.5,,-9.8,,,,c44ea0d,timing group: setup -38.5 ps at SS; hold FF -8.5 ps func and -9.8 ps shift at the gather; slew 408 ps on the clock mux A2; port buffers open
 layout_check_03,2026-12-24,hunza_prf,signoff timing,8.0,0,9.9,,,,d6a4ce5,timing group: every slack item passes in every mode and corner; electrical passes
+flow_ports_01a,2026-12-24,prf_cluster,groute,-77.9,-86992,-3.2,1,,,553d33d,trial: BUFx6f at input and BUFx4f at output pins fixed there; stopped in detailed route
+flow_ports_01b,2026-12-24,prf_cluster,groute,,,,544,,,553d33d,trial: inverting gates at ports and data-chain gates midway; placed -19.2 ps; global route failed on congestion
+flow_ports_01c,2026-12-24,prf_cluster,groute,-86.2,-61062,-1.8,1,,,553d33d,trial: inverting gates at ports and cells at the pins crowding macro corners; detailed route stopped at 43 violations
+flow_ports_01d,2026-12-24,prf_cluster,groute,-92.7,-63983,1.3,3,,,553d33d,trial: port cells placed before global placement
+flow_ports_01,2026-12-24,prf_cluster,final,-52.9,-35424,8.8,1,0,6691,6fd2423,build: a cell on every switching port; mode nets repaired; constraints after the wires; FF setup -2.2 ps on a data hop; groute -39.8 ps
+flow_check_01,2026-12-24,prf_cluster,signoff timing,-53.0,,6.1,,,,6fd2423,timing group sessions without the verdict: hold met in every mode and corner; chain hop -45.4 ps shift SS; slew 290 ps at most
