@@ -38,11 +38,25 @@ puts "registers at their output pins: $moved"
 detailed_placement
 estimate_parasitics -placement
 
-# a buffer at each port, where the level has room for one
-if {$port_buffers} { buffer_ports -inputs -outputs }
+# a cell at each port; a level that names its port cells places them itself
+if {$port_buffers && [info exists port_inverter_cell]} {
+  source flow/port_buffers.tcl
+  estimate_parasitics -placement
+} elseif {$port_buffers} {
+  buffer_ports -inputs -outputs
+}
 
 # electrical repair first (scan_en and other wide nets get their buffer trees here), then setup
 repair_design
+
+# the mode ports change only between tests, so every mode holds them constant and the repair
+# leaves their nets; with the case analysis lifted, those nets get trees too
+if {[info exists mode_ports] && [llength $mode_ports]} {
+  unset_case_analysis [get_ports $mode_ports]
+  repair_design
+  # as the functional constraints hold them
+  set_case_analysis 0 [get_ports $mode_ports]
+}
 repair_timing -setup
 source flow/threshold_recovery.tcl
 detailed_placement

@@ -64,3 +64,9 @@ grid_margin_01ss,2026-12-24,prf_cluster,signoff ir shift,,,,,,,4ecfc77,shift var
 grid_margin_01t,2026-12-24,hunza_prf,ir estimate func,,,,,,,e720ef3,centred bumps and M8 and M9 mesh of 2.0 um every 10 um: VSS 1.93% to 1.02% and VDD 1.01% to 0.80% at 215.9 mW
 grid_margin_01te,2026-12-24,hunza_prf,ir estimate shift,,,,,,,e720ef3,shift at 48.9 mW: VSS 0.45% to 0.19% and VDD 0.22% to 0.15%
 grid_margin_01ts,2026-12-24,hunza_prf,signoff ir shift,,,,,,,e720ef3,power and ir groups on the routed layout with the new grid and bumps: 48.93 mW; VDD 0.154% and VSS 0.183%; the functional run counted the partitions at 0 mW and confirms nothing
+flow_ports_01a,2026-12-24,prf_cluster,groute,-77.9,-86992,-3.2,1,,,553d33d,trial: BUFx6f at input and BUFx4f at output pins fixed there; stopped in detailed route
+flow_ports_01b,2026-12-24,prf_cluster,groute,,,,544,,,553d33d,trial: inverting gates at ports and data-chain gates midway; placed -19.2 ps; global route failed on congestion
+flow_ports_01c,2026-12-24,prf_cluster,groute,-86.2,-61062,-1.8,1,,,553d33d,trial: inverting gates at ports and cells at the pins crowding macro corners; detailed route stopped at 43 violations
+flow_ports_01d,2026-12-24,prf_cluster,groute,-92.7,-63983,1.3,3,,,553d33d,trial: port cells placed before global placement
+flow_ports_01,2026-12-24,prf_cluster,final,-52.9,-35424,8.8,1,0,6691,6fd2423,build: a cell on every switching port; mode nets repaired; constraints after the wires; FF setup -2.2 ps on a data hop; groute -39.8 ps
+flow_check_01,2026-12-24,prf_cluster,signoff timing,-53.0,,6.1,,,,6fd2423,timing group sessions without the verdict: hold met in every mode and corner; chain hop -45.4 ps shift SS; slew 290 ps at most

@@ -40,8 +40,14 @@ set macro_m5_pitch 1.08
 set macro_grid_halo 0.27
 
 # placement
-# The chain ports take no buffers: two on each feedthrough would take a third of its 70 ps share.
-set port_buffers 0
+# a cell at each port that switches; the clocks meet one cell each, and the mode ports are held
+# constant in every mode
+set port_buffers 1
+set port_inverter_cell INVx4_ASAP7_75t_SL
+set port_buffer_cell BUFx6f_ASAP7_75t_SL
+set feedthrough_buffer_cell BUFx6f_ASAP7_75t_SL
+set mode_ports {test_mode scan_en mbist_en}
+set unbuffered_ports [concat clk test_clk $mode_ports]
 set place_density 0.35
 
 # slack that a cell keeps when threshold recovery turns it from SLVT to LVT or from LVT to RVT (ps)
@@ -69,7 +75,8 @@ set hold_margin 8
 set test_hold_mode shift
 set test_hold_beyond 15
 # hold margin of the routed test-mode ECO (ps)
-set test_hold_margin 0
+# Its own extraction reads hold at the gather about 6 ps kinder at FF than sign-off's does.
+set test_hold_margin 8
 
 # global route: capacity taken off each layer
 set route_adjustments {M2 0.1 M3 0.0 M4 0.0 M5 0.0 M6 0.0}
