@@ -20,8 +20,13 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports rst_n]] -filt
   set cell [get_cells -of_objects $pin]
   if {![get_property $cell is_sequential]} { set_disable_timing $cell }
 }
+# extracted wires
+# The timer takes no extraction until it is written and read back, and a model written before that
+# has no wires in its arcs or in its clock insertion delay.
 set_layer_parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/abstract_$corner.spef
+read_spef $build/abstract_$corner.spef
 
 # The obstruction covers each layer whole, the south pins on M5 too, so a top wire that reaches
 # such a pin from below meets the obstruction and detours over the partition. On M5 the

@@ -122,6 +122,10 @@ build/prf_cluster/prf_cluster.lef $(foreach corner,$(VIEW_CORNERS),build/prf_clu
 	  LEVEL=prf_cluster CORNER=$$corner $(PNR) -log build/prf_cluster/abstract_$$corner.log flow/abstract.tcl || exit 1; \
 	done
 
+# The top's clock trees are balanced to the views' insertion delays and its hold is repaired against
+# their arcs, so new views rebuild the top from its tree on.
+build/hunza_prf/6_cts.odb: $(foreach corner,$(VIEW_CORNERS),build/prf_cluster/prf_cluster_$(corner).lib)
+
 # targets by name
 
 $(foreach level,$(FLOW_LEVELS),$(eval synth-$(level): build/$(level)/synth.v))
