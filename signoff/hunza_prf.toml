@@ -63,11 +63,12 @@ name = ["mbist_*"]
 modes = ["func", "bist"]
 output_ns = [0.0, 0.40]
 
+# no scan port is sampled in these modes: 100 ps outside, the rest for the levels
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.10]
+output_ns = [0.0, 0.10]
 
 # in the scan modes the tester changes functional inputs 1 ns after the edge at the earliest
 [[timing.port]]

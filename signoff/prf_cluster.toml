@@ -62,7 +62,7 @@ output_ns = [0.0, 0.59]
 [[timing.port]]
 name = ["res_*"]
 modes = ["func", "bist"]
-output_ns = [0.0, 0.53]
+output_ns = [0.0, 0.60]
 
 [[timing.port]]
 name = ["flush"]
@@ -83,8 +83,8 @@ output_ns = [0.0, 0.85]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = ["iss_*", "ld_*", "res_*", "scan_*"]

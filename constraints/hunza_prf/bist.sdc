@@ -98,10 +98,12 @@ set_output_delay {*}$outside -min 0 $ready
 set_output_delay {*}$outside -max 400 [get_ports mbist_* -filter "direction == output"]
 set_output_delay {*}$outside -min 0 [get_ports mbist_* -filter "direction == output"]
 
-# scan ports hold still in this mode: half a period
-set_input_delay {*}$outside -max 555 [get_ports scan_in*]
+# scan ports
+# The tester samples no scan port in this mode, so the chip keeps only 100 ps of the cycle
+# outside and the rest goes to the port and hold buffers here and the chain ends in the partitions.
+set_input_delay {*}$outside -max 100 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 555 [get_ports scan_out*]
+set_output_delay {*}$outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # reset: asserted at any time, so it is bounded rather than clocked; a fall just after an edge

@@ -30,6 +30,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # cluster interface: the top's budgets plus 30 ps for its port buffer and the strip wire
+# The result buses get 100 ps in the top instead, for a buffer at the partition's pin and the port
+# buffer, since the queue-to-pin path needs about 465 ps of the 611 that the 500 outside leave.
 set issue [get_ports {iss_* res_ready} -filter "direction == input"]
 set load [get_ports ld_* -filter "direction == input"]
 set result [get_ports res_* -filter "direction == output"]
@@ -37,7 +39,7 @@ set ready [get_ports {iss_ready ld_ready}]
 set_input_delay {*}$outside -max 530 $issue
 set_input_delay {*}$outside -max 640 $load
 set_input_delay {*}$outside -min 0 [concat $issue $load]
-set_output_delay {*}$outside -max 530 $result
+set_output_delay {*}$outside -max 600 $result
 set_output_delay {*}$outside -max 590 $ready
 set_output_delay {*}$outside -min 0 [concat $result $ready]
 
@@ -84,10 +86,10 @@ set_false_path -from [get_clocks core_clk] -to [get_clocks chain_clk] -through [
 set_output_delay {*}$outside -max 850 [get_ports {mbist_done mbist_fail}]
 set_output_delay {*}$outside -min 0 [get_ports {mbist_done mbist_fail}]
 
-# scan ports hold still in this mode: half a period
-set_input_delay {*}$outside -max 555 [get_ports scan_in*]
+# scan ports: the chip's 100 ps, and the top's port and hold buffers (600 ps in, 450 ps out)
+set_input_delay {*}$outside -max 700 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 555 [get_ports scan_out*]
+set_output_delay {*}$outside -max 550 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # reset: asserted at any time, so it is bounded rather than clocked; a fall just after an edge
