@@ -260,8 +260,10 @@ receiver needs before the next edge.
      - 560 ps output delay
    * - ``res_*`` outputs
      - 500 ps output delay
-   * - ``scan_*``
+   * - ``scan_*`` in shift and capture mode
      - 4 ns input and output delay on the test clocks
+   * - ``scan_*`` in functional and BIST mode
+     - 100 ps input and output delay
    * - ``mbist_*``, ``test_mode``
      - static in each mode
 

@@ -753,6 +753,74 @@ Budgets
 
 The port budgets are listed in Hunza-PRF interface, Port timing.
 
+Port budgets
+~~~~~~~~~~~~
+
+Every port path of a partition runs through the top, so the cycle is split
+three ways: the chip's budget outside, the top's share for its port buffer,
+wire and hold buffers, and the partition's share from its own register to its
+pin or back. The partition's constraints give the sum of the first two as
+their input or output delay, and the top's constraints the first alone. The
+partition's share holds the 30 ps uncertainty and the setup time. All shares
+count from the mean clock arrival at the registers, and the chain ports are
+derived under Chain paths below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port class
+     - outside the chip (ps)
+     - top share (ps)
+     - partition share (ps)
+   * - ``iss_*`` and ``res_ready`` inputs
+     - 500
+     - 30
+     - 581
+   * - ``ld_*`` inputs
+     - 610
+     - 30
+     - 471
+   * - ``res_*`` outputs
+     - 500
+     - 100
+     - 511
+   * - ``iss_ready``, ``ld_ready`` outputs
+     - 560
+     - 30
+     - 521
+   * - ``flush`` input, from the top's retirement register
+     - none
+     - 500
+     - 611
+   * - ``mbist_done``, ``mbist_fail`` outputs
+     - 400
+     - 450
+     - 261
+   * - ``scan_in`` in functional and BIST mode
+     - 100
+     - 600
+     - 411
+   * - ``scan_out`` in functional and BIST mode
+     - 100
+     - 450
+     - 561
+
+The result buses leave the chip's 500 ps, and 611 ps are left for both
+levels. The partition's path from the queue head register to ``res_data``
+takes about 465 ps after the mean at SS, which leaves the top 100 ps. That
+is enough for a buffer next to the partition's pin and the port buffer, but
+not for the hold buffers and the port buffer at 306 ps input slew that the
+top placed there when its view had no wires (about 250 ps).
+
+The scan ports carry nothing that the tester samples in functional and BIST
+mode, so their budget there is the project's own choice, and the chip keeps
+100 ps. Of the rest, ``scan_out`` gets 450 ps in the top for its six port
+buffers (220 to 310 ps), and the partition keeps 561 ps against a path of
+about 405 ps from the last register of its chain. ``scan_in`` gets 600 ps in
+the top, because its path there also holds the hold buffers in front of the
+partitions' first scan registers (485 ps), and the partition keeps 411 ps
+against about 225 ps with setup.
+
 Size
 ~~~~
 
