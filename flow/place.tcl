@@ -3,6 +3,32 @@ load_stage 4_stitch
 read_sdc constraints/$level/func.sdc
 set_layer_parasitics
 
+# nets between neighbouring partitions' pins
+# The chain ports of neighbouring partitions face each other across a 5.6 um channel. With views
+# that carry the partitions' input wires, repair buffers most of these nets, and the channels and
+# the strip below them run out of tracks, so they are kept as they are; their slew is for the
+# partition to meet. The nets across the top region, between partitions 3 and 4, are repaired.
+set block [ord::get_db_block]
+set abutting 0
+if {[info exists partition_master]} {
+  foreach net [$block getNets] {
+    set partitions {}
+    set other_pins 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $partition_master} { lappend partitions [$inst getBBox] } else { incr other_pins }
+    }
+    if {[llength $partitions] != 2 || $other_pins || [llength [$net getBTerms]]} continue
+    lassign $partitions west east
+    set gap [expr {max([$east xMin] - [$west xMax], [$west xMin] - [$east xMax])}]
+    if {$gap < [microns 10.0]} {
+      $net setDoNotTouch 1
+      incr abutting
+    }
+  }
+}
+puts "nets between partitions kept unbuffered: $abutting"
+
 global_placement -timing_driven -routability_driven -density $place_density -skip_io
 estimate_parasitics -placement
 
