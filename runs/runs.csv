@@ -55,3 +55,6 @@ layout_check_02,2026-12-24,prf_cluster,signoff timing,-38.5,,-9.8,,,,c44ea0d,tim
 layout_check_03,2026-12-24,hunza_prf,signoff timing,8.0,0,9.9,,,,d6a4ce5,timing group: every slack item passes in every mode and corner; electrical passes
 flat_03,2026-12-24,hunza_prf,flat timing,-238.7,-24404,-18.9,,,,472975b,layout d6a4ce5; worst is each partition's last scan flop to scan_out in func and bist (views without wires); data chain -58.8 ps at SS; shift hold +0.7 ps at SS and -18.9 ps at FF on ren_* outputs
 flat_03_view,2026-12-24,hunza_prf,timing view trial,-316.2,,-91.0,,,,472975b,trial not committed: partition views with their extraction read back; the top's own timing reads -316.2 ps on scan_out[23] at SS (+172.6 ps with the committed view) and shift hold -91.0 ps at FF
+levels_01_view,2026-12-24,prf_cluster,timing view,,,,,,,6e0f8f9,views with the extraction read back: clk to scan_out[2] 624.3 ps against 626.8 ps in the partition's own timing at SS; latest register clock 281.1 against 276.2 ps (old view 173.9)
+levels_01_top,2026-12-24,hunza_prf,finish func,-134.7,-15434.5,12.0,2,0,,fcde824,top built on the new views and split budgets: res_data[506] -134.7 ps at SS with 356 ps in the top; scan_in -85.0 ps through 16 hold buffers; 518 max slew pins
+levels_01,2026-12-24,hunza_prf,flat timing,-153.6,-28956,-193.1,,,,fcde824,func SS -153.6 ps on res_data (flat_03 -238.7 on scan_out); data chain -15.2 ps; port skew 37.7 ps passes; shift hold -193.1 ps at SS on ren_* with test-clock trees at 422.8 ps skew
