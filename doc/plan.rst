@@ -807,10 +807,10 @@ derived under Chain paths below.
 
 The result buses leave the chip's 500 ps, and 611 ps are left for both
 levels. The partition's path from the queue head register to ``res_data``
-takes about 465 ps after the mean at SS, which leaves the top 100 ps. That
-is enough for a buffer next to the partition's pin and the port buffer, but
-not for the hold buffers and the port buffer at 306 ps input slew that the
-top placed there when its view had no wires (about 250 ps).
+takes about 465 ps after the mean at SS, which leaves the top 100 ps for
+its port buffer and the wire to the port. The hold buffers and the port
+buffer at 306 ps input slew that the top placed there when its view had no
+wires took about 250 ps.
 
 The scan ports carry nothing that the tester samples in functional and BIST
 mode, so their budget there is the project's own choice, and the chip keeps
