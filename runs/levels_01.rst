@@ -163,6 +163,21 @@ against 184 ps), 78 ``res_data`` pins at the partition's 320 ps limit and the
 eight ``scan_out[2]`` pins at 666 ps, which the partition drives through a
 ``BUFx2`` and 186 ps of its own wire.
 
+The top's sign-off timing group (``build/signoff-levels/hunza_prf``) reads
+the same two classes, every hold item passing::
+
+  FAIL  slack        86 of 90 items passed
+        fail setup/func/SS: -0.074674 ns (at least 0), scan_in[21] to g_cluster[6].u_cluster/scan_in[0]; 34 of 10855 endpoints miss
+        fail output_setup/func/SS: -0.084996 ns (at least 0), g_cluster[7].u_cluster/res_data[58] to res_data[506]; 123 of 1100 endpoints miss
+        fail setup/bist/SS: -0.075056 ns (at least 0), scan_in[21] to g_cluster[6].u_cluster/scan_in[0]; 34 of 9952 endpoints miss
+        fail output_setup/bist/SS: -0.084614 ns (at least 0), g_cluster[7].u_cluster/res_data[58] to res_data[506]; 118 of 1098 endpoints miss
+  FAIL  electrical   13 of 25 items passed
+        fail slew/func/SS: 494 pins over; worst g_cluster[6].u_cluster/scan_out[2] 0.6659 ns (at most 0.32)
+  PASS  parasitics, corners
+
+``layout_check_03`` passed every slack item on the old views, with setup
++8.0 ps and hold +9.9 ps.
+
 Flat timing
 -----------
 

@@ -58,3 +58,4 @@ flat_03_view,2026-12-24,hunza_prf,timing view trial,-316.2,,-91.0,,,,472975b,tri
 levels_01_view,2026-12-24,prf_cluster,timing view,,,,,,,6e0f8f9,views with the extraction read back: clk to scan_out[2] 624.3 ps against 626.8 ps in the partition's own timing at SS; latest register clock 281.1 against 276.2 ps (old view 173.9)
 levels_01_top,2026-12-24,hunza_prf,finish func,-134.7,-15434.5,12.0,2,0,,fcde824,top built on the new views and split budgets: res_data[506] -134.7 ps at SS with 356 ps in the top; scan_in -85.0 ps through 16 hold buffers; 518 max slew pins
 levels_01,2026-12-24,hunza_prf,flat timing,-153.6,-28956,-193.1,,,,fcde824,func SS -153.6 ps on res_data (flat_03 -238.7 on scan_out); data chain -15.2 ps; port skew 37.7 ps passes; shift hold -193.1 ps at SS on ren_* with test-clock trees at 422.8 ps skew
+levels_01_signoff,2026-12-24,hunza_prf,signoff timing,-85.0,,,,,,fcde824,timing group on the new views: output setup -85.0 ps on res_data[506] and setup -74.7 ps on scan_in[21] at SS in func and bist; every hold item passes; slew fails on 494 pins at SS (scan_out[2] 666 ps)
