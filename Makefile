@@ -20,7 +20,7 @@ CI_BENCH_INPUTS_hunza_prf := build/hunza_prf/2_floorplan.odb
 
 define ci_bench_rule
 ci-bench-$(1): $(CI_BENCH_INPUTS_$(1))
-	signoff run signoff/$(1).toml --only lock,design,bench,mutants --out build/signoff-ci/$(1)
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_bench_rule,$(level))))
 

@@ -4,8 +4,8 @@ import sys
 import time
 
 steps = [
-    ("lock, design and bench of the partition", ["make", "ci-bench-prf_cluster"]),
-    ("lock, design and bench of the top", ["make", "ci-bench-hunza_prf"]),
+    ("lock, design, bench, coverage and mutants of the partition", ["make", "ci-bench-prf_cluster"]),
+    ("lock, design, bench, coverage and mutants of the top", ["make", "ci-bench-hunza_prf"]),
     ("partition flow through global placement", ["make", "ci-flow"]),
     ("equivalence of the placed partition netlist", ["make", "ci-equiv"]),
     ("early constraints check of the partition", ["make", "ci-early-prf_cluster"]),
