@@ -11,7 +11,7 @@ include tb/scan/scan.mk
 
 all: bench $(foreach level,$(LEVELS),timing-$(level) picture-$(level))
 
-# continuous integration, one step a target; scripts/ci.py runs them all
+# continuous integration, one step a target; scripts/ci.py runs them in two lanes side by side
 ci:
 	python3 scripts/ci.py
 
@@ -23,6 +23,10 @@ ci-bench-$(1): $(CI_BENCH_INPUTS_$(1))
 	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_bench_rule,$(level))))
+
+# The top's synthesis, floorplan and configuration read the partition's views at the paths of the
+# routed ones, so CI routes the partition to write them.
+ci-top-inputs: build/prf_cluster/prf_cluster.lef build/hunza_prf/synth.v build/hunza_prf/2_floorplan.odb
 
 ci-early-prf_cluster: build/prf_cluster/5_place.def build/prf_cluster/fakeregfile_64x64_power.lib
 	signoff run signoff/prf_cluster.toml --early build/prf_cluster/5_place.def --out build/signoff-ci/prf_cluster.early
@@ -76,4 +80,4 @@ signoff-shift-$(1): $(SIGNOFF_INPUTS_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rule,$(level))))
 
-.PHONY: all ci signoff $(foreach level,$(LEVELS),ci-bench-$(level) ci-early-$(level) signoff-$(level) signoff-shift-$(level)) ci-floorplan
+.PHONY: all ci signoff $(foreach level,$(LEVELS),ci-bench-$(level) ci-early-$(level) signoff-$(level) signoff-shift-$(level)) ci-floorplan ci-top-inputs
