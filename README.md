@@ -111,12 +111,19 @@ pictures, and the sign-off command `signoff`. Results go to `build/`.
 | `make ci` | the test command: what CI runs on every landing |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
 
-`make ci` runs the sign-off command's lock, design, bench and mutant checks at
-both levels, the partition's flow through placement with its timing reports
-and floorplan check, the targets check's failing cases, an equivalence proof
-of the placed partition against its RTL, and the early constraints check of
-both levels. The top's checks read the routed partition's views, so CI also
-routes the partition.
+`make ci` runs the sign-off command's lock, design, bench, coverage and
+mutant checks at both levels, the partition's flow through placement with its
+timing reports and floorplan check, the targets check's failing cases, an
+equivalence proof of the placed partition against its RTL, and the early
+constraints check of both levels. The top's synthesis, floorplan and checks
+read the partition's views at the routed partition's paths, so CI also routes
+the partition. `scripts/ci.py` runs the steps in two lanes side by side, each
+on half of the cores. The layout lane builds both levels and runs the flow,
+equivalence and early checks, and the function lane runs the sign-off
+command's function checks, the top's once its floorplan is there. Each step's
+log is in `build/ci/`, and the run ends with a table of the steps' times. A
+clean run at commit `add22a2` took 21.0 minutes on seven cores that other jobs
+shared, and passed.
 
 `make signoff` builds both levels to GDS, then runs side by side, logging
 each step's status under `build/signoff-status/`: the sign-off command on each
