@@ -272,7 +272,10 @@ Open
 Not checked
 -----------
 
-The typical corner was not timed flat. The partition's layout was not built
+The top's sign-off timing group was stopped after 45 minutes, while two
+sessions were still running after the slack, electrical, parasitics and
+corners items above, so the clocks item and its port skew were not judged
+and the run left no verdict. The typical corner was not timed flat. The partition's layout was not built
 again, and the sign-off command's timing of the partition was not run on its
 new budgets. The partition session above read them on its sign-off
 extraction at SS: ``res_data`` +14.9 ps in func and +14.2 ps in BIST,
