@@ -165,9 +165,22 @@ Sign-off timing
 
 ``signoff run signoff/prf_cluster.toml --only timing --out
 build/signoff-flow/ports_01`` (``flow_check_01``) on the final layout of
-``flow_ports_01``. It had not printed its verdict after 50 minutes, when this
-record was written. Its sessions had finished, and their facts
-(``timing/MODE/CORNER/sta.tsv``) give the worst ends:
+``flow_ports_01``, 57 minutes::
+
+  PASS  parasitics   3 of 3 items passed, 3407 s
+  FAIL  electrical   25 of 27 items passed, 3408 s
+          fail pending/port_buffers: nothing fails under the pending row prf_cluster:electrical:port_buffers: remove the row
+          fail pending/slew/*/SS: nothing fails under the pending row prf_cluster:electrical:slew/*/SS: remove the row
+  FAIL  slack        76 of 91 items passed, 3408 s
+          fail pending/hold/*/*: nothing fails under the pending row prf_cluster:slack:hold/*/*: remove the row
+          fail setup/func/SS: -0.05302 ns (at least 0), xbar_w_addr_in[8] to u_bank.gen_port[2].read_enable_q$_SDFF_PP0_/D; 191 of 6506 endpoints miss
+          fail output_setup/func/SS: -0.04544 ns (at least 0), xbar_e_data_in[326] to xbar_e_data_out[198]; 1551 of 2170 endpoints miss
+          fail output_setup/func/FF: -0.002472 ns (at least 0), xbar_e_data_in[326] to xbar_e_data_out[198]; 5 of 2170 endpoints miss
+  PASS  corners      17 of 17 items passed, 3408 s
+
+Every port now has its cell, the slew limit holds in every mode, and hold
+passes everywhere. What fails electrical and hold is only the pending rows,
+which must go. The worst ends of each session (``timing/MODE/CORNER/sta.tsv``):
 
 .. list-table:: Sign-off sessions (ps)
    :header-rows: 1
@@ -198,7 +211,9 @@ against -38.5 ps), and the worst chain hop ``xbar_e_data_in[326]`` to
 ``xbar_e_data_out[198]`` (-45.4 ps in shift). Own read data to a chain output
 reads -22.2 ps at SS in func (-36.5 ps before). The highest slew at SS is
 290 ps at ``u_issue.stage_fn[1][1]$_DFF_P_/D``, under the 320 ps limit in
-every mode. The port_buffers item and the verdict are not in this record.
+every mode. Setup misses stay under their pending rows, but the chain hop
+now also misses at FF (-2.5 ps, 5 endpoints), which the pending row does not
+name.
 
 Not checked
 -----------

@@ -58,4 +58,4 @@ flow_ports_01b,2026-12-24,prf_cluster,groute,,,,544,,,553d33d,trial: inverting g
 flow_ports_01c,2026-12-24,prf_cluster,groute,-86.2,-61062,-1.8,1,,,553d33d,trial: inverting gates at ports and cells at the pins crowding macro corners; detailed route stopped at 43 violations
 flow_ports_01d,2026-12-24,prf_cluster,groute,-92.7,-63983,1.3,3,,,553d33d,trial: port cells placed before global placement
 flow_ports_01,2026-12-24,prf_cluster,final,-52.9,-35424,8.8,1,0,6691,6fd2423,build: a cell on every switching port; mode nets repaired; constraints after the wires; FF setup -2.2 ps on a data hop; groute -39.8 ps
-flow_check_01,2026-12-24,prf_cluster,signoff timing,-53.0,,6.1,,,,6fd2423,timing group sessions without the verdict: hold met in every mode and corner; chain hop -45.4 ps shift SS; slew 290 ps at most
+flow_check_01,2026-12-24,prf_cluster,signoff timing,-53.0,,6.1,,,,6fd2423,timing group: port_buffers slew and hold pass (their pending rows to remove); setup -53.0 ps SS; chain hop -45.4 ps SS and -2.5 ps FF
