@@ -220,5 +220,5 @@ Not checked
 
 Only the timing group of sign-off ran. DRC, LVS, drop, equivalence of the
 final netlist, the partition's views and the top with the new partition were
-not run. The pending rows for ``port_buffers`` and the slew pins were left
+not run. The pending rows for ``port_buffers``, the slew pins and hold were left
 as they are.
