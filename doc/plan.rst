@@ -477,8 +477,13 @@ At RTL freeze the synthesized partition has 12,328 cells in 1,649.2 um2
 partition is 59.18 x 198.18 um (11,728 um2).
 
 The fifth read cycle adds 256 pair 3 registers and 98 second-stage address
-registers. The outline is therefore derived again from the next frozen
-synthesis, at 46% and the same height, as at the first freeze. Every
+registers. The outline is therefore derived again from the frozen synthesis,
+at 46% and the same height, as at the first freeze. At the second freeze
+(RTL of ``16e6717``) the synthesized partition has 13,145 cells in
+1,822.2 um2, which gives (3,745.3 + 1,822.2) / 0.46 = 12,103 um2 and a width
+of 61.07 um, rounded up to 61.34 um on the 0.432 um step: the partition is
+61.34 x 198.18 um (12,157 um2). That is 427 um2 over the first freeze's
+outline, which the partition's goal on die area still holds. Every
 switching port also gets a buffer, about 4,000 cells (two for each data
 feedthrough and one for each address feedthrough). They are placed cells like
 the repair buffers and count in the placed utilization, which is held at 56%
