@@ -23,6 +23,19 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# Each output port's net takes the port's name, and the net inside its port cell a name of its own.
+# Where the port cell was put in front of the port, the inside net kept the port's name, and a reader
+# that joins nets by name took the cell's input and output for one net.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name} continue
+  set inside [$block findNet $name]
+  if {$inside ne "NULL"} { $inside rename inside_[string map {[ _ ] _} $name] }
+  $net rename $name
+}
+
 save_stage 10_finish
 write_def $build/final.def
 write_db $build/final.odb
