@@ -16,6 +16,13 @@ extract_parasitics -for_timing {*}$extract_args
 report_stage 10_finish_before
 repair_routed_timing -extract_args $extract_args -setup_margin $setup_margin -hold_margin $hold_margin
 
+# The repairs after placement (clock tree, routing, the test-mode ECO and the one above) turn cells to
+# SLVT and add SLVT hold buffers, which took the partition to 37.9% SLVT cells against the 35% target.
+# The same recovery as at placement, on extracted wires, leaves the clock network and the registers
+# as they are; a swap to another threshold keeps the cell's footprint and pins, so the wires stand.
+set recovery_keep_clocked 1
+source flow/threshold_recovery.tcl
+
 # ASAP7 has no antenna rules; the check runs so that a kit with rules is seen
 check_antennas -report_file $build/10_finish_antenna.rpt
 

@@ -1,7 +1,22 @@
 # Setup repair turns cells to SLVT freely, past a third of the cells. Cells with slack to spare on
 # every pin go back to LVT, then RVT, where the slack stays above the margin; the worst first kept.
+# With recovery_keep_clocked set (on a layout with its clock trees and hold repair), the clock
+# network's cells and the registers keep their threshold: a slower clock buffer moves the skew that
+# the hold repair was built on, and a slower register needs more hold time at its data pin. Every
+# other cell only gets slower, which hold can only gain from.
 set recovery_margin $threshold_margin
+set keep_clocked [expr {[info exists recovery_keep_clocked] && $recovery_keep_clocked}]
 set swaps 0
+
+proc is_clocked {inst} {
+  if {[[$inst getMaster] isSequential]} { return 1 }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
 
 proc cell_slack {inst} {
   set worst 1e30
@@ -16,6 +31,7 @@ foreach slower {L R} {
   set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst isDoNotTouch]} continue
+    if {$keep_clocked && [is_clocked $inst]} continue
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} continue
     if {($slower eq "L" && $vt ne "SL") || ($slower eq "R" && $vt ne "L")} continue
