@@ -84,6 +84,18 @@ if {[info exists mode_ports] && [llength $mode_ports]} {
   set_case_analysis 0 [get_ports $mode_ports]
 }
 repair_timing -setup
+
+# The repairs above place their buffers beside the cells that they drive. Where a level has wide
+# fanout trees, such as the top's rename map and free vectors, that packs a spot well past the
+# placement density, which global routing then cannot serve. A level that sets place_spread_density
+# spreads the repaired netlist again to that density, routes in view, and repairs what the longer
+# wires took.
+if {[info exists place_spread_density]} {
+  global_placement -incremental -routability_driven -density $place_spread_density
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup
+}
 source flow/threshold_recovery.tcl
 detailed_placement
 check_placement -verbose

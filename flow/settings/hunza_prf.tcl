@@ -49,6 +49,10 @@ set bump_pad 16.0
 # placement
 set port_buffers 1
 set place_density 0.55
+# After repair the top's region packed 92 to 100% of the room in one 30 by 20 um spot above the
+# south-edge ports (2,182 slew buffers and 845 rebuffers in it), where global routing was left with
+# overflow on M2 and detailed routing with violations; the repaired netlist is spread again.
+set place_spread_density 0.55
 
 # slack that a cell keeps when threshold recovery turns it from SLVT to LVT or from LVT to RVT (ps)
 set threshold_margin 15
