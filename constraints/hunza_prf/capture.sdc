@@ -61,6 +61,19 @@ source /opt/signoff/sdc.tcl
 for {set group 0} {$group < 4} {incr group} {
   set group_outside($group) [at_mean_arrival test_clk_g$group]
 }
+# Groups 1 to 3 clock no register of the top, only partitions, whose registers the views hide, so the
+# mean arrival finds no register and the ports would count from the clock's edge at its port. The
+# group's registers are clocked after the partition's test_clk pin, so that pin is the nearest
+# reference the top can see; against it an input must still hold through the partition's own
+# insertion delay, which its view's hold arcs carry.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  for {set group 1} {$group < 4} {incr group} {
+    if {[lsearch -exact $group_outside($group) -reference_pin] < 0} {
+      set group_outside($group) [list -clock test_clk_g$group \
+        -reference_pin [get_pins [format {g_cluster\[%d\].u_cluster/test_clk} [expr {2 * $group}]]]]
+    }
+  }
+}
 
 # scan ports: the tester's 4 ns against the group of each chain; a chain that runs through
 # partition c is in group c / 2, one of the top's own in group 0
