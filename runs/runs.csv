@@ -75,3 +75,8 @@ levels_01_top,2026-12-24,hunza_prf,finish func,-134.7,-15434.5,12.0,2,0,,fcde824
 levels_01,2026-12-24,hunza_prf,flat timing,-153.6,-28956,-193.1,,,,fcde824,func SS -153.6 ps on res_data (flat_03 -238.7 on scan_out); data chain -15.2 ps; port skew 37.7 ps passes; shift hold -193.1 ps at SS on ren_* with test-clock trees at 422.8 ps skew
 levels_01_signoff,2026-12-24,hunza_prf,signoff timing,-85.0,,,,,,fcde824,timing group on the new views: output setup -85.0 ps on res_data[506] and setup -74.7 ps on scan_in[21] at SS in func and bist; every hold item passes; slew fails on 494 pins at SS (scan_out[2] 666 ps)
 flow_check_01,2026-12-24,prf_cluster,signoff timing,-53.0,,6.1,,,,6fd2423,timing group: port_buffers slew and hold pass (their pending rows to remove); setup -53.0 ps SS; chain hop -45.4 ps SS and -2.5 ps FF
+closure_03_base,2026-12-24,hunza_prf,groute,-36.2,-260.9,8.3,8,,,3a75360,clean make signoff: one 30 x 20 um spot of the top region 92 to 100% full after repair; detailed route at 74 violations after 46 min; stopped
+closure_03a,2026-12-24,prf_cluster,finish,0.3,0,7.9,,,,94d70d7,trial: threshold recovery after the routed repairs without clock cells and registers; SLVT 37.9% to 28.7% (3585 swaps)
+closure_03b,2026-12-24,hunza_prf,route,6.3,0,11.2,0,21,,00314a6,trial: repaired netlist spread again; fullest bin 100% to 61%; global route without overflow; detailed route 80 s with 21 M7 end-of-line violations on VDD and VSS only
+closure_03c,2026-12-24,hunza_prf,finish,-310.8,-1765.6,12.9,0,21,,00314a6,trial: test-mode ECO padded scan_in of groups 1 to 3 against the clock's port edge (-303.8 ps before it); functional setup then missed on scan_in[22]
+closure_03d,2026-12-24,hunza_prf,finish,3.6,0,11.4,0,21,,6eb8d34,trial: groups 1 to 3 counted from their first partition's test_clk pin; shift hold +11.5 ps at FF before the ECO
