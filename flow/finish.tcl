@@ -15,6 +15,7 @@ set_propagated_clock [all_clocks]
 extract_parasitics -for_timing {*}$extract_args
 report_stage 10_finish_before
 repair_routed_timing -extract_args $extract_args -setup_margin $setup_margin -hold_margin $hold_margin
+source flow/threshold_repair.tcl
 
 # The repairs after placement (clock tree, routing, the test-mode ECO and the one above) turn cells to
 # SLVT and add SLVT hold buffers, which took the partition to 37.9% SLVT cells against the 35% target.
