@@ -29,11 +29,16 @@ def swap(text):
 
 
 def join(text):
+    # chain 1's head: the one pin that reads scan_in[1], a scan flop's SI or the port cell in front
+    # of it; chain 0's tail: the net that an assign gives scan_out[0], or the output port itself where
+    # a port cell drives it
+    heads = re.findall(r"\.\w+\(scan_in\[1\]\)", text)
+    if len(heads) != 1:
+        sys.exit(f"scan_in[1] is read by {len(heads)} pins, not one")
     tail = re.search(r"assign scan_out\[0\] = (\S+);", text)
-    if not tail or text.count(".SI(scan_in[1])") != 1:
-        sys.exit("chain 0 does not end in an assign or chain 1 does not start at scan_in[1]")
-    print(f"joined chain 0 ({tail.group(1)}) to the head of chain 1")
-    return text.replace(".SI(scan_in[1])", f".SI({tail.group(1)})")
+    source = tail.group(1) if tail else "scan_out[0]"
+    print(f"joined chain 0 ({source}) to the head of chain 1 ({heads[0]})")
+    return text.replace(heads[0], heads[0].replace("scan_in[1]", source))
 
 
 parser = argparse.ArgumentParser()
