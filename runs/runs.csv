@@ -80,3 +80,8 @@ closure_03a,2026-12-24,prf_cluster,finish,0.3,0,7.9,,,,94d70d7,trial: threshold 
 closure_03b,2026-12-24,hunza_prf,route,6.3,0,11.2,0,21,,00314a6,trial: repaired netlist spread again; fullest bin 100% to 61%; global route without overflow; detailed route 80 s with 21 M7 end-of-line violations on VDD and VSS only
 closure_03c,2026-12-24,hunza_prf,finish,-310.8,-1765.6,12.9,0,21,,00314a6,trial: test-mode ECO padded scan_in of groups 1 to 3 against the clock's port edge (-303.8 ps before it); functional setup then missed on scan_in[22]
 closure_03d,2026-12-24,hunza_prf,finish,3.6,0,11.4,0,21,,6eb8d34,trial: groups 1 to 3 counted from their first partition's test_clk pin; shift hold +11.5 ps at FF before the ECO
+release_1_0_cluster,2026-12-25,prf_cluster,signoff,2.1,,4.0,,0,12157,dbf7a90,release 1.0: SIGNOFF OPEN (goals; record); 27 passed; SLVT 28.8%; drop 0.380% VDD and 0.350% VSS; 27.64 mW
+release_1_0_cluster_shift,2026-12-25,prf_cluster,signoff ir shift,,,,,,,dbf7a90,release 1.0: 6.59 mW; drop 0.048% VDD and 0.047% VSS
+release_1_0_top,2026-12-25,hunza_prf,signoff,-15.7,-623.9,13.8,,2,129667,dbf7a90,release 1.0: SIGNOFF FAIL (drc V7.M7.EN.1 on M7 slivers; slack iss_src2 into partitions); LVS clean; drop 0.927% VDD and 1.107% VSS; 237.3 mW
+release_1_0_top_shift,2026-12-25,hunza_prf,signoff ir shift,,,,,,,dbf7a90,release 1.0: 49.06 mW; drop 0.172% VDD and 0.209% VSS
+release_1_0_flat,2026-12-25,hunza_prf,flat timing,-135.5,-31294.4,-188.0,,,,dbf7a90,release 1.0: func SS -29.7 ps at top outputs; shift SS setup rst_n into partition 2 and hold -188.0 ps on ren_*; chains +133.9 ps setup and +44.8 ps hold
