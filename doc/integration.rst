@@ -12,11 +12,10 @@ Hunza-PRF plan. The views, their corners and how they are built are listed
 under Hand-off views below.
 
 The read path takes five cycles (Hunza-PRF interface, Issue, read and write
-timing). That RTL has been taken through global route of the partition only
-(run ``read_cycle_02``). Unless a run of it is named, the layout figures in
-these notes therefore come from the four-cycle layout of commit ``d6a4ce5`` or
-from the sign-off runs at commit ``607e6bc``, and the final figure of each
-comes from the release run.
+timing). The release run (``runs/release_1_0.rst``, commit ``dbf7a90``) took
+that RTL through both layouts to GDS, the sign-off command and the project's
+own checks. A figure in these notes comes from that run unless another run is
+named.
 
 Clocks
 ------
@@ -24,14 +23,17 @@ Clocks
 The clocks and their periods are listed in Hunza-PRF interface, Clocks and
 reset. The core clock enters at ``clk``, in the middle of the south edge. The
 top's tree drives the top's registers and the clock pins of the eight
-partitions. It is balanced to the arrival at the partitions' internal
-registers, which the partition timing views give, so that the port registers
-of both levels are clocked within the plan's 30 ps. The port budgets count
-from the mean arrival of ``clk`` at the block's registers, and the chip
-balances its own tree to that arrival. Flat timing of the four-cycle layout
-put it at 371.8 ps at SS (315.4 ps at the top's own registers, 376.4 to
-382.9 ps in the partitions, run ``flat_03``). The release run gives the final
-figure.
+partitions. The port budgets count from the mean arrival of ``clk`` at the
+block's registers, and the chip balances its own tree to that arrival. The
+tree balances each partition's clock pin against the latest register clock
+that the partition's timing view gives (about 293 ps at SS for a sharp
+edge), not the mean of its registers. In the release run the top's port
+registers were clocked at a mean of 419 ps after ``clk`` at SS, and the
+register that its constraints take as reference at 447 ps, while partition
+7's port registers were clocked at about 390 ps (116 ps to its clock pin and
+a mean of 274 ps inside). That offset is the cause of the top's setup miss
+into the partitions' ``iss_*`` pins and of the flat timing misses at the
+top's ports (Estimates and open items).
 
 The test clocks are asynchronous to ``clk``, and each has a tree of its own
 at the top. ``test_mode`` selects them in the top and in every partition. The
@@ -73,7 +75,7 @@ never shifts on one edge. The top joins group 0.
 The tester makes the four group clocks from one clock and pulses the groups in
 order 0, 1, 2, 3, with rising edges 2.5 ns apart, in shift and in capture
 alike. The specification asks for at least 2 ns between group edges, and the
-targets check of ``make signoff`` at ``607e6bc`` read 2.50 ns. Capture is
+targets check of the release run read 2.50 ns. Capture is
 staggered like shift, because the skew of the tester and package between the
 four test clock inputs is unknown. A path from one group to a later group is
 timed against the offset between them, so a later group captures the state
@@ -93,6 +95,13 @@ In both scan modes the tester times the ports as follows:
 * ``rst_n`` changes within 1 ns after group 0's edge, and in capture only
   between capture pulses.
 
+Each edge here is the group clock's mean arrival at its registers. Groups 1
+to 3 clock no register of the top, and the top's constraints can see only up
+to the partitions' pins, so for those groups the reference is the ``test_clk``
+pin of the group's first partition (2, 4 or 6). An input of such a group must
+then hold past that pin's arrival by the partition's own insertion delay,
+which its view's hold arcs carry (run ``closure_03``).
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -107,22 +116,20 @@ the chains.
 
    * - chains
      - level
-     - flops per chain, layout of ``d6a4ce5``
+     - flops per chain, release run
    * - 0, 1, 2
      - top
      - 1,107, 1,107, 1,106
    * - 3 + 3c, 4 + 3c, 5 + 3c
      - partition c
-     - 875, 875, 874
+     - 1,046, 1,046, 1,045
 
-The stitch step of that layout reports these lengths, and the scan shift
-simulation of ``make signoff`` at ``607e6bc`` (run ``top_signoff_02``) read
-the same. A chain holds at most 1,350 flops by plan, against the
-specification's 1,500. The scan flop has only an inverted output, so a chain
-of odd length inverts (Hunza-PRF verification, Scan shift). The fifth read
-cycle adds 256 pair 3 registers and 98 second-stage address registers to each
-partition (Hunza-PRF plan, Partition size), about 118 flops a chain. The
-lengths and polarities of the five-cycle chains come from the release run.
+The scan shift simulation of the release run (``runs/release_1_0.rst``)
+shifted these lengths through the routed netlists with 0 bits wrong. A chain
+holds at most 1,350 flops by plan, against the specification's 1,500. The
+scan flop has only an inverted output, so a chain of odd length inverts
+(Hunza-PRF verification, Scan shift): chains 0 and 1 and every partition's
+third chain invert.
 
 Reset
 -----
@@ -169,10 +176,11 @@ read at the same edge. The chip runs it in this order:
 
 Both outputs are registers. They hold until ``mbist_en`` falls and clear at
 the first edge at which it is 0. No ready output is 1 while ``mbist_en`` is 1.
-On the four-cycle netlists of ``553d33d``, ``mbist_done`` rose 771 edges
-after ``mbist_en`` (Hunza-PRF verification, Memory BIST), and the netlist
-check fails a run that takes more than 784 edges. The interface sets no
-bound, and the five-cycle figure comes from the release run.
+On the routed netlists of the release run, ``mbist_done`` rose 771 edges
+after ``mbist_en`` (March C- takes 768), and a stuck-at-one bit planted in a
+macro of partition 5 set ``mbist_fail`` to 00100000 (Hunza-PRF verification,
+Memory BIST). The netlist check fails a run that takes more than 784 edges.
+The interface sets no bound.
 
 Straps and chain ends
 ---------------------
@@ -211,9 +219,10 @@ lie under the top region, with ``clk`` at the middle of the die and the test
 and BIST ports beside it. Within a field the bits ascend from west to east,
 and the bits of cluster c in a per-cluster field lie under partition c.
 
-The order and positions below are those of the layout of ``d6a4ce5``, placed
-by ``flow/hunza_prf/pins.tcl``. Positions are from the block's south-west
-corner. Within each group of four, the partitions stand on a 64.8 um pitch.
+The order and positions below are those of the release layout, placed by
+``flow/hunza_prf/pins.tcl`` and read from its final DEF. Positions are from
+the block's south-west corner. Within each group of four, the partitions
+stand on a 64.8 um pitch.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +232,7 @@ corner. Within each group of four, the partitions stand on a 64.8 um pitch.
      - pins
      - order
    * - cluster c, c from 0 to 3
-     - 21.32 + 64.8c to 52.09 + 64.8c
+     - 22.33 + 64.8c to 52.67 + 64.8c
      - 244 each
      - ``iss_valid``, ``iss_ready``, ``iss_src1``, ``iss_src2``,
        ``iss_dst_en``, ``iss_dst``, ``iss_fn``, ``iss_imm``, ``iss_use_imm``,
@@ -247,15 +256,12 @@ corner. Within each group of four, the partitions stand on a 64.8 um pitch.
      - ``scan_out``, ``mbist_done``, ``mbist_fail``, then the ``ren_`` fields
        in the alphabetical order of the field names
    * - cluster c, c from 4 to 7
-     - 377.72 + 64.8(c - 4) to 408.49 + 64.8(c - 4)
+     - 367.93 + 64.8(c - 4) to 398.27 + 64.8(c - 4)
      - 244 each
      - as for clusters 0 to 3
 
 The 724 pins under the top region, at an average pitch of about 103 nm, are
-the densest on the edge. Under a partition the average is about 127 nm. The
-five-cycle partition is wider (61.34 um in run ``read_cycle_01``) on the same
-64.8 um pitch, so the positions under the partitions move and the order stays.
-The positions of the release layout come from the release run.
+the densest on the edge. Under a partition the average is about 125 nm.
 
 Port budgets
 ------------
@@ -329,18 +335,18 @@ Layers and power
    * - M1 to M7
      - top level, signals, and M7 straps (0.544 um every 5.4 um)
    * - M8 and M9
-     - power mesh over the whole block (1.6 um every 12.5 um), power pins on
-       M9, no signals
+     - power mesh over the whole block (2.0 um straps of each net every 10
+       um), power pins on M9, no signals
 
 The chip routes no signal over the block. The mesh is fed from one bump array
 at 50 um pitch, with VDD and VSS alternating in a checkerboard and 16 um pads
-(``flow/settings/hunza_prf.tcl``). The bumps stand at (25 + 50i, 25 + 50j) um
-from the block's south-west corner, i from 0 to 11 and j from 0 to 3, with
-VDD where i + j is even. On the frozen die that gives 24 bumps of each rail,
-as the floorplan log of ``d6a4ce5`` reports. Each VDD pad covers two M9
-straps of its net and each VSS pad one (144 and 72 feed points). The block's
-drop figures take each bump as an ideal source spread across its pad, so they
-leave out the drop of the bumps and the package.
+(``flow/settings/hunza_prf.tcl``). The array is centred on the die: 13
+columns from x = 11.85 um and 4 rows from y = 28.95 um, 50 um apart, with VDD
+where column + row is even. That gives 26 bumps of each rail, as the
+floorplan log of the release run reports, which feed the M9 straps under
+their pads at 156 points (VDD) and 78 points (VSS). The block's drop figures
+take each bump as an ideal source spread across its pad, so they leave out
+the drop of the bumps and the package.
 
 Static IR drop is limited by the specification to 3% a rail at 1.25 times
 peak, 2.4% at peak, and split between the levels as given in Hunza-PRF plan,
@@ -353,24 +359,26 @@ Power and clock distribution.
      - value
      - run
    * - partition power, functional and shift
-     - 24.97 mW, 5.79 mW
-     - ``cluster_signoff_03``, ``cluster_ir_shift_02``
-   * - block power in shift, eight partitions and the top
-     - 48.8 mW
-     - ``top_ir_shift_02``
-   * - partition drop, functional and shift, against 0.4%
-     - 0.392%, 0.051%
-     - ``cluster_signoff_03``, ``cluster_ir_shift_02``
+     - 27.64 mW, 6.59 mW
+     - ``release_1_0``
+   * - block power, functional and shift, eight partitions and the top
+     - 237.3 mW, 49.06 mW
+     - ``release_1_0``
+   * - partition drop, functional, against 0.4%
+     - 0.380% on VDD, 0.350% on VSS
+     - ``release_1_0``
+   * - partition drop in shift
+     - 0.048% on VDD, 0.047% on VSS
+     - ``release_1_0``
    * - top drop, functional, against 2.0%
-     - 1.02% on VDD, 1.93% on VSS
-     - ``top_signoff_02``
+     - 0.927% on VDD, 1.107% on VSS
+     - ``release_1_0``
    * - top drop in shift
-     - 0.22%
-     - ``top_ir_shift_02``
+     - 0.172% on VDD, 0.209% on VSS
+     - ``release_1_0``
 
-All of them come from the four-cycle layout at ``607e6bc`` and are estimates
-(below). The block's functional power and the five-cycle figures come from the
-release run.
+The drops are the sign-off command's percent of 0.7 V; all of them are
+estimates (below).
 
 The static drop maps of both rails, in functional mode and in shift, are in
 ``doc/ir/`` (``make ir-maps IR_SIGNOFF=... IR_RUN=...``). Each names its run
@@ -419,28 +427,28 @@ The shift figures of the partition overstate the macro's power, because its
 view gives 0.23 mW a macro at the test clock against the model's 0.1 mW. The
 data chain starts and ends at registers and does not rest on the macro view.
 
-These items were not run or not met:
+These items were not run or not met in the release run:
 
-* The five-cycle RTL has been placed and globally routed as a partition only,
-  without port buffers, at -6.9 ps and five failing ends at SS (run
-  ``read_cycle_02``). It has not been routed, signed off, timed flat, or run
-  through the netlist scan, X and BIST checks, and its drop was not analysed.
-  The testbench figures in Hunza-PRF verification, Results are those of the
-  four-cycle RTL.
-* Flat timing of the four-cycle layout missed at SS by up to 238.7 ps in the
-  functional and BIST modes, on each partition's last scan flop to
-  ``scan_out``, with 527 misses on ``res_*`` and the data chain at -58.8 ps.
-  The port registers were spread over 78.5 ps against the 55.6 ps window, and
-  shift hold missed by 18.9 ps at FF on ``ren_*`` (run ``flat_03``). The
-  partitions' timing views leave out their extracted wires, so the top's trees
-  were balanced to an insertion delay about 107 ps short. None of these is
-  fixed.
+* The block is not signed off. The partition passes every check that it
+  can pass alone, but its outline (12,157 um2) is over the 11,730 um2 goal.
+  The top misses setup by 15.7 ps at SS into the partitions' ``iss_*`` pins,
+  from the clock offset under Clocks, and its GDS has two ``V7.M7.EN.1``
+  markers where the grid keeps 32 nm slivers of M7 straps at the partitions'
+  halo edges (``signoff/pending``).
+* Flat timing misses at the top's ports only: -29.7 ps setup at SS in func
+  on ``mbist_done``, ``res_valid`` and ``ren_*``, and -8.2 ps hold at FF on
+  ``dec_cfg`` and ``ret_new``, from the same offset; in shift and capture
+  -135.5 ps setup at SS from ``rst_n`` through the reset synchronizers' test
+  bypass into partition 2, which the partition's view leaves out, and
+  -188.0 ps hold at SS on ``ren_*``. Both read chains meet at SS and FF.
 * The typical corner was not timed flat.
 * No capture cycle was simulated and no test pattern was generated. The scan
   shift simulation has no delays, so shift timing and the hold between groups
   rest on the timing sign-off alone.
 * BIST was simulated with a stuck-at-one read bit only, and BIST-mode power
   and drop were not analysed.
+* The DRC deck ran on a sample of each level's windows (36 of 140 in the
+  partition, 265 of 1,323 at the top), as the sign-off command draws them.
 
 Hand-off views
 --------------

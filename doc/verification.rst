@@ -472,8 +472,8 @@ QN output, so a chain of odd length inverts. A chain fails if:
 * it holds more than 1,500 flops, the specification's limit.
 
 A polarity that does not match the length, as an inverter in a chain would
-give, is printed but does not fail. The figures below come from the netlists
-built at commit ``a803fed``.
+give, is printed but does not fail. The figures below come from the routed
+netlists of the release run (``runs/release_1_0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -484,20 +484,19 @@ built at commit ``a803fed``.
      - run time
    * - ``prf_cluster``
      - 0, 1, 2
-     - 915, 915, 914
-     - about 0.6 s
+     - 1,046, 1,046, 1,045
+     - about 1.0 s
    * - ``hunza_prf`` with partitions
      - 0, 1, 2 (top)
      - 1,107, 1,107, 1,106
-     - about 4 s
+     - about 4.7 s
    * -
      - 3 + 3c to 5 + 3c (partition c)
-     - 915, 915, 914 in every partition
+     - 1,046, 1,046, 1,045 in every partition
      -
 
-The lengths match the chain counts that the stitch step reports, and the
-chains of 915 and 1,107 flops invert. The routed partition netlist gives the
-same lengths.
+The partition's third chain (1,045 flops) and the top's first two (1,107
+flops) invert.
 
 Unknown outputs after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -609,10 +608,12 @@ those of the top.
      - chain 2: ``scan_out[2]`` is X after the flush
    * -
      - drivers of ``scan_out[0]`` and ``scan_out[1]`` exchanged (``swap``)
-     - chains 0 and 1: 438 of 915 pattern bits wrong in each
+     - chains 0 and 1: 513 of 1,046 pattern bits wrong in each
    * -
-     - chain 0 continued into the head of chain 1 (``join``)
-     - chain 1: 1,830 flops, over the limit, and its pattern wrong
+     - chain 0 continued into the head of chain 1 (``join``), at the port
+       cell that reads ``scan_in[1]``
+     - chain 1: 2,092 flops, over the limit, and 1,052 of its pattern bits
+       wrong
    * - ``xcheck-bad``
      - ``mbist_en`` held at X (``tests/cases/xcheck_bist_unknown.f``)
      - every ready output X from the third edge after the release

@@ -10,93 +10,101 @@ hardened once and placed eight times. The target is ASAP7 at 900 MHz.
 
 <img src="doc/hunza_prf.png" width="600" alt="hunza_prf, routed">
 
-The routed top: eight partitions in one row on a 10.8 um grid, the top's own
-logic between partitions 3 and 4, and the port strip along the south edge.
-The routed partition is drawn in `doc/prf_cluster.png`, and the static drop
-maps of both levels in `doc/ir/`.
+The routed top of release 1.0: eight partitions in one row on a 10.8 um grid,
+the top's own logic between partitions 3 and 4, and the port strip along the
+south edge. The routed partition is drawn in `doc/prf_cluster.png`, and the
+static drop maps of both levels in `doc/ir/`. A register read takes five
+cycles from the consumer's registered address to its operand register, for
+every bank (Hunza-PRF plan, Read pipeline).
 
-The design is **not signed off**. Both levels are routed to GDS and have been
-through the sign-off command whole, in every mode, from one `make signoff`
-(commit `607e6bc`). The layout has changed since (commits up to `d6a4ce5`,
-record `runs/layout_eco_01.rst`): the top's test clocks have trees of their
-own, a routed ECO stage repairs hold in the test mode, the partitions' timing
-views carry the test clock's tree, and the partition's address registers stand
-at their chain pins. A whole `make signoff` of that layout has not been run;
-only the timing group of the sign-off command was run on it, as listed below.
-Every miss is listed in `signoff/pending`:
+**Release 1.0 is commit `dbf7a90`. The design is not signed off.** A clean
+`make signoff` and `make handoff` ran on that commit (run `release_1_0`,
+record `runs/release_1_0.rst`) and gave these verdicts:
 
-* Partition slack (`cluster_signoff_03`): setup -55.4 ps at SS (chain address
-  compare to the read enable), output setup -36.5 ps (own address register to
-  its far chain pair), chain feedthroughs -29.3 ps in the scan modes. The
-  layout tool's own report on the new layout reads -44.3 ps at SS after the
-  final repair (`layout_eco_07`), with the feedthroughs, the gather's operand
-  registers and the read enables worst. The sign-off timing group on that
-  layout reads -38.5 ps at SS, but hold at FF now misses by 8.5 to 9.8 ps at
-  the gather (up to 77 endpoints), and three pins of constant nets break the
-  320 ps slew limit (`runs/layout_eco_01.rst`, Sign-off timing).
-* Partition port buffers: 3,499 chain and cluster ports have none. A buffer
-  on every port cost the partition 20 to 30 ps more (`layout_eco_05`).
-* Top hold in shift and capture: -262.6 ps (`top_signoff_02`) now passes.
-  The sign-off timing group at `d6a4ce5` passes slack in every mode and
-  corner on the partitions' views (setup +8.0 ps at SS, hold +9.9 ps at FF in
-  shift), with electrical limits met; the other groups were not rerun.
-* Top: the 840 unconstrained partition chain inputs are named as constants
-  (the top's early check passes in CI); the levels check, which needs a passing
-  partition; no row in `runs/signoff.csv` for either level.
-* Flat timing (`607e6bc`, not rerun on the new layout): functional setup
-  -245.3 ps at SS (path not yet traced), the data chain from partition 7 to
-  partition 0 -47.3 ps, and shift hold -490.5 ps, measured before the
-  test clocks had trees and before the views carried the test clock's tree.
+    SIGNOFF OPEN prf_cluster (not signed off): 27 passed; open: goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL hunza_prf (not signed off): 26 passed; failed: drc, slack; open: levels, record; not applicable: frozen, antenna, rebuilt, faults
 
-Functional and BIST timing of the top on the partitions' views, drop at both
-levels, DRC, LVS, crossings, exceptions, clocks, coverage and mutants pass in
-the whole runs at `607e6bc`. The records are in `runs/`
-(`cluster_signoff_03.rst`, `top_signoff_02.rst`, `layout_eco_01.rst`).
+Of the project's own checks, flat timing failed and every other one passed.
+Each miss of the sign-off command stands in `signoff/pending` with its
+figure and cause:
+
+- `prf_cluster`, goals: the outline is 12,157 um2, derived at 46% from the
+  second freeze (RTL freeze below), against the first freeze's 11,730 um2
+  goal. The partition passes every other check that it can pass alone; its
+  record, and the top's levels and record items, wait for a passing run.
+- `hunza_prf`, slack: setup -15.7 ps at SS on 72 endpoints from `iss_src2`
+  to the partitions' `iss_*` pins. The top's tree balances each partition's
+  clock pin against the view's latest register, not its mean, so the top's
+  reference register is clocked about 57 ps after partition 7's port
+  registers, and that offset takes the partition's input slack.
+- `hunza_prf`, drc: two `V7.M7.EN.1` markers where the top's grid keeps 32 nm
+  slivers of M7 straps at the partitions' halo edges.
+- Flat timing (own check): misses at the top's ports only, from the same
+  clock offset (func -29.7 ps setup at SS, -8.2 ps hold at FF), from `rst_n`
+  through the synchronizers' test bypass into partition 2 in shift and
+  capture (-135.5 ps), which the partition view leaves out, and on the `ren_*`
+  outputs' shift hold (-188.0 ps). Both read chains meet in flat timing at SS
+  and FF.
+
+The commits after the release add its record, the pending rows for these
+misses, the documents and the fixed failing case of the scan check
+(`tests/cases/scan_break_chain.py`); the layout scripts are those of the
+release.
+
+The tools that the flow needs, their versions and the step that each runs are
+listed in `tools/README.rst`.
 
 ## RTL freeze
 
-The RTL is frozen at commit `4012a28`. The synthesized partition has 12,328
-cells in 1,649.2 um2 beside its sixteen macros (3,745.3 um2), which at 46%
-utilization gives a partition of 59.18 x 198.18 um. The die is 623.70 x
-207.90 um (129,667 um2), a 3:1 rectangle. The derivation is in
-`doc/plan.rst` (Partition size, Die outline). A later RTL change needs a
-reason from a report, a review or a failing test.
+The RTL was frozen again at commit `be1c9a2` (RTL of `16e6717`), once the
+five-cycle read and the bank offset in the address fields were in and the
+testbench passed. The synthesized partition has 13,145 cells in 1,822.2 um2
+beside its sixteen macros (3,745.3 um2), which at 46% utilization gives a
+partition of 61.34 x 198.18 um (12,157 um2, over the first freeze's 11,730 um2
+goal, which stays in the pending list). The die stays 623.70 x 207.90 um
+(129,667 um2), a 3:1 rectangle. The derivation is in `doc/plan.rst` (Partition
+size, Die outline). A later RTL change needs a reason from a report, a review
+or a failing test.
 
 ## Targets
 
-Figures come from the sign-off runs of `make signoff` at commit `607e6bc`
-(`cluster_signoff_03`, `top_signoff_02` and the shift variants in
-`runs/runs.csv`) and from the project's own checks in the same run. Timing is
-at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the 30 ps setup
-uncertainty, on extracted parasitics. The top is timed with the partitions'
-timing views; the flat timing reads both levels' netlists and parasitics.
-Drop and power rest on the register-file macro modelled at 1.0 mW
-(functional) and 0.1 mW (shift), so they are estimates.
+Every figure comes from the release run `release_1_0` at commit `dbf7a90`. Timing is at the slow corner (SS, 0.63 V, 100 C) with
+5% OCV and the 30 ps setup uncertainty, on extracted parasitics. The top is
+timed with the partitions' timing views, which carry the partitions' wires;
+flat timing reads both levels' netlists and parasitics. Drop and power rest on
+the register-file macro modelled at 1.0 mW (functional) and 0.1 mW (shift),
+and the macro's timing view is typical only, so those figures are estimates.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, partition | 1.111 ns | setup WNS -55.4 ps (func, BIST), output setup -36.5 ps; -38.5 ps on the layout at `c44ea0d` | `cluster_signoff_03`, `layout_check_02` |
-| core clock, top | 1.111 ns | setup WNS +74.6 ps (partition views) | `top_signoff_02` |
-| core clock, flat | 1.111 ns | setup -245.3 ps; data chain -47.3 ps | `make flat-timing` |
-| hold, every mode | 8 ps uncertainty | partition +0.3 ps (-9.8 ps at FF on the layout at `c44ea0d`); top -262.6 ps in shift and capture, +9.9 ps at `d6a4ce5` | as above, `layout_check_02`, `layout_check_03` |
-| renames a cycle | 6 | 6.000 | bench `+test=workload` |
-| reads a cycle | 2 x clusters = 16 | 16.000 | bench `+test=workload` |
-| writes a cycle | clusters = 8 | 8.000 | bench `+test=workload` |
-| partition size | 38,000 planned cells | 12,312 | `cluster_signoff_03` |
-| top size | 34,000 planned cells | 31,711 synthesized | `top_signoff_02` |
-| partition utilization | 46% | 46.9% at the floorplan (taps included), 52.5% routed | `make targets-prf_cluster` |
-| outline | 3:1 | 623.70 x 207.90 um | `make targets-hunza_prf` |
-| channels | at most 12 um | 10.8 um at most (5.62 um between partitions) | `make targets-hunza_prf` |
-| wide interfaces | long south edge | all 2,604 pins south | `make targets-hunza_prf` |
-| layers | partitions M1-M6, top M1-M7 | none above | sign-off `routing` |
-| scan chain length | at most 1,500 flops | 875 (partition), 1,107 (top) | `make scan-shift` |
-| shift stagger | at least 2 ns | 2.5 ns | `make targets-hunza_prf` |
-| SLVT | at most 35% | 30.8% partition, 6.6% top | `make targets-LEVEL` |
-| static IR, partition share | 0.4% | 0.392% func, 0.051% shift | `cluster_signoff_03`, `cluster_ir_shift_02` |
-| static IR, top share | 2.0% | 1.02% VDD, 1.93% VSS func; 0.22% shift | `top_signoff_02`, `top_ir_shift_02` |
-| DRC and LVS | clean | clean at both levels (LVS traces metal only on ASAP7) | as above |
-| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 control | 29 and 20 (top), 28 and 17 (partition) | sign-off `mutants` |
+| target | specification | measured |
+|---|---|---|
+| core clock, partition | 1.111 ns | setup +2.1 ps at SS in every mode, output setup +13.8 ps |
+| core clock, top | 1.111 ns | setup -15.7 ps at SS (partition views), output setup +48.8 ps |
+| core clock, flat | 1.111 ns | setup -29.7 ps at SS (func), -135.5 ps (shift, `rst_n`); read chains +133.9 ps |
+| hold, every mode | 8 ps uncertainty | partition +4.0 ps, top +13.8 ps at FF; flat -188.0 ps (shift, SS), -8.2 ps (func, FF) |
+| renames a cycle | 6 | 6.000 (bench `+test=workload`) |
+| reads a cycle | 2 x clusters = 16 | 16.000 |
+| writes a cycle | clusters = 8 | 8.000 |
+| partition size | 38,000 planned cells | 12,585 logic cells (13,129 synthesized) |
+| top size | 34,000 planned cells | 30,627 logic cells (30,632 synthesized) |
+| partition utilization | 46% | 46.6% at the floorplan, 56.9% routed |
+| outline | 3:1 | 623.70 x 207.90 um |
+| channels | at most 12 um | 11.56 um at most (top), 1.41 um (partition) |
+| wide interfaces | long south edge | all 2,604 pins south |
+| layers | partitions M1-M6, top M1-M7 | none above (sign-off `routing`) |
+| scan chain length | at most 1,500 flops | 1,046 (partition), 1,107 (top) |
+| shift stagger | at least 2 ns | 2.50 ns |
+| SLVT | at most 35% | 28.8% partition, 1.6% top |
+| static IR, partition share | 0.4% | 0.380% VDD, 0.350% VSS func; 0.048% shift |
+| static IR, top share | 2.0% | 0.927% VDD, 1.107% VSS func; 0.209% shift |
+| DRC and LVS | clean | partition clean; top LVS clean, 2 DRC markers (`V7.M7.EN.1`) |
+| coverage | 90% lines and branches | 100% and 100% at both levels |
+| mutants | 85% of all, 70% of control | partition 28 of 30 and 18 of 20; top 29 of 30 and 20 of 20 |
+| memory BIST | a stuck bit reported by its cluster | pass; the planted bit in partition 5 gives `mbist_fail` 00100000 |
+| power, workload at TT | none set | 27.64 mW partition, 237.3 mW top; shift 6.59 and 49.06 mW |
+
+The drop percentages are the sign-off command's, of 0.7 V. The maps in
+`doc/ir/` give them in percent of 0.63 V, the minimum supply (the top's
+worst, VSS in func, is 7.75 mV, 1.23%).
 
 ## Building
 
@@ -110,6 +118,8 @@ pictures, and the sign-off command `signoff`. Results go to `build/`.
 | `make bench-four-state` | testbench runs in the four-state simulator |
 | `make ci` | the test command: what CI runs on every landing |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
+| `make handoff` | the integration views of both levels from their final databases and the sign-off run, into `build/handoff/` |
+| `make ir-maps IR_RUN=NAME` | the static drop maps in `doc/ir/` from the sign-off runs in `build/signoff/` |
 
 `make ci` runs the sign-off command's lock, design, bench, coverage and
 mutant checks at both levels, the partition's flow through placement with its
@@ -122,18 +132,29 @@ on half of the cores. The layout lane builds both levels and runs the flow,
 equivalence and early checks, and the function lane runs the sign-off
 command's function checks, the top's once its floorplan is there. Each step's
 log is in `build/ci/`, and the run ends with a table of the steps' times. A
-clean run at commit `add22a2` took 21.0 minutes on seven cores that other jobs
-shared, and passed.
+clean run at commit `dbf7a90`, with an empty HOME, took 18.9 minutes while the
+release run shared the machine, and passed all 9 steps.
 
 `make signoff` builds both levels to GDS, then runs side by side, logging
 each step's status under `build/signoff-status/`: the sign-off command on each
 level and on its shift variant (power and drop only), flat timing across the
 hierarchy (`flow/flat_timing.tcl`), the scan shift simulation through all 27
 chains on the routed netlists, the four-state check that no control output is
-unknown after reset, the floorplan check, and the targets check
+unknown after reset, the memory BIST simulation on the routed netlists of the
+top and its eight partitions (March C- over all 128 macros from the `mbist_`
+ports, then again with a stuck bit planted in one macro, which must be
+reported by the right cluster), the floorplan check and the targets check
 (`flow/check_targets.py`). Each of the project's own checks has a target that
-feeds it a bad input and must fail (`*-bad`). The run at commit `607e6bc`
-took 139 minutes on this machine.
+feeds it a bad input and must fail (`*-bad`). The release run took 141
+minutes, partly on a machine that other jobs shared (`runs/release_1_0.rst`).
+
+`make handoff` runs after `make signoff` on the same build. Each level's
+folder under `build/handoff/` holds its GDS, LEF abstract, Liberty views at
+SS, TT and FF, routed netlist, SPEF of each extraction corner and SDC of each
+mode, with a manifest that names each file, the commit and the stage that
+wrote it; the target fails when a view is missing or empty
+(`make handoff-bad` removes one and must fail). How each view is made and
+what it rests on is in `doc/integration.rst` (Views).
 
 ## Layout of the repository
 
