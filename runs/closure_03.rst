@@ -123,9 +123,30 @@ view's hold arc carries.
      - -310.8 (``scan_in[22]``)
      - +3.6
 
-Not checked
------------
+Not checked in the trials
+-------------------------
 
-The trials were not run through the sign-off command; the clean runs that
-follow are. The M7 violations above were not compared with the sign-off
-command's DRC in these trials.
+The trials were not run through the sign-off command but for one: the top's
+timing and electrical groups on the spread layout with the test-group
+references (``closure_03d``), with the partition views of ``3a75360``, passed
+every slack item (setup +5.3 ps, hold +11.4 ps) and every electrical item.
+
+In the release run
+------------------
+
+The clean run at ``dbf7a90`` (``release_1_0``) confirmed the three fixes and
+found two costs:
+
+* The top routed in the same way, with the 21 end-of-line violations on VDD
+  and VSS alone; they are 32 nm slivers of M7 straps that the grid keeps at
+  the partitions' halo edges, and the sign-off command's DRC marks two of
+  their vias (``V7.M7.EN.1``). LVS, which failed on 12 shorts at
+  ``3a75360``, passes.
+* The partition's SLVT share is 28.8%, and a speed-up pass added before the
+  recovery (``flow/threshold_repair.tcl``) took its setup from -0.9 ps to
+  +2.1 ps at sign-off. The recovery also slowed the partition's ``iss_*``
+  input paths to within 15 ps of its budget, and the top, whose reference
+  register is clocked about 57 ps after the partitions' port registers, then
+  missed setup by 15.7 ps into those pins, where it had passed on the views
+  written before the recovery.
+* Shift hold at the top passes at sign-off (+13.8 ps at FF).

@@ -47,9 +47,10 @@ figure and cause:
   and FF.
 
 The commits after the release add its record, the pending rows for these
-misses, the documents and the fixed failing case of the scan check
-(`tests/cases/scan_break_chain.py`); the layout scripts are those of the
-release.
+misses, the documents, a line in the drop maps that names their generator
+and the fixed failing case of the scan check
+(`tests/cases/scan_break_chain.py`); the layout scripts and constraints are
+those of the release.
 
 The tools that the flow needs, their versions and the step that each runs are
 listed in `tools/README.rst`.
