@@ -140,8 +140,7 @@ found two costs:
 * The top routed in the same way, with the 21 end-of-line violations on VDD
   and VSS alone; they are 32 nm slivers of M7 straps that the grid keeps at
   the partitions' halo edges, and the sign-off command's DRC marks two of
-  their vias (``V7.M7.EN.1``). LVS, which failed on 12 shorts at
-  ``3a75360``, passes.
+  their vias (``V7.M7.EN.1``). LVS passes.
 * The partition's SLVT share is 28.8%, and a speed-up pass added before the
   recovery (``flow/threshold_repair.tcl``) took its setup from -0.9 ps to
   +2.1 ps at sign-off. The recovery also slowed the partition's ``iss_*``
