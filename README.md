@@ -134,7 +134,8 @@ equivalence and early checks, and the function lane runs the sign-off
 command's function checks, the top's once its floorplan is there. Each step's
 log is in `build/ci/`, and the run ends with a table of the steps' times. A
 clean run at commit `dbf7a90`, with an empty HOME, took 18.9 minutes while the
-release run shared the machine, and passed all 9 steps.
+release run shared the machine, and one at `56f0bc7` 15.3 minutes on a machine
+of its own; both passed all 9 steps.
 
 `make signoff` builds both levels to GDS, then runs side by side, logging
 each step's status under `build/signoff-status/`: the sign-off command on each
