@@ -18,7 +18,7 @@ unset_case_analysis [get_ports scan_en]
 # would take the bypass for a functional path, so the view leaves it out.
 foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports rst_n]] -filter "direction == input"] {
   set cell [get_cells -of_objects $pin]
-  if {![get_property $cell is_sequential]} { set_disable_timing $cell }
+  if {![[[sta::sta_to_db_inst $cell] getMaster] isSequential]} { set_disable_timing $cell }
 }
 # extracted wires
 # The timer takes no extraction until it is written and read back, and a model written before that

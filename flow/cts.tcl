@@ -50,14 +50,11 @@ foreach net [lsort -unique [dict values $macro_nets]] {
   dict set net_registers $net $registers
 }
 
-clock_tree_synthesis \
+synthesize_clock_tree $clock_max_slew $clock_max_skew \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size \
-  -max_slew $clock_max_slew \
-  -max_skew $clock_max_skew \
-  -apply_ndr none \
-  -no_gate_clones
+  -apply_ndr none
 
 # each macro gets a buffer of its own beside the leaf buffer of its nearest register
 # A macro clock pin loads a leaf like 50 registers, so sharing a leaf would clock the macro late.
@@ -131,15 +128,12 @@ estimate_parasitics -placement
 if {[llength $test_clock_ports]} {
   set nets [test_clock_nets]
   foreach net $nets { $net setDoNotTouch 0 }
-  clock_tree_synthesis \
+  synthesize_clock_tree $clock_max_slew $clock_max_skew \
     -clk_nets [lmap net $nets { $net getName }] \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size \
-    -max_slew $clock_max_slew \
-    -max_skew $clock_max_skew \
-    -apply_ndr none \
-    -no_gate_clones
+    -apply_ndr none
   # the nets and buffers from each port to the tree's sinks
   set tree_nets 0
   set tree_cells 0
@@ -166,7 +160,7 @@ if {[llength $test_clock_ports]} {
   report_clock_skew
 }
 repair_design
-repair_timing -hold -hold_margin 0 -hold_beyond $test_hold_beyond
+repair_hold_beyond 0 $test_hold_beyond
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

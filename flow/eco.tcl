@@ -12,13 +12,13 @@ set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 # past the margin by the distance given, and changed nets are routed again. The next stage, in a
 # session of its own with the functional constraints alone, mends what that took.
 set_mode $test_hold_mode
-extract_parasitics -for_timing {*}$extract_args
+extract_for_timing {*}$extract_args
 read_sdc constraints/$level/$test_hold_mode.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing {*}$extract_args
+extract_for_timing {*}$extract_args
 report_stage 9_eco_${test_hold_mode}_before
-repair_routed_timing -extract_args $extract_args -hold_margin $test_hold_margin -hold_args [list -hold_beyond $test_hold_beyond]
+repair_after_routing -extract_args $extract_args -hold_margin $test_hold_margin -hold_beyond $test_hold_beyond
 report_stage 9_eco_$test_hold_mode
 
 save_stage 9_eco

@@ -9,12 +9,12 @@ set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 # The port delays refer to the register nearest the mean clock arrival, which the constraints pick
 # as they are read. Read before extraction, they pick it on bare pins, up to 7 ps later at FF than
 # on the wires, which sign-off reads first; the wires are extracted again for the port loads.
-extract_parasitics -for_timing {*}$extract_args
+extract_for_timing {*}$extract_args
 read_sdc constraints/$level/func.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing {*}$extract_args
+extract_for_timing {*}$extract_args
 report_stage 10_finish_before
-repair_routed_timing -extract_args $extract_args -setup_margin $setup_margin -hold_margin $hold_margin
+repair_after_routing -extract_args $extract_args -setup_margin $setup_margin -hold_margin $hold_margin
 source flow/threshold_repair.tcl
 
 # The repairs after placement (clock tree, routing, the test-mode ECO and the one above) turn cells to
@@ -50,6 +50,6 @@ write_db $build/final.odb
 write_verilog $build/final.v
 
 # timing on extracted wires, after the database is written
-extract_parasitics -for_timing {*}$extract_args
+extract_for_timing {*}$extract_args
 report_stage 10_finish
 write_spef $build/final.spef

@@ -14,7 +14,7 @@ FLAT_TRIAL ?= 0
 
 # one session a mode and corner, then one line each; a session that stops without its line is
 # named with its log
-flat-timing: flow/flat_timing.tcl $(foreach mode,$(FLAT_MODES),constraints/hunza_prf/$(mode).sdc)
+flat-timing: flow/flat_timing.tcl tools/layout_hooks.tcl $(foreach mode,$(FLAT_MODES),constraints/hunza_prf/$(mode).sdc)
 	mkdir -p $(FLAT_OUT)
 	status=0; \
 	for corner in $(FLAT_CORNERS); do \

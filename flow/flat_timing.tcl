@@ -4,6 +4,7 @@ set corner_tag [dict get {slow SS fast FF} $corner]
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/flat"}]
 set trial [expr {[info exists ::env(TRIAL)] && $::env(TRIAL) eq "1"}]
 file mkdir $out
+source tools/layout_hooks.tcl
 
 # report, misses and the one-line summary
 set lines {}
@@ -206,7 +207,7 @@ if {$top_parasitics} {
 with_output_to_variable joined { worst_slack -max }
 foreach line [split $joined \n] {
   if {![regexp {WARNING} $line]} continue
-  if {[string match *STA-3192* $line] && !$trial} {
+  if {[unjoined_net_warning $line] && !$trial} {
     miss [string trim $line]
   } else {
     say "note: [string trim $line]"
@@ -376,7 +377,9 @@ set pairs {}
 set crossing [get_pins -of_objects $partitions]
 foreach delay {max min} {
   foreach end [find_timing_paths -path_delay $delay -through $crossing -group_path_count 100000 -endpoint_path_count 1] {
-    if {![$end is_check] || [$end source_clk] eq "NULL"} continue
+    if {![$end is_check]} continue
+    set source_clock [get_property $end startpoint_clock]
+    if {$source_clock in {"" NULL}} continue
     set start [get_property $end startpoint]
     if {[$start is_top_level_port]} continue
     set launch $start
@@ -391,9 +394,9 @@ foreach delay {max min} {
       incr gates [expr {[get_property $cell is_clock_gate] || [get_property $cell is_memory]}]
     }
     if {$gates} continue
-    set launch_clock [get_name [$end source_clk]]
+    set launch_clock [get_name $source_clock]
     set capture_clock [get_name [$end target_clk]]
-    set launch_time [latency $launch [$end source_clk]]
+    set launch_time [latency $launch $source_clock]
     set capture_time [latency $capture [$end target_clk]]
     if {$launch_time eq "" || $capture_time eq ""} continue
     set launch_name [get_full_name $launch]

@@ -25,7 +25,7 @@ build/hunza_prf/synth.v: $(RTL_TOP) constraints/hunza_prf/func.sdc tools/synth.t
 
 # layout stages, each from the database of the one before
 
-FLOW_COMMON := flow/load.tcl flow/settings/%.tcl
+FLOW_COMMON := flow/load.tcl tools/layout_hooks.tcl flow/settings/%.tcl
 
 build/%/2_floorplan.odb build/%/2_floorplan.def: build/%/synth.v flow/floorplan.tcl flow/taps.tcl flow/%/outline.tcl flow/%/grid.tcl flow/%/pins.tcl \
 		$(FLOW_COMMON) constraints/%/func.sdc

@@ -5,6 +5,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 source flow/settings/$level.tcl
 
+# steps that OpenROAD's commands do not name, from the tool folder
+source tools/layout_hooks.tcl
+
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 read_lef $platform/lef/fakeregfile_64x64.lef

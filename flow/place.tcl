@@ -48,7 +48,7 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {![get_property [get_cells [$inst getName]] is_sequential]} continue
+    if {![[$inst getMaster] isSequential]} continue
     set pin [$bterm getBBox]
     set width [[$inst getMaster] getWidth]
     set die [$block getDieArea]

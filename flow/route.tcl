@@ -24,7 +24,7 @@ if {$slack < -$route_setup_limit} {
 detailed_route -output_drc $build/8_route_drc.rpt -verbose 1
 
 # repair on extracted wires; changed nets are routed again
-repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+repair_after_routing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -setup_margin $setup_margin -hold_margin $hold_margin
 
 save_stage 8_route

@@ -17,7 +17,7 @@ unset_case_analysis [get_ports scan_en]
 
 # extracted wires, with the partitions as their timing views
 set_layer_parasitics
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing -ext_model_file $platform/rcx_patterns.rules
 
 set out $::env(VIEW_DIR)
 if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $out/$level.lef }
