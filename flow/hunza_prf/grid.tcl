@@ -9,7 +9,11 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $strap_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing 0.16 -pitch $m7_strap_pitch -offset 1.0
+# The M7 pairs stand at the middle of the 1.46 um between two partitions' halos (the partitions
+# stand every 12 pitches, their east edges 1.944 um past a pitch): with none there, the grid filled
+# each channel with M7 pieces of its own, cut to 32 nm beside the halo, which broke the end-of-line
+# rules (V7.M7.EN.1).
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing 0.16 -pitch $m7_strap_pitch -offset $m7_strap_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 2.0 -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing 2.0 -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -35,6 +35,9 @@ set m7_strap_width 0.544
 # M7 every 5.4 um, so that both nets cross each M6 supply pin of a partition, the 9.4 um pieces
 # over its macros included
 set m7_strap_pitch 5.4
+# centre of the first (VSS) strap: the pair then spans 3.048 to 4.296 um of each 5.4 um pitch, and
+# the channels between the partitions' halos span 2.944 to 4.400 um of it
+set m7_strap_offset 3.32
 # M8 and M9 at the layers' widest, every 10 um, five pairs to a bump pitch. At 1.6 um every 12.5 um
 # the mesh held 1.93% of the 2.0% drop share.
 set mesh_width 2.0
