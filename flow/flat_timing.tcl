@@ -337,6 +337,9 @@ foreach pin [get_pins -of_objects $partitions] {
 say "Each path is listed with the partitions that it crosses, by cluster index, from launch to capture."
 foreach chain {address data} {
   foreach {delay check} {max setup min hold} {
+    # a search frees the paths of the one before it, so the count comes first
+    set failing [llength [find_timing_paths -path_delay $delay -through [dict get $chain_pins $chain] \
+      -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
     set ends [find_timing_paths -path_delay $delay -through [dict get $chain_pins $chain] \
       -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
     set ranked [lsort -real -index 0 [lmap end $ends { list [get_property $end slack] $end }]]
@@ -344,8 +347,6 @@ foreach chain {address data} {
       miss "no $chain chain path is timed for $check"
       continue
     }
-    set failing [llength [find_timing_paths -path_delay $delay -through [dict get $chain_pins $chain] \
-      -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
     say "$chain chain $check, $failing endpoints under 0:"
     foreach entry [lrange $ranked 0 4] {
       lassign $entry slack end
