@@ -110,3 +110,14 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # must clear every ready output before the next edge, and hold has no meaning for it
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# In shift and capture, partitions 2 and 3 take the reset 1250 ps before group 1's edge, 1.5 ns after
+# the tester applies it, so the top has 250 ps for it: 200 ps for the wire and 50 ps for the derates
+# on the two groups' test clock trees. The partitions' views leave out the test-mode bypass behind
+# the pin, so the bound stands here, where rst_n is not clocked. With the partitions' netlists in
+# place the pins are hierarchical and the whole path is timed in the test modes, so it is left out.
+set group_1 [get_cells {g_cluster\[2\].u_cluster g_cluster\[3\].u_cluster}]
+if {![get_property [lindex $group_1 0] is_hierarchical]} {
+  set_max_delay -ignore_clock_latency 200 -from [get_ports rst_n] \
+    -to [get_pins -of_objects $group_1 -filter "lib_pin_name == rst_n"]
+}
