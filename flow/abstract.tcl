@@ -28,6 +28,14 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/abstract_$corner.spef
 read_spef $build/abstract_$corner.spef
 
+# The mean clock latency of the registers from each clock pin, midway between early and late, for
+# the top's trees: the partition's port budgets count from it (flow/clock_align.tcl).
+set file [open $build/clock_mean_$corner.tcl w]
+puts $file "# written by flow/abstract.tcl: mean clock latency of the partition's registers, $corner corner (ps)"
+puts $file [format "set partition_clock_mean %.2f" [mean_clock_arrival core_clk]]
+puts $file [format "set partition_test_clock_mean %.2f" [mean_clock_arrival test_clk]]
+close $file
+
 # The obstruction covers each layer whole, the south pins on M5 too, so a top wire that reaches
 # such a pin from below meets the obstruction and detours over the partition. On M5 the
 # obstruction starts 0.2 um up, above the pins, where no top wire can go but to a pin.

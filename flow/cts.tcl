@@ -100,6 +100,13 @@ read_sdc constraints/$level/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# at the top, each partition's mean register arrival is brought to the top's mean
+if {[info exists clock_align_buffer]} {
+  source flow/clock_align.tcl
+  align_partition_clocks placed
+  report_clock_skew
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -157,6 +164,10 @@ if {[llength $test_clock_ports]} {
   }
   puts "test clock trees: $tree_nets nets and $tree_cells cells kept as built"
   estimate_parasitics -placement
+  if {[info exists test_clock_mux_pin]} {
+    source flow/clock_align.tcl
+    align_test_clocks
+  }
   report_clock_skew
 }
 repair_design

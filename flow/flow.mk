@@ -105,16 +105,18 @@ doc/hunza_prf.png: build/hunza_prf/final.def build/prf_cluster/prf_cluster.lef f
 
 # partition views for the top: abstract and one timing view a corner, each in a session of its own
 VIEW_CORNERS := slow typical fast
-build/prf_cluster/prf_cluster.lef $(foreach corner,$(VIEW_CORNERS),build/prf_cluster/prf_cluster_$(corner).lib) &: \
+build/prf_cluster/prf_cluster.lef $(foreach corner,$(VIEW_CORNERS),build/prf_cluster/prf_cluster_$(corner).lib build/prf_cluster/clock_mean_$(corner).tcl) &: \
 		build/prf_cluster/final.odb flow/abstract.tcl constraints/prf_cluster/func.sdc
 	grep -v set_driving_cell constraints/prf_cluster/func.sdc > build/prf_cluster/abstract.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  LEVEL=prf_cluster CORNER=$$corner $(PNR) -log build/prf_cluster/abstract_$$corner.log flow/abstract.tcl || exit 1; \
 	done
 
-# The top's clock trees are balanced to the views' insertion delays and its hold is repaired against
-# their arcs, so new views rebuild the top from its tree on.
-build/hunza_prf/6_cts.odb: $(foreach corner,$(VIEW_CORNERS),build/prf_cluster/prf_cluster_$(corner).lib)
+# The top's clock trees are balanced to the views' insertion delays and mean register latencies, and
+# its hold is repaired against their arcs, so new views rebuild the top from its tree on.
+build/hunza_prf/6_cts.odb: $(foreach corner,$(VIEW_CORNERS),build/prf_cluster/prf_cluster_$(corner).lib build/prf_cluster/clock_mean_$(corner).tcl) \
+	flow/clock_align.tcl
+build/hunza_prf/8_route.odb: flow/clock_align.tcl
 
 # targets by name
 

@@ -72,6 +72,12 @@ if {$port_buffers && [info exists port_inverter_cell]} {
   buffer_ports -inputs -outputs
 }
 
+# The test clocks are held at 0 here, and their nets get trees in the test mode after the core
+# clock's; data buffers that the repairs put on them would stay in those trees.
+foreach port $test_clock_ports {
+  [[$block findBTerm $port] getNet] setDoNotTouch 1
+}
+
 # electrical repair first (scan_en and other wide nets get their buffer trees here), then setup
 repair_design
 

@@ -23,6 +23,15 @@ if {$slack < -$route_setup_limit} {
 
 detailed_route -output_drc $build/8_route_drc.rpt -verbose 1
 
+# Partition clock pins again, on the extracted wires. After the alignment on the placement's estimate
+# the routed partitions' means lay from 17 ps before to 44 ps after the top's, since the repairs at
+# global route change the top's tree, and the global routes' own estimate was 30 ps off.
+if {[info exists clock_align_buffer]} {
+  source flow/clock_align.tcl
+  extract_for_timing -ext_model_file $platform/rcx_patterns.rules
+  align_partition_clocks routed
+}
+
 # repair on extracted wires; changed nets are routed again
 repair_after_routing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -setup_margin $setup_margin -hold_margin $hold_margin

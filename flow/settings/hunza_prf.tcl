@@ -75,6 +75,14 @@ set clock_cluster_size 30
 set clock_max_slew 60
 set clock_max_skew 20
 set macro_clock_buffer BUFx8_ASAP7_75t_SL
+# Each partition's clock pin is delayed until its mean register arrival meets the top's mean, at
+# the slow and fast corners as nearly as one count of buffers allows (flow/clock_align.tcl); in the
+# test modes each group's partitions and the top's registers, which take the test clock at the
+# clock mux, meet the latest.
+set clock_align_buffer BUFx4f_ASAP7_75t_SL
+set clock_align_corners {slow fast}
+set clock_align_rounds 5
+set test_clock_mux_pin {u_clock_mux.u_mux B1}
 
 # repair after the tree and at global route (ps)
 set setup_margin 5
