@@ -117,7 +117,7 @@ set_false_path -hold -from [get_ports rst_n]
 # the pin, so the bound stands here, where rst_n is not clocked. With the partitions' netlists in
 # place the pins are hierarchical and the whole path is timed in the test modes, so it is left out.
 set group_1 [get_cells {g_cluster\[2\].u_cluster g_cluster\[3\].u_cluster}]
-if {![get_property [lindex $group_1 0] is_hierarchical]} {
+if {[string is false -strict [get_property [lindex $group_1 0] is_hierarchical]]} {
   set_max_delay -ignore_clock_latency 200 -from [get_ports rst_n] \
     -to [get_pins -of_objects $group_1 -filter "lib_pin_name == rst_n"]
 }
