@@ -85,9 +85,9 @@ set clock_align_rounds 5
 set test_clock_mux_pin {u_clock_mux.u_mux B1}
 
 # repair after the tree and at global route (ps)
-# Flat timing reads the top's paths to its ports up to 20 ps worse than the layout tool, since its
-# reference register is picked among the partitions' registers too and shares little of the tree with
-# the launching register (runs closure_04g and closure_04h), so the top keeps 15 ps in hand.
+# Flat timing reads the top's paths to its ports up to 20 ps worse than the layout tool, since it
+# picks its reference register among the partitions' registers too (runs closure_04g and
+# closure_04h), so the top keeps 15 ps in hand.
 set setup_margin 15
 set hold_margin 0
 
