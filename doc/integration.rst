@@ -12,7 +12,7 @@ Hunza-PRF plan. The views, their corners and how they are built are listed
 under Hand-off views below.
 
 The read path takes five cycles (Hunza-PRF interface, Issue, read and write
-timing). The release run (``runs/release_1_0.rst``, commit ``dbf7a90``) took
+timing). The release run (``runs/release_1_1.rst``, commit ``f94b255``) took
 that RTL through both layouts to GDS, the sign-off command and the project's
 own checks. A figure in these notes comes from that run unless another run is
 named.
@@ -24,16 +24,18 @@ The clocks and their periods are listed in Hunza-PRF interface, Clocks and
 reset. The core clock enters at ``clk``, in the middle of the south edge. The
 top's tree drives the top's registers and the clock pins of the eight
 partitions. The port budgets count from the mean arrival of ``clk`` at the
-block's registers, and the chip balances its own tree to that arrival. The
-tree balances each partition's clock pin against the latest register clock
-that the partition's timing view gives (about 293 ps at SS for a sharp
-edge), not the mean of its registers. In the release run the top's port
-registers were clocked at a mean of 419 ps after ``clk`` at SS, and the
-register that its constraints take as reference at 447 ps, while partition
-7's port registers were clocked at about 390 ps (116 ps to its clock pin and
-a mean of 274 ps inside). That offset is the cause of the top's setup miss
-into the partitions' ``iss_*`` pins and of the flat timing misses at the
-top's ports (Estimates and open items).
+block's registers, and the chip balances its own tree to that arrival. Inside
+the block each level counts its budgets from the mean of its own registers,
+so a partition's registers must be clocked, on average, when the top's are.
+The tree builder balances each partition's clock pin against the latest
+register that the partition's timing view gives, which lies about 35 ps after
+the partition's mean at SS. Buffers at each partition's ``clk`` pin
+(``clkbuf_align_*``) therefore delay it until the partition's mean register
+latency, which is written beside its views (``clock_mean_CORNER.tcl``, 258.6
+ps at SS and 165.9 ps at FF from the pin in release 1.1), meets the mean of the top's
+registers. They are set after the tree on the placement's estimate and set
+again on the extracted wires after detailed routing, with the count that
+leaves the smaller offset at the worse of SS and FF.
 
 The test clocks are asynchronous to ``clk``, and each has a tree of its own
 at the top. ``test_mode`` selects them in the top and in every partition. The
@@ -93,7 +95,11 @@ In both scan modes the tester times the ports as follows:
 * ``scan_in`` changes up to 4 ns after the edge of its chain's group, and
   ``scan_out`` must be valid 4 ns before the group's next edge.
 * ``rst_n`` changes within 1 ns after group 0's edge, and in capture only
-  between capture pulses.
+  between capture pulses. Partitions 2 and 3 must see it 1,250 ps before group
+  1's edge, so the top's functional constraints bound its path from the port
+  to their ``rst_n`` pins at 200 ps and leave 50 ps for the derates of the two
+  groups' trees. The partitions' views leave out the synchronizers' test-mode
+  bypass behind those pins, so only flat timing sees the whole path.
 
 Each edge here is the group clock's mean arrival at its registers. Groups 1
 to 3 clock no register of the top, and the top's constraints can see only up
@@ -101,6 +107,17 @@ to the partitions' pins, so for those groups the reference is the ``test_clk``
 pin of the group's first partition (2, 4 or 6). An input of such a group must
 then hold past that pin's arrival by the partition's own insertion delay,
 which its view's hold arcs carry (run ``closure_03``).
+
+Each group clock has a tree of its own from its port, built in the test mode
+after the core clock's. The tree builder does not see the registers behind a
+partition's ``test_clk`` pin or behind the top's clock mux, so after the
+trees are built, buffers at each partition's ``test_clk`` pin and at the test
+input of the top's clock mux bring every group's mean register arrival to the
+latest of them, at SS and FF as nearly as one count of buffers allows. The
+groups' edges are then 2.5 ns apart at the registers as well as at the ports,
+and the top's registers are clocked with partitions 0 and 1. The test clock
+nets are kept out of the repairs before their trees are built, since data
+buffers placed on them there stay in the trees (run ``closure_04``).
 
 Scan chains
 ~~~~~~~~~~~
@@ -124,7 +141,7 @@ the chains.
      - partition c
      - 1,046, 1,046, 1,045
 
-The scan shift simulation of the release run (``runs/release_1_0.rst``)
+The scan shift simulation of the release run (``runs/release_1_1.rst``)
 shifted these lengths through the routed netlists with 0 bits wrong. A chain
 holds at most 1,350 flops by plan, against the specification's 1,500. The
 scan flop has only an inverted output, so a chain of odd length inverts
@@ -274,7 +291,8 @@ modes every minimum delay is 0, so an input must hold until the mean clock
 arrival and an output may change from it. In these modes ``scan_in`` and
 ``scan_out`` are given half a period (555 ps) outside at both levels and the
 BIST status 400 ps at the top, and ``rst_n`` is bounded by one period from
-its port rather than clocked.
+its port rather than clocked, and by 200 ps to the pins of partitions 2 and 3
+(Test clocks and scan).
 
 The partition's budgets follow from the top's. In the functional and BIST
 modes each cluster port has the top's budget plus 30 ps for the port buffer
@@ -360,22 +378,22 @@ Power and clock distribution.
      - run
    * - partition power, functional and shift
      - 27.64 mW, 6.59 mW
-     - ``release_1_0``
+     - ``release_1_1``
    * - block power, functional and shift, eight partitions and the top
-     - 237.3 mW, 49.06 mW
-     - ``release_1_0``
+     - 236.3 mW, 48.97 mW
+     - ``release_1_1``
    * - partition drop, functional, against 0.4%
      - 0.380% on VDD, 0.350% on VSS
-     - ``release_1_0``
+     - ``release_1_1``
    * - partition drop in shift
      - 0.048% on VDD, 0.047% on VSS
-     - ``release_1_0``
+     - ``release_1_1``
    * - top drop, functional, against 2.0%
-     - 0.927% on VDD, 1.107% on VSS
-     - ``release_1_0``
+     - 0.876% on VDD, 1.068% on VSS
+     - ``release_1_1``
    * - top drop in shift
-     - 0.172% on VDD, 0.209% on VSS
-     - ``release_1_0``
+     - 0.167% on VDD, 0.186% on VSS
+     - ``release_1_1``
 
 The drops are the sign-off command's percent of 0.7 V; all of them are
 estimates (below).
@@ -429,18 +447,16 @@ data chain starts and ends at registers and does not rest on the macro view.
 
 These items were not run or not met in the release run:
 
-* The block is not signed off. The partition passes every check that it
-  can pass alone, but its outline (12,157 um2) is over the 11,730 um2 goal.
-  The top misses setup by 15.7 ps at SS into the partitions' ``iss_*`` pins,
-  from the clock offset under Clocks, and its GDS has two ``V7.M7.EN.1``
-  markers where the grid keeps 32 nm slivers of M7 straps at the partitions'
-  halo edges (``signoff/pending``).
-* Flat timing misses at the top's ports only: -29.7 ps setup at SS in func
-  on ``mbist_done``, ``res_valid`` and ``ren_*``, and -8.2 ps hold at FF on
-  ``dec_cfg`` and ``ret_new``, from the same offset; in shift and capture
-  -135.5 ps setup at SS from ``rst_n`` through the reset synchronizers' test
-  bypass into partition 2, which the partition's view leaves out, and
-  -188.0 ps hold at SS on ``ren_*``. Both read chains meet at SS and FF.
+* The block is not signed off. No check of the sign-off command fails at
+  either level, but the partition's outline (12,157 um2) is over the 11,730
+  um2 goal, so the partition stays open, and with it the top's ``levels`` and
+  both levels' ``record`` items (``signoff/pending``).
+* Flat timing misses by 6.2 ps at SS in func and BIST, on ``res_valid[7]``
+  from ``u_retire.flush_q``, a path of the top alone that the top's sign-off
+  passes. Flat timing takes its reference register among the partitions'
+  registers, about 48 ps earlier than the top's own reference at SS (trial
+  ``closure_04h``), so the top's paths to its ports have less time there.
+  Shift and capture pass at SS and FF, and both read chains meet.
 * The typical corner was not timed flat.
 * No capture cycle was simulated and no test pattern was generated. The scan
   shift simulation has no delays, so shift timing and the hold between groups

@@ -719,13 +719,20 @@ the eight partition clock pins, at the middle of each partition's south edge,
 and the top's own registers. It is balanced to the partitions' internal
 register arrival, which the partition timing views give, and not to their
 clock pins, so that port registers of both levels stay within 30 ps of each
-other. Each partition muxes ``clk`` and ``test_clk`` and builds its own tree,
-with the macros on the register tree.
+other. The views give the latest register, so buffers at each partition's
+clock pin then bring the mean of its registers, which the partition run writes
+beside its views, to the mean of the top's, on the placement's estimate after
+the tree and on the extracted wires after routing. Each partition muxes
+``clk`` and ``test_clk`` and builds its own tree, with the macros on the
+register tree.
 
 Each group test clock gets a tree of its own at the top, built in the test
 mode and balanced against the insertion delay of ``test_clk`` in the
-partitions' views and, for group 0, the tree behind the top's clock mux. The
-functional stages leave these trees as built. Routing repairs the functional
+partitions' views and, for group 0, the tree behind the top's clock mux.
+Buffers at the partitions' ``test_clk`` pins and at the clock mux's test input
+then bring the four groups and the top's registers to one mean register
+arrival. The test clock nets are kept out of the repairs before these trees
+are built. The functional stages leave these trees as built. Routing repairs the functional
 mode, so a stage after it repairs hold in the test mode on the routed design,
 and a last stage repairs the functional mode again before fill.
 

@@ -85,3 +85,16 @@ release_1_0_cluster_shift,2026-12-25,prf_cluster,signoff ir shift,,,,,,,dbf7a90,
 release_1_0_top,2026-12-25,hunza_prf,signoff,-15.7,-623.9,13.8,,2,129667,dbf7a90,release 1.0: SIGNOFF FAIL (drc V7.M7.EN.1 on M7 slivers; slack iss_src2 into partitions); LVS clean; drop 0.927% VDD and 1.107% VSS; 237.3 mW
 release_1_0_top_shift,2026-12-25,hunza_prf,signoff ir shift,,,,,,,dbf7a90,release 1.0: 49.06 mW; drop 0.172% VDD and 0.209% VSS
 release_1_0_flat,2026-12-25,hunza_prf,flat timing,-135.5,-31294.4,-188.0,,,,dbf7a90,release 1.0: func SS -29.7 ps at top outputs; shift SS setup rst_n into partition 2 and hold -188.0 ps on ren_*; chains +133.9 ps setup and +44.8 ps hold
+closure_04a,2026-12-25,hunza_prf,route,1.8,0,12.2,0,,,10137b3,trial: M7 pairs in the partition channels (no M7 piece narrower than a strap in the floorplan); partition clk pins aligned after the tree only; routed partitions 2 to 17 ps early at SS
+closure_04b,2026-12-25,hunza_prf,groute,,,,,,,191c9fd,trial: alignment on the global routes' estimate put the partitions 30 ps early where extraction read 2 to 17; stopped
+closure_04c,2026-12-25,hunza_prf,signoff timing,11.6,0,15.0,,0,,191c9fd,trial: alignment after the tree and on extracted wires (adding only); sign-off DRC without V7.M7.EN.1 in 265 windows; clocks 20 of 20; flat func +2.2 ps SS and +8.8 ps FF
+closure_04d,2026-12-25,hunza_prf,signoff timing,10.3,0,7.1,,,,191c9fd,trial: test clocks aligned at SS on trees over placement buffers (89 buffers); flat shift +28.3 ps SS and -7.9 ps hold FF; flat func -2.8 ps
+closure_04e,2026-12-25,hunza_prf,finish,-118.1,-7651.3,15.1,,,,191c9fd,trial: reset bound at 200 ps met; SS-only test alignment left the top's registers about 95 ps late at FF; test ECO put 1519 hold buffers and padded res_data
+closure_04f,2026-12-25,hunza_prf,signoff timing,7.7,0,3.5,,,,191c9fd,trial: test nets kept from the placement's repairs; counts on both corners; top's tree 54 ps earlier after global route; flat func -25.6 ps with partitions 32 to 44 ps late
+closure_04g,2026-12-25,hunza_prf,signoff timing,4.9,0,8.6,,,,191c9fd,trial: routed alignment also removes buffers (8); flat func +3.2 ps and BIST -3.4 ps at SS; shift and capture pass at SS and FF
+closure_04h,2026-12-25,hunza_prf,signoff timing,13.4,0,10.9,,,,6238efb,trial: top setup margin 15 ps; flat func and BIST -6.2 ps at SS on res_valid[7]; shift and capture pass
+release_1_1_cluster,2026-12-25,prf_cluster,signoff,2.1,,4.0,,0,12157,f94b255,release 1.1: SIGNOFF OPEN (goals; record); 27 passed; same database as release 1.0; drop 0.380% VDD and 0.350% VSS; 27.64 mW
+release_1_1_cluster_shift,2026-12-25,prf_cluster,signoff ir shift,,,,,,,f94b255,release 1.1: 6.59 mW; drop 0.048% VDD and 0.047% VSS
+release_1_1_top,2026-12-25,hunza_prf,signoff,13.4,0,10.9,,0,129667,f94b255,release 1.1: SIGNOFF OPEN (levels; record); 28 passed; slack and DRC pass; LVS clean; drop 0.876% VDD and 1.068% VSS; 236.3 mW
+release_1_1_top_shift,2026-12-25,hunza_prf,signoff ir shift,,,,,,,f94b255,release 1.1: 48.97 mW; drop 0.167% VDD and 0.186% VSS
+release_1_1_flat,2026-12-25,hunza_prf,flat timing,-6.2,,8.8,,,,f94b255,release 1.1: func and BIST SS -6.2 ps on res_valid[7] (top path; reference register in partition 2); shift and capture pass at SS and FF; chains +144.3 ps setup and +45.5 ps hold
