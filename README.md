@@ -10,47 +10,45 @@ hardened once and placed eight times. The target is ASAP7 at 900 MHz.
 
 <img src="doc/hunza_prf.png" width="600" alt="hunza_prf, routed">
 
-The routed top of release 1.0: eight partitions in one row on a 10.8 um grid,
+The routed top of release 1.1: eight partitions in one row on a 10.8 um grid,
 the top's own logic between partitions 3 and 4, and the port strip along the
 south edge. The routed partition is drawn in `doc/prf_cluster.png`, and the
 static drop maps of both levels in `doc/ir/`. A register read takes five
 cycles from the consumer's registered address to its operand register, for
 every bank (Hunza-PRF plan, Read pipeline).
 
-**Release 1.0 is commit `dbf7a90`. The design is not signed off.** A clean
-`make signoff` and `make handoff` ran on that commit (run `release_1_0`,
-record `runs/release_1_0.rst`) and gave these verdicts:
+**Release 1.1 is commit `f94b255`. The design is not signed off.** A clean
+`make signoff` and `make handoff` ran on that commit (run `release_1_1`,
+record `runs/release_1_1.rst`) and gave these verdicts:
 
     SIGNOFF OPEN prf_cluster (not signed off): 27 passed; open: goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF FAIL hunza_prf (not signed off): 26 passed; failed: drc, slack; open: levels, record; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN hunza_prf (not signed off): 28 passed; open: levels, record; not applicable: frozen, antenna, rebuilt, faults
 
-Of the project's own checks, flat timing failed and every other one passed.
-Each miss of the sign-off command stands in `signoff/pending` with its
-figure and cause:
+No check of the sign-off command fails at either level. Of the project's own
+checks, flat timing failed and every other one passed. The open items stand
+in `signoff/pending` with their figures and causes:
 
 - `prf_cluster`, goals: the outline is 12,157 um2, derived at 46% from the
   second freeze (RTL freeze below), against the first freeze's 11,730 um2
-  goal. The partition passes every other check that it can pass alone; its
-  record, and the top's levels and record items, wait for a passing run.
-- `hunza_prf`, slack: setup -15.7 ps at SS on 72 endpoints from `iss_src2`
-  to the partitions' `iss_*` pins. The top's tree balances each partition's
-  clock pin against the view's latest register, not its mean, so the top's
-  reference register is clocked about 57 ps after partition 7's port
-  registers, and that offset takes the partition's input slack.
-- `hunza_prf`, drc: two `V7.M7.EN.1` markers where the top's grid keeps 32 nm
-  slivers of M7 straps at the partitions' halo edges.
-- Flat timing (own check): misses at the top's ports only, from the same
-  clock offset (func -29.7 ps setup at SS, -8.2 ps hold at FF), from `rst_n`
-  through the synchronizers' test bypass into partition 2 in shift and
-  capture (-135.5 ps), which the partition view leaves out, and on the `ren_*`
-  outputs' shift hold (-188.0 ps). Both read chains meet in flat timing at SS
-  and FF.
+  goal. The partition's record, and the top's levels and record items, wait
+  for a passing partition run.
+- Flat timing (own check): -6.2 ps setup at SS in func and BIST on
+  `res_valid[7]`, a path of the top alone that the top's sign-off passes.
+  Flat timing takes its reference register among the partitions' registers,
+  about 48 ps earlier than the top's own, so the top's paths to its ports have
+  less time there. Shift and capture pass at SS and FF, and both read chains
+  meet.
 
-The commits after the release add its record, the pending rows for these
-misses, the documents, a line in the drop maps that names their generator
-and the fixed failing case of the scan check
-(`tests/cases/scan_break_chain.py`); the layout scripts and constraints are
-those of the release.
+Release 1.0 (`dbf7a90`, `runs/release_1_0.rst`) missed the top's setup by
+15.7 ps and its DRC on two M7 markers, and flat timing in every mode. The
+changes since then are in `runs/closure_04.rst`: each partition's clock pin
+is buffered until its mean register arrival meets the top's, in the
+functional and the test modes; the test clock nets are kept out of the
+placement's repairs; the top's M7 straps stand in the partition channels;
+the reset's path into partitions 2 and 3 is bounded at 200 ps; and the top
+keeps 15 ps of setup in hand. The commits after the release add its record,
+the documents, the pictures and drop maps drawn from it, and a comment in the
+top's settings.
 
 The tools that the flow needs, their versions and the step that each runs are
 listed in `tools/README.rst`.
@@ -69,7 +67,7 @@ or a failing test.
 
 ## Targets
 
-Every figure comes from the release run `release_1_0` at commit `dbf7a90`. Timing is at the slow corner (SS, 0.63 V, 100 C) with
+Every figure comes from the release run `release_1_1` at commit `f94b255`. Timing is at the slow corner (SS, 0.63 V, 100 C) with
 5% OCV and the 30 ps setup uncertainty, on extracted parasitics. The top is
 timed with the partitions' timing views, which carry the partitions' wires;
 flat timing reads both levels' netlists and parasitics. Drop and power rest on
@@ -78,15 +76,15 @@ and the macro's timing view is typical only, so those figures are estimates.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, partition | 1.111 ns | setup +2.1 ps at SS in every mode, output setup +13.8 ps |
-| core clock, top | 1.111 ns | setup -15.7 ps at SS (partition views), output setup +48.8 ps |
-| core clock, flat | 1.111 ns | setup -29.7 ps at SS (func), -135.5 ps (shift, `rst_n`); read chains +133.9 ps |
-| hold, every mode | 8 ps uncertainty | partition +4.0 ps, top +13.8 ps at FF; flat -188.0 ps (shift, SS), -8.2 ps (func, FF) |
+| core clock, partition | 1.111 ns | setup +2.1 ps at SS in every mode |
+| core clock, top | 1.111 ns | setup +13.4 ps at SS in every mode (partition views) |
+| core clock, flat | 1.111 ns | setup -6.2 ps at SS (func and BIST, `res_valid[7]`); shift and capture +168.9 ps; read chains +144.3 ps |
+| hold, every mode | 8 ps uncertainty | partition +4.0 ps, top +10.9 ps at FF; flat +8.8 ps at FF |
 | renames a cycle | 6 | 6.000 (bench `+test=workload`) |
 | reads a cycle | 2 x clusters = 16 | 16.000 |
 | writes a cycle | clusters = 8 | 8.000 |
 | partition size | 38,000 planned cells | 12,585 logic cells (13,129 synthesized) |
-| top size | 34,000 planned cells | 30,627 logic cells (30,632 synthesized) |
+| top size | 34,000 planned cells | 30,516 logic cells (30,521 synthesized) |
 | partition utilization | 46% | 46.6% at the floorplan, 56.9% routed |
 | outline | 3:1 | 623.70 x 207.90 um |
 | channels | at most 12 um | 11.56 um at most (top), 1.41 um (partition) |
@@ -94,18 +92,18 @@ and the macro's timing view is typical only, so those figures are estimates.
 | layers | partitions M1-M6, top M1-M7 | none above (sign-off `routing`) |
 | scan chain length | at most 1,500 flops | 1,046 (partition), 1,107 (top) |
 | shift stagger | at least 2 ns | 2.50 ns |
-| SLVT | at most 35% | 28.8% partition, 1.6% top |
+| SLVT | at most 35% | 28.8% partition, 1.3% top |
 | static IR, partition share | 0.4% | 0.380% VDD, 0.350% VSS func; 0.048% shift |
-| static IR, top share | 2.0% | 0.927% VDD, 1.107% VSS func; 0.209% shift |
-| DRC and LVS | clean | partition clean; top LVS clean, 2 DRC markers (`V7.M7.EN.1`) |
+| static IR, top share | 2.0% | 0.876% VDD, 1.068% VSS func; 0.186% shift |
+| DRC and LVS | clean | clean at both levels |
 | coverage | 90% lines and branches | 100% and 100% at both levels |
 | mutants | 85% of all, 70% of control | partition 28 of 30 and 18 of 20; top 29 of 30 and 20 of 20 |
 | memory BIST | a stuck bit reported by its cluster | pass; the planted bit in partition 5 gives `mbist_fail` 00100000 |
-| power, workload at TT | none set | 27.64 mW partition, 237.3 mW top; shift 6.59 and 49.06 mW |
+| power, workload at TT | none set | 27.64 mW partition, 236.3 mW top; shift 6.59 and 48.97 mW |
 
 The drop percentages are the sign-off command's, of 0.7 V. The maps in
 `doc/ir/` give them in percent of 0.63 V, the minimum supply (the top's
-worst, VSS in func, is 7.75 mV, 1.23%).
+worst, VSS in func, is 7.47 mV, 1.19%).
 
 ## Building
 
@@ -133,9 +131,8 @@ on half of the cores. The layout lane builds both levels and runs the flow,
 equivalence and early checks, and the function lane runs the sign-off
 command's function checks, the top's once its floorplan is there. Each step's
 log is in `build/ci/`, and the run ends with a table of the steps' times. A
-clean run at commit `dbf7a90`, with an empty HOME, took 18.9 minutes while the
-release run shared the machine, and one at `56f0bc7` 15.3 minutes on a machine
-of its own; both passed all 9 steps.
+clean run at commit `f94b255`, with an empty HOME, took 16.8 minutes while the
+release run shared the machine, and passed all 9 steps.
 
 `make signoff` builds both levels to GDS, then runs side by side, logging
 each step's status under `build/signoff-status/`: the sign-off command on each
@@ -147,8 +144,8 @@ top and its eight partitions (March C- over all 128 macros from the `mbist_`
 ports, then again with a stuck bit planted in one macro, which must be
 reported by the right cluster), the floorplan check and the targets check
 (`flow/check_targets.py`). Each of the project's own checks has a target that
-feeds it a bad input and must fail (`*-bad`). The release run took 141
-minutes, partly on a machine that other jobs shared (`runs/release_1_0.rst`).
+feeds it a bad input and must fail (`*-bad`). The release run took 151
+minutes, its first 17 beside a CI run (`runs/release_1_1.rst`).
 
 `make handoff` runs after `make signoff` on the same build. Each level's
 folder under `build/handoff/` holds its GDS, LEF abstract, Liberty views at
@@ -167,7 +164,7 @@ what it rests on is in `doc/integration.rst` (Views).
 | `tb/` | the testbench, reference model and netlist checks |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | floorplan, grid, pins, scan, placement, clock tree, routing, GDS, abstract and check scripts |
-| `tools/` | the tool commands, synthesis script and equivalence script |
+| `tools/` | the tool commands, synthesis script, equivalence script and the layout tool's hooks |
 | `signoff/` | the sign-off configurations, the locked limits and the pending list |
 | `designs/` | the design descriptions that the sign-off command reads |
 | `doc/` | plan, interface, integration notes, verification, design review, pictures |
