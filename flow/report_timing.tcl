@@ -1,6 +1,8 @@
 source flow/load.tcl
 set mode $::env(MODE)
 load_stage 5_place
+# the port budgets as specified, without the layout's extra margin on the top's ports
+set ::port_setup_margin 0
 read_sdc constraints/$level/$mode.sdc
 set_layer_parasitics
 estimate_parasitics -placement

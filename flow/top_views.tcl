@@ -4,6 +4,8 @@ set ::clock_tree_built 1
 
 # As in the partition's views, the ports' driving cells are left out, and the view serves every
 # mode: the four group test clocks are timed through the clock muxes that test_mode sets.
+# the port budgets as specified, without the layout's extra margin on the top's ports
+set ::port_setup_margin 0
 read_sdc $::env(VIEW_SDC)
 for {set group 0} {$group < 4} {incr group} {
   set rise [expr {$group * 2500}]

@@ -54,56 +54,67 @@ set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# The port budgets count from a register near the mean clock arrival: here a register of the top,
+# whose clock shares most of the tree with the top's port registers, so that the derates on the
+# shared part cancel. With the partitions' netlists in place (flat timing) the reference is a
+# partition's register, whose clock leaves the top's tree at its root and arrives later (at SS,
+# 442.1 ps late against 430.7 ps): the paths to the top's outputs lose the derates of the tree below
+# the root, and the paths from its inputs start later. u_retire.flush_q to res_valid[7] read 23.1 ps
+# less flat than in the layout tool with these constraints alone (run closure_05a). The layout flow
+# sets port_setup_margin, so that its repairs and threshold recovery keep that much more slack on
+# every port path; the budgets themselves are those below, and every reader but the layout takes 0.
+set margin [expr {[info exists ::port_setup_margin] ? $::port_setup_margin : 0}]
+
 # decoded operations
 set decode [get_ports dec_* -filter "direction == input"]
-set_input_delay {*}$outside -max 450 $decode
+set_input_delay {*}$outside -max [expr {450 + $margin}] $decode
 set_input_delay {*}$outside -min 0 $decode
 
 # renamed operations
 set renamed [get_ports ren_* -filter "direction == output"]
-set_output_delay {*}$outside -max 560 $renamed
+set_output_delay {*}$outside -max [expr {560 + $margin}] $renamed
 set_output_delay {*}$outside -min 0 $renamed
-set_input_delay {*}$outside -max 500 [get_ports ren_ready]
+set_input_delay {*}$outside -max [expr {500 + $margin}] [get_ports ren_ready]
 set_input_delay {*}$outside -min 0 [get_ports ren_ready]
 
 # issue ports
 set issue [get_ports iss_* -filter "direction == input"]
-set_input_delay {*}$outside -max 500 $issue
+set_input_delay {*}$outside -max [expr {500 + $margin}] $issue
 set_input_delay {*}$outside -min 0 $issue
 
 # load returns
 set load [get_ports ld_* -filter "direction == input"]
-set_input_delay {*}$outside -max 610 $load
+set_input_delay {*}$outside -max [expr {610 + $margin}] $load
 set_input_delay {*}$outside -min 0 $load
 
 # result buses
 set result [get_ports res_* -filter "direction == output"]
-set_output_delay {*}$outside -max 500 $result
+set_output_delay {*}$outside -max [expr {500 + $margin}] $result
 set_output_delay {*}$outside -min 0 $result
-set_input_delay {*}$outside -max 500 [get_ports res_ready*]
+set_input_delay {*}$outside -max [expr {500 + $margin}] [get_ports res_ready*]
 set_input_delay {*}$outside -min 0 [get_ports res_ready*]
 
 # retirement
 set retire [get_ports ret_* -filter "direction == input"]
-set_input_delay {*}$outside -max 390 $retire
+set_input_delay {*}$outside -max [expr {390 + $margin}] $retire
 set_input_delay {*}$outside -min 0 $retire
 
 # ready outputs come from registers, as the renamed operations do
 set ready [get_ports {dec_ready iss_ready* ld_ready* ret_ready}]
-set_output_delay {*}$outside -max 560 $ready
+set_output_delay {*}$outside -max [expr {560 + $margin}] $ready
 set_output_delay {*}$outside -min 0 $ready
 
 # memory BIST status changes once, at the end of a run, and is read after it; 400 ps outside leaves
 # the AND of the eight partitions' done bits its run across the die
-set_output_delay {*}$outside -max 400 [get_ports mbist_* -filter "direction == output"]
+set_output_delay {*}$outside -max [expr {400 + $margin}] [get_ports mbist_* -filter "direction == output"]
 set_output_delay {*}$outside -min 0 [get_ports mbist_* -filter "direction == output"]
 
 # scan ports
 # The tester samples no scan port in this mode, so the chip keeps only 100 ps of the cycle
 # outside and the rest goes to the port and hold buffers here and the chain ends in the partitions.
-set_input_delay {*}$outside -max 100 [get_ports scan_in*]
+set_input_delay {*}$outside -max [expr {100 + $margin}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 100 [get_ports scan_out*]
+set_output_delay {*}$outside -max [expr {100 + $margin}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # reset: asserted at any time, so it is bounded rather than clocked; a fall just after an edge

@@ -84,12 +84,16 @@ set clock_align_corners {slow fast}
 set clock_align_rounds 5
 set test_clock_mux_pin {u_clock_mux.u_mux B1}
 
-# repair after the tree and at global route (ps)
-# Flat timing reads the top's paths to its ports up to 20 ps worse than the layout tool, since it
-# picks its reference register among the partitions' registers too (runs closure_04g and
-# closure_04h), so the top keeps 15 ps in hand.
+# repair after the tree and at global route (ps); the top keeps 15 ps of setup in hand for flat
+# timing (run closure_04h)
 set setup_margin 15
 set hold_margin 0
+# Flat timing takes its port budgets from a partition's register, whose clock leaves the top's tree
+# at the root, so the top's port paths lose the derates of the tree below it: res_valid[7] read
+# 23.1 ps less flat than in the layout tool with the top's constraints alone (run closure_05a).
+# The functional constraints add this to each port's maximum delay in the layout's sessions, on top
+# of setup_margin (run closure_05b).
+set port_setup_margin 25
 
 # hold repair in scan shift after the tree: ends that miss are padded this far past zero (ps)
 set test_hold_mode shift
