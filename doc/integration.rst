@@ -538,15 +538,12 @@ of the arcs, so the chip adds its own drivers.
 The macro has a typical view only, which every corner reads. Every arc that
 passes a macro pin is therefore an estimate at the slow and fast corners.
 
-The partition's views are written after a plain extraction, which the timer
-does not see until a SPEF is read back. Their arcs hold cell delays without
-the extracted wires. On the clock to ``xbar_e_data_out[0]`` arc at the slow
-corner, the current view gives 217 ps at the smallest load, and a view
-written with the extracted wires 339 ps (an estimate, from the macro's
-typical model). The top's views read the extracted wires of the top, but take
-the partitions' arcs as they are. Until the partition's views are rewritten,
-flat timing, which reads both netlists with their SPEF, is the reference for
-paths across the partition boundary.
+The partition's views are written from its extraction, written as SPEF and
+read back before the model is written, one corner a session, so their arcs
+and clock insertion delays carry the extracted wires (run ``levels_01``). The
+top's views read the extracted wires of the top and take the partitions' arcs
+as they are. Flat timing, which reads both netlists with their SPEF, stays
+the reference for paths across the partition boundary.
 
 Netlist
 ^^^^^^^

@@ -98,3 +98,6 @@ release_1_1_cluster_shift,2026-12-25,prf_cluster,signoff ir shift,,,,,,,f94b255,
 release_1_1_top,2026-12-25,hunza_prf,signoff,13.4,0,10.9,,0,129667,f94b255,release 1.1: SIGNOFF OPEN (levels; record); 28 passed; slack and DRC pass; LVS clean; drop 0.876% VDD and 1.068% VSS; 236.3 mW
 release_1_1_top_shift,2026-12-25,hunza_prf,signoff ir shift,,,,,,,f94b255,release 1.1: 48.97 mW; drop 0.167% VDD and 0.186% VSS
 release_1_1_flat,2026-12-25,hunza_prf,flat timing,-6.2,,8.8,,,,f94b255,release 1.1: func and BIST SS -6.2 ps on res_valid[7] (top path; reference register in partition 2); shift and capture pass at SS and FF; chains +144.3 ps setup and +45.5 ps hold
+closure_05a,2026-12-25,hunza_prf,flat timing probe,-6.2,,,,,,f94b255,res_valid[7] at SS: flat -6.2 ps (partition reference); flat with the top's reference +18.7; layout tool top alone +16.9; sign-off timer top alone +36.4 (reference's late arrival; no pessimism removal)
+closure_05b,2026-12-25,hunza_prf,signoff timing and flat,18.0,0,9.1,,,104165,7e05d63,25 ps port_setup_margin on every port: sign-off slack electrical clocks pass; flat setup SS +15.1 func +18.6 BIST; flat hold FF +8.8; chains +114.3 and +39.8
+closure_05c,2026-12-25,hunza_prf,signoff timing and flat,,,,,,104109,,margin on the ports of the top's registers only: sign-off slack and electrical pass; flat setup SS +9.8 func +14.6 BIST; flat hold FF +2.0 (rst_n in shift and capture); dropped
