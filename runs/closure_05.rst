@@ -79,7 +79,8 @@ and every other reader (sign-off, flat timing, the views, the placed timing
 reports) takes 0. The repairs and the threshold recovery then keep 25 ps more
 slack on the top's port paths, on top of the 15 ps setup margin.
 
-``closure_05b`` put the margin on every port, ``closure_05c`` only on the
+``closure_05b`` put the margin on every port, with the constraints and
+settings of commit ``7e05d63`` but for their comments; ``closure_05c`` only on the
 ports that meet the top's own registers (the outputs and the decode,
 retirement and ``ren_ready`` inputs), since the issue, load-return and
 ``res_ready`` inputs go to the partitions' pins, whose clock leaves the tree
