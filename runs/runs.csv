@@ -101,3 +101,8 @@ release_1_1_flat,2026-12-25,hunza_prf,flat timing,-6.2,,8.8,,,,f94b255,release 1
 closure_05a,2026-12-25,hunza_prf,flat timing probe,-6.2,,,,,,f94b255,res_valid[7] at SS: flat -6.2 ps (partition reference); flat with the top's reference +18.7; layout tool top alone +16.9; sign-off timer top alone +36.4 (reference's late arrival; no pessimism removal)
 closure_05b,2026-12-25,hunza_prf,signoff timing and flat,18.0,0,9.1,,,104165,7e05d63,25 ps port_setup_margin on every port: sign-off slack electrical clocks pass; flat setup SS +15.1 func +18.6 BIST; flat hold FF +8.8; chains +114.3 and +39.8
 closure_05c,2026-12-25,hunza_prf,signoff timing and flat,,,,,,104109,,margin on the ports of the top's registers only: sign-off slack and electrical pass; flat setup SS +9.8 func +14.6 BIST; flat hold FF +2.0 (rst_n in shift and capture); dropped
+release_1_2_cluster,2026-12-25,prf_cluster,signoff,2.1,,4.0,,0,12157,7e05d63,release 1.2: SIGNOFF OPEN (goals; record); 27 passed; same database as release 1.1; drop 0.380% VDD and 0.350% VSS; 27.64 mW
+release_1_2_cluster_shift,2026-12-25,prf_cluster,signoff ir shift,,,,,,,7e05d63,release 1.2: 6.59 mW; drop 0.048% VDD and 0.047% VSS
+release_1_2_top,2026-12-25,hunza_prf,signoff,18.0,0,9.1,,0,129667,7e05d63,release 1.2: SIGNOFF OPEN (levels; record); 28 passed; LVS clean; drop 0.854% VDD and 1.124% VSS; 236.6 mW; SLVT 1.9%
+release_1_2_top_shift,2026-12-25,hunza_prf,signoff ir shift,,,,,,,7e05d63,release 1.2: 49.04 mW; drop 0.167% VDD and 0.201% VSS
+release_1_2_flat,2026-12-25,hunza_prf,flat timing,15.1,,8.8,,,,7e05d63,release 1.2: every mode passes at SS and FF; func SS +15.1 ps (res_ready[2] into partition 2); chains +114.3 ps setup and +39.8 ps hold
