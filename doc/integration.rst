@@ -12,7 +12,7 @@ Hunza-PRF plan. The views, their corners and how they are built are listed
 under Hand-off views below.
 
 The read path takes five cycles (Hunza-PRF interface, Issue, read and write
-timing). The release run (``runs/release_1_1.rst``, commit ``f94b255``) took
+timing). The release run (``runs/release_1_2.rst``, commit ``7e05d63``) took
 that RTL through both layouts to GDS, the sign-off command and the project's
 own checks. A figure in these notes comes from that run unless another run is
 named.
@@ -32,7 +32,7 @@ register that the partition's timing view gives, which lies about 35 ps after
 the partition's mean at SS. Buffers at each partition's ``clk`` pin
 (``clkbuf_align_*``) therefore delay it until the partition's mean register
 latency, which is written beside its views (``clock_mean_CORNER.tcl``, 258.6
-ps at SS and 165.9 ps at FF from the pin in release 1.1), meets the mean of the top's
+ps at SS and 165.9 ps at FF from the pin in release 1.2), meets the mean of the top's
 registers. They are set after the tree on the placement's estimate and set
 again on the extracted wires after detailed routing, with the count that
 leaves the smaller offset at the worse of SS and FF.
@@ -141,7 +141,7 @@ the chains.
      - partition c
      - 1,046, 1,046, 1,045
 
-The scan shift simulation of the release run (``runs/release_1_1.rst``)
+The scan shift simulation of the release run (``runs/release_1_2.rst``)
 shifted these lengths through the routed netlists with 0 bits wrong. A chain
 holds at most 1,350 flops by plan, against the specification's 1,500. The
 scan flop has only an inverted output, so a chain of odd length inverts
@@ -378,22 +378,22 @@ Power and clock distribution.
      - run
    * - partition power, functional and shift
      - 27.64 mW, 6.59 mW
-     - ``release_1_1``
+     - ``release_1_2``
    * - block power, functional and shift, eight partitions and the top
-     - 236.3 mW, 48.97 mW
-     - ``release_1_1``
+     - 236.6 mW, 49.04 mW
+     - ``release_1_2``
    * - partition drop, functional, against 0.4%
      - 0.380% on VDD, 0.350% on VSS
-     - ``release_1_1``
+     - ``release_1_2``
    * - partition drop in shift
      - 0.048% on VDD, 0.047% on VSS
-     - ``release_1_1``
+     - ``release_1_2``
    * - top drop, functional, against 2.0%
-     - 0.876% on VDD, 1.068% on VSS
-     - ``release_1_1``
+     - 0.854% on VDD, 1.124% on VSS
+     - ``release_1_2``
    * - top drop in shift
-     - 0.167% on VDD, 0.186% on VSS
-     - ``release_1_1``
+     - 0.167% on VDD, 0.201% on VSS
+     - ``release_1_2``
 
 The drops are the sign-off command's percent of 0.7 V; all of them are
 estimates (below).
@@ -451,12 +451,14 @@ These items were not run or not met in the release run:
   either level, but the partition's outline (12,157 um2) is over the 11,730
   um2 goal, so the partition stays open, and with it the top's ``levels`` and
   both levels' ``record`` items (``signoff/pending``).
-* Flat timing misses by 6.2 ps at SS in func and BIST, on ``res_valid[7]``
-  from ``u_retire.flush_q``, a path of the top alone that the top's sign-off
-  passes. Flat timing takes its reference register among the partitions'
-  registers, about 48 ps earlier than the top's own reference at SS (trial
-  ``closure_04h``), so the top's paths to its ports have less time there.
-  Shift and capture pass at SS and FF, and both read chains meet.
+* The sign-off command's timer reads port budgets that count from a
+  reference register on the kinder side: the register's late clock arrival
+  for setup and its early arrival for hold, without removing the common
+  path's pessimism (``runs/closure_05.rst``). At the top alone that gave
+  ``res_valid[7]`` about 20 ps more setup slack than the layout tool's
+  timer. Flat timing, which takes the early arrival for setup and the late
+  one for hold, times every port path of the block in every mode at SS and
+  FF, and passes.
 * The typical corner was not timed flat.
 * No capture cycle was simulated and no test pattern was generated. The scan
   shift simulation has no delays, so shift timing and the hold between groups

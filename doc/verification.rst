@@ -473,7 +473,7 @@ QN output, so a chain of odd length inverts. A chain fails if:
 
 A polarity that does not match the length, as an inverter in a chain would
 give, is printed but does not fail. The figures below come from the routed
-netlists of the release run (``runs/release_1_1.rst``).
+netlists of the release run (``runs/release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -485,11 +485,11 @@ netlists of the release run (``runs/release_1_1.rst``).
    * - ``prf_cluster``
      - 0, 1, 2
      - 1,046, 1,046, 1,045
-     - about 0.6 s
+     - about 0.5 s
    * - ``hunza_prf`` with partitions
      - 0, 1, 2 (top)
      - 1,107, 1,107, 1,106
-     - about 3.2 s
+     - about 2.7 s
    * -
      - 3 + 3c to 5 + 3c (partition c)
      - 1,046, 1,046, 1,045 in every partition

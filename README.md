@@ -10,45 +10,45 @@ hardened once and placed eight times. The target is ASAP7 at 900 MHz.
 
 <img src="doc/hunza_prf.png" width="600" alt="hunza_prf, routed">
 
-The routed top of release 1.1: eight partitions in one row on a 10.8 um grid,
+The routed top of release 1.2: eight partitions in one row on a 10.8 um grid,
 the top's own logic between partitions 3 and 4, and the port strip along the
 south edge. The routed partition is drawn in `doc/prf_cluster.png`, and the
 static drop maps of both levels in `doc/ir/`. A register read takes five
 cycles from the consumer's registered address to its operand register, for
 every bank (Hunza-PRF plan, Read pipeline).
 
-**Release 1.1 is commit `f94b255`. The design is not signed off.** A clean
-`make signoff` and `make handoff` ran on that commit (run `release_1_1`,
-record `runs/release_1_1.rst`) and gave these verdicts:
+**Release 1.2 is commit `7e05d63`. The design is not signed off.** A clean
+`make signoff` and `make handoff` ran on that commit (run `release_1_2`,
+record `runs/release_1_2.rst`) and gave these verdicts:
 
     SIGNOFF OPEN prf_cluster (not signed off): 27 passed; open: goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF OPEN hunza_prf (not signed off): 28 passed; open: levels, record; not applicable: frozen, antenna, rebuilt, faults
 
-No check of the sign-off command fails at either level. Of the project's own
-checks, flat timing failed and every other one passed. The open items stand
-in `signoff/pending` with their figures and causes:
+No check of the sign-off command fails at either level, and every one of the
+project's own checks passes, flat timing included. The open items stand in
+`signoff/pending`:
 
 - `prf_cluster`, goals: the outline is 12,157 um2, derived at 46% from the
   second freeze (RTL freeze below), against the first freeze's 11,730 um2
   goal. The partition's record, and the top's levels and record items, wait
   for a passing partition run.
-- Flat timing (own check): -6.2 ps setup at SS in func and BIST on
-  `res_valid[7]`, a path of the top alone that the top's sign-off passes.
-  Flat timing takes its reference register among the partitions' registers,
-  about 48 ps earlier than the top's own, so the top's paths to its ports have
-  less time there. Shift and capture pass at SS and FF, and both read chains
-  meet.
 
-Release 1.0 (`dbf7a90`, `runs/release_1_0.rst`) missed the top's setup by
-15.7 ps and its DRC on two M7 markers, and flat timing in every mode. The
-changes since then are in `runs/closure_04.rst`: each partition's clock pin
-is buffered until its mean register arrival meets the top's, in the
-functional and the test modes; the test clock nets are kept out of the
-placement's repairs; the top's M7 straps stand in the partition channels;
-the reset's path into partitions 2 and 3 is bounded at 200 ps; and the top
-keeps 15 ps of setup in hand. The commits after the release add its record,
-the documents, the pictures and drop maps drawn from it, and a comment in the
-top's settings.
+A weakness of the sign-off command, found by a probe and failing no item
+(`runs/closure_05.rst`): its timer reads port budgets that count from a
+reference register with that register's late clock arrival for setup and its
+early arrival for hold, without removing the common path's pessimism, which
+is the kinder side of both checks (about 20 ps on `res_valid[7]` at the top
+alone). Flat timing (`flow/flat_timing.tcl`), the project's own check, reads
+them the other way and stands in for those paths in every mode at SS and FF.
+
+Release 1.1 (`f94b255`, `runs/release_1_1.rst`) missed flat setup by 6.2 ps
+at SS on `res_valid[7]`. Flat timing takes its port budgets from a
+partition's register, whose clock leaves the top's tree at the root, so the
+top's port paths lose the derates of the tree below it. The layout now keeps
+25 ps more setup slack on the top's port paths (`port_setup_margin`, run
+`closure_05`); the constraints' budgets are unchanged. The commits after the
+release add its record, the documents, and the pictures and drop maps drawn
+from it.
 
 The tools that the flow needs, their versions and the step that each runs are
 listed in `tools/README.rst`.
@@ -67,7 +67,7 @@ or a failing test.
 
 ## Targets
 
-Every figure comes from the release run `release_1_1` at commit `f94b255`. Timing is at the slow corner (SS, 0.63 V, 100 C) with
+Every figure comes from the release run `release_1_2` at commit `7e05d63`. Timing is at the slow corner (SS, 0.63 V, 100 C) with
 5% OCV and the 30 ps setup uncertainty, on extracted parasitics. The top is
 timed with the partitions' timing views, which carry the partitions' wires;
 flat timing reads both levels' netlists and parasitics. Drop and power rest on
@@ -77,9 +77,9 @@ and the macro's timing view is typical only, so those figures are estimates.
 | target | specification | measured |
 |---|---|---|
 | core clock, partition | 1.111 ns | setup +2.1 ps at SS in every mode |
-| core clock, top | 1.111 ns | setup +13.4 ps at SS in every mode (partition views) |
-| core clock, flat | 1.111 ns | setup -6.2 ps at SS (func and BIST, `res_valid[7]`); shift and capture +168.9 ps; read chains +144.3 ps |
-| hold, every mode | 8 ps uncertainty | partition +4.0 ps, top +10.9 ps at FF; flat +8.8 ps at FF |
+| core clock, top | 1.111 ns | setup +18.0 ps at SS in every mode (partition views) |
+| core clock, flat | 1.111 ns | setup +15.1 ps at SS in func, +18.6 ps in BIST, +176.7 ps in shift and capture; read chains +114.3 ps |
+| hold, every mode | 8 ps uncertainty | partition +4.0 ps, top +9.1 ps at FF; flat +8.8 ps at FF; read chains +39.8 ps |
 | renames a cycle | 6 | 6.000 (bench `+test=workload`) |
 | reads a cycle | 2 x clusters = 16 | 16.000 |
 | writes a cycle | clusters = 8 | 8.000 |
@@ -92,18 +92,18 @@ and the macro's timing view is typical only, so those figures are estimates.
 | layers | partitions M1-M6, top M1-M7 | none above (sign-off `routing`) |
 | scan chain length | at most 1,500 flops | 1,046 (partition), 1,107 (top) |
 | shift stagger | at least 2 ns | 2.50 ns |
-| SLVT | at most 35% | 28.8% partition, 1.3% top |
+| SLVT | at most 35% | 28.8% partition, 1.9% top |
 | static IR, partition share | 0.4% | 0.380% VDD, 0.350% VSS func; 0.048% shift |
-| static IR, top share | 2.0% | 0.876% VDD, 1.068% VSS func; 0.186% shift |
+| static IR, top share | 2.0% | 0.854% VDD, 1.124% VSS func; 0.201% shift |
 | DRC and LVS | clean | clean at both levels |
 | coverage | 90% lines and branches | 100% and 100% at both levels |
 | mutants | 85% of all, 70% of control | partition 28 of 30 and 18 of 20; top 29 of 30 and 20 of 20 |
 | memory BIST | a stuck bit reported by its cluster | pass; the planted bit in partition 5 gives `mbist_fail` 00100000 |
-| power, workload at TT | none set | 27.64 mW partition, 236.3 mW top; shift 6.59 and 48.97 mW |
+| power, workload at TT | none set | 27.64 mW partition, 236.6 mW top; shift 6.59 and 49.04 mW |
 
 The drop percentages are the sign-off command's, of 0.7 V. The maps in
 `doc/ir/` give them in percent of 0.63 V, the minimum supply (the top's
-worst, VSS in func, is 7.47 mV, 1.19%).
+worst, VSS in func, is 7.87 mV, 1.25%).
 
 ## Building
 
@@ -144,8 +144,8 @@ top and its eight partitions (March C- over all 128 macros from the `mbist_`
 ports, then again with a stuck bit planted in one macro, which must be
 reported by the right cluster), the floorplan check and the targets check
 (`flow/check_targets.py`). Each of the project's own checks has a target that
-feeds it a bad input and must fail (`*-bad`). The release run took 151
-minutes, its first 17 beside a CI run (`runs/release_1_1.rst`).
+feeds it a bad input and must fail (`*-bad`). The release run took 134
+minutes, its first 48 beside trial timing runs (`runs/release_1_2.rst`).
 
 `make handoff` runs after `make signoff` on the same build. Each level's
 folder under `build/handoff/` holds its GDS, LEF abstract, Liberty views at
