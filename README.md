@@ -131,8 +131,8 @@ on half of the cores. The layout lane builds both levels and runs the flow,
 equivalence and early checks, and the function lane runs the sign-off
 command's function checks, the top's once its floorplan is there. Each step's
 log is in `build/ci/`, and the run ends with a table of the steps' times. A
-clean run at commit `f94b255`, with an empty HOME, took 16.8 minutes while the
-release run shared the machine, and passed all 9 steps.
+clean run at commit `9260473` (the release commit's constraints and flow),
+with an empty HOME, took 14.7 minutes and passed all 9 steps.
 
 `make signoff` builds both levels to GDS, then runs side by side, logging
 each step's status under `build/signoff-status/`: the sign-off command on each
