@@ -62,7 +62,8 @@
       "+test=config +seed=5",
       "+test=reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=bist +seed=7",
-      "+test=bypass +seed=8"
+      "+test=bypass +seed=8",
+      "+test=random +seed=10 +uid_start=61440"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.g_cluster[0].u_cluster"

@@ -12,8 +12,12 @@ module fakeregfile_64x64 (
 
   logic [63:0] mem [64];
   string path;
+  string port;
 
-  initial path = fakeregfile_fault::plain($sformatf("%m"));
+  initial begin
+    path = fakeregfile_fault::plain($sformatf("%m"));
+    port = fakeregfile_fault::port_of(path);
+  end
 
   // read and write of one index at one edge: the read data is undefined
   always_ff @(posedge rclk) begin
@@ -21,10 +25,18 @@ module fakeregfile_64x64 (
       if (wen_in && waddr_in == raddr_in) begin
         rdata_out <= 'x;
       end else if (fakeregfile_fault::stuck_enable && fakeregfile_fault::stuck_here(path, raddr_in)) begin
-        rdata_out <= mem[raddr_in] | (64'd1 << fakeregfile_fault::stuck_bit);
+        rdata_out <= fakeregfile_fault::stuck_value ? mem[raddr_in] | (64'd1 << fakeregfile_fault::stuck_bit)
+                                                    : mem[raddr_in] & ~(64'd1 << fakeregfile_fault::stuck_bit);
       end else begin
         rdata_out <= mem[raddr_in];
       end
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (port != "") begin
+      fakeregfile_fault::read_history[port] = {fakeregfile_fault::read_history.exists(port)
+                                               && fakeregfile_fault::read_history[port][0], ren_in === 1'b1};
     end
   end
 
