@@ -35,3 +35,21 @@ targets-bad: tests/cases/targets_bad.py tests/cases/targets_bad/shift.sdc tests/
 	@$(call targets_case,prf_cluster,missing,,2,)
 
 .PHONY: targets-prf_cluster targets-hunza_prf targets-bad
+
+# origin of each level's placed cells, from the finished layouts and their sign-off runs
+placed-cells:
+	python3 scripts/placed_cells.py build
+
+# must read a whole build, and stop on a DEF cut short and on counts that miss sign-off's
+PLACED_CELLS_BAD := build/placed_cells_bad
+placed-cells-bad: scripts/placed_cells.py tests/cases/placed_cells_bad.py
+	mkdir -p $(PLACED_CELLS_BAD)
+	python3 tests/cases/placed_cells_bad.py $(PLACED_CELLS_BAD)
+	python3 scripts/placed_cells.py $(PLACED_CELLS_BAD)/whole --level prf_cluster > $(PLACED_CELLS_BAD)/whole.txt
+	@for case in cut miscount; do \
+	  if python3 scripts/placed_cells.py $(PLACED_CELLS_BAD)/$$case --level prf_cluster > $(PLACED_CELLS_BAD)/$$case.txt 2>&1; then \
+	    echo "$$case: passed, expected a failure"; exit 1; fi; \
+	  echo "$$case: $$(grep -m1 FAIL $(PLACED_CELLS_BAD)/$$case.txt)"; \
+	done
+
+.PHONY: placed-cells placed-cells-bad

@@ -106,3 +106,4 @@ release_1_2_cluster_shift,2026-12-25,prf_cluster,signoff ir shift,,,,,,,7e05d63,
 release_1_2_top,2026-12-25,hunza_prf,signoff,18.0,0,9.1,,0,129667,7e05d63,release 1.2: SIGNOFF OPEN (levels; record); 28 passed; LVS clean; drop 0.854% VDD and 1.124% VSS; 236.6 mW; SLVT 1.9%
 release_1_2_top_shift,2026-12-25,hunza_prf,signoff ir shift,,,,,,,7e05d63,release 1.2: 49.04 mW; drop 0.167% VDD and 0.201% VSS
 release_1_2_flat,2026-12-25,hunza_prf,flat timing,15.1,,8.8,,,,7e05d63,release 1.2: every mode passes at SS and FF; func SS +15.1 ps (res_ready[2] into partition 2); chains +114.3 ps setup and +39.8 ps hold
+placed_cells_01,2026-12-25,both,placed cells by origin,,,,,,,7e05d63,release 1.2 database: 23119 partition and 57917 top cells in classes; 242869 in the block against about 170000; no change
