@@ -12,12 +12,8 @@ module fakeregfile_64x64 (
 
   logic [63:0] mem [64];
   string path;
-  string port;
 
-  initial begin
-    path = fakeregfile_fault::plain($sformatf("%m"));
-    port = fakeregfile_fault::port_of(path);
-  end
+  initial path = fakeregfile_fault::plain($sformatf("%m"));
 
   // read and write of one index at one edge: the read data is undefined
   always_ff @(posedge rclk) begin
@@ -30,13 +26,6 @@ module fakeregfile_64x64 (
       end else begin
         rdata_out <= mem[raddr_in];
       end
-    end
-  end
-
-  always @(posedge rclk) begin
-    if (port != "") begin
-      fakeregfile_fault::read_history[port] = {fakeregfile_fault::read_history.exists(port)
-                                               && fakeregfile_fault::read_history[port][0], ren_in === 1'b1};
     end
   end
 

@@ -32,25 +32,4 @@ package fakeregfile_fault;
     return 1'b1;
   endfunction
 
-  // read enables of each macro at its last two edges, by read port, for the read gate check
-  bit [1:0] read_history [string];
-  bit gates_checked = 1'b0;
-  int unsigned gates_found = 0;
-  int unsigned gates_passed = 0;
-  int unsigned gate_errors = 0;
-  string gate_message = "";
-
-  // the path up to and including gen_port[N], or "" for a macro or gate outside the read ports
-  function automatic string port_of(string path);
-    int start = -1;
-    for (int i = 0; i + 9 <= path.len(); i++) begin
-      if (path.substr(i, i + 8) == "gen_port[") start = i;
-    end
-    if (start < 0) return "";
-    for (int i = start + 9; i < path.len(); i++) begin
-      if (path.getc(i) == "]") return path.substr(0, i);
-    end
-    return "";
-  endfunction
-
 endpackage

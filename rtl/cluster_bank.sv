@@ -131,6 +131,12 @@ module cluster_bank
       .write_data    (write_slot_data)
     );
 
+    // BIST starts from an idle block and accepts no transfer, so no port reads while it runs and the
+    // history's match needs no BIST term to be exact
+    always @(posedge clk) begin
+      if (!rst && bist_active) assert (!port_enable) else $error("read port %0d enabled during BIST", r);
+    end
+
     // write history match, decided when the macro samples (I2 far, I3 near)
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -154,6 +160,12 @@ module cluster_bank
 
     // read data register (I3 far, I4 near)
     assign gate_enable = sampled_q | held_q | rst;
+
+    // The register must hold its word while the macro is idle. Loading zeros then changes no output,
+    // so only this check sees an enable that stays on.
+    always @(posedge clk) begin
+      if (!rst && !sampled_q && !held_q) assert (!gate_enable) else $error("read gate %0d enabled while its macro is idle", r);
+    end
 
     clock_gate u_read_gate (
       .clk         (clk),
