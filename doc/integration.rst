@@ -551,12 +551,15 @@ Netlist
 ^^^^^^^
 
 The flow's ``final.v`` is written after fill, and holds every filler and tap
-instance. Of its 198,210 partition instances 180,755 are fill and taps, and
-of its 924,524 top instances 867,159. The hand-off netlist is written again
-from the final database with the masters ``FILLER*``, ``TAPCELL*`` and
-``DECAP*`` left out, which leaves 17,455 instances in the partition and
-57,365 at the top, the eight partitions included. Scan flops, tie cells,
-clock tree and repair buffers stay.
+instance. In release 1.2 (run ``release_1_2``) 167,451 of its 190,586
+partition instances are fill and taps, and 749,785 of its 807,710 top
+instances. The hand-off netlist is written again from the final database
+with the masters ``FILLER*``, ``TAPCELL*`` and ``DECAP*`` left out. It holds
+23,135 instances in the partition (23,119 standard cells and the 16 macros)
+and 57,925 at the top (57,917 standard cells and the eight partitions), which
+are the sign-off figure ``placed_cells`` plus the macros or partitions. Scan
+flops, tie cells, clock tree, port cells and repair buffers stay.
+``runs/placed_cells_01.rst`` takes the standard cells apart by origin.
 
 Parasitics and constraints
 ^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -5,8 +5,9 @@ Hunza-PRF is the integer physical register file of one core of a 64-core
 server processor. It renames six operations a cycle, steers each destination
 to one of eight clustered register banks, and serves sixteen 64-bit reads and
 eight 64-bit writes a cycle. It is built in ASAP7 for a 900 MHz core clock at
-the SS corner (0.63 V, 100 C), with about 170,000 instances and 128 SRAM
-macros as placed.
+the SS corner (0.63 V, 100 C), with 128 SRAM macros. The estimate was about
+170,000 instances as placed, and release 1.2 places 242,869 standard cells
+(Size below).
 
 The design has two levels. The top level ``hunza_prf`` holds decode input,
 rename, steering, allocation, retirement and configuration. The partition
@@ -745,9 +746,9 @@ Budgets
    * - item
      - budget
    * - partition cells
-     - about 19,000 instances, 38,000 planned
+     - 13,129 synthesized, 23,119 placed (estimate 19,000, at most 38,000 logic cells)
    * - top cells
-     - about 17,000 instances, 34,000 planned
+     - 30,521 synthesized, 57,917 placed (estimate 17,000, at most 34,000 logic cells)
    * - partition area
      - about 13,150 um2 at 46% utilization
    * - die
@@ -842,12 +843,14 @@ against about 225 ps with setup.
 Size
 ~~~~
 
-The first synthesis at full size set ``CLUSTERS`` at 8, which keeps the 128
-macros of the specification. The top's own logic is larger than estimated.
-The retirement side alone takes about 10,800 cells, because two six-tag
-decodes into 512 bits (the freed set and the retired clear of the committed
-free vector) cost about 3,500 cells each, and the 18 read ports of the rename
-map take about 4,400. Both are inside the planned size of 34,000 cells.
+``CLUSTERS`` is 8, the top of its range, which keeps the 128 macros of the
+specification and sets the width of the read chains. The planned size is the
+measured one below, from run ``release_1_2`` (commit ``7e05d63``). Synthesized
+cells count every cell of the level's netlist, logic cells leave out the
+partitions' macros and the top's partitions, and placed cells are the sign-off
+figure ``placed_cells``, every standard cell with a signal pin in the routed
+layout (fill, taps and row-end caps are not counted). The sign-off ceilings
+of 38,000 and 34,000 logic cells are twice the first estimates.
 
 .. list-table::
    :header-rows: 1
@@ -855,23 +858,39 @@ map take about 4,400. Both are inside the planned size of 34,000 cells.
    * - level
      - synthesized cells
      - logic cells
-     - flip-flops
-     - run
+     - placed cells
+     - estimate
    * - ``prf_cluster``
-     - 15,128
-     - 14,865
-     - 2,746
-     - ``cluster_final_func``
+     - 13,129
+     - 12,585
+     - 23,119
+     - 19,000
    * - ``hunza_prf``
-     - 29,603
-     - 29,565
-     - about 3,300
-     - ``top_final_func``
-   * - whole design
-     - about 150,600
-     -
-     -
-     - eight partitions and the top
+     - 30,521
+     - 30,516
+     - 57,917
+     - 17,000
+   * - block, eight partitions and the top
+     - 135,553
+     - 131,196
+     - 242,869
+     - about 170,000
+
+At synthesis the partition is under its estimate and the top over it. The
+retirement side of the top alone takes about 10,800 cells, because two six-tag
+decodes into 512 bits (the freed set and the retired clear of the committed
+free vector) cost about 3,500 cells each, and the 18 read ports of the rename
+map take about 4,400.
+
+The layout adds 111,328 cells to the block and removes 4,012, so the block as
+placed is 43% over the estimate. The port cells at every switching port of a
+partition and every port of the top add 35,215. Timing and slew repair add
+38,493 buffers and hold repair 20,167, of which the top takes 18,533 and
+3,407, most of them on the 2,368 chain nets that cross the top region. Tie
+cells, one a tied pin (the macros' write masks and the end partitions' unused
+chain inputs), add 10,912, and the clock trees 2,224. Scan swaps 28,416 flops
+without adding cells. The classes and the nets that take them are in
+``runs/placed_cells_01.rst``.
 
 Chain paths
 ~~~~~~~~~~~

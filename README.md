@@ -83,8 +83,9 @@ and the macro's timing view is typical only, so those figures are estimates.
 | renames a cycle | 6 | 6.000 (bench `+test=workload`) |
 | reads a cycle | 2 x clusters = 16 | 16.000 |
 | writes a cycle | clusters = 8 | 8.000 |
-| partition size | 38,000 planned cells | 12,585 logic cells (13,129 synthesized) |
-| top size | 34,000 planned cells | 30,516 logic cells (30,521 synthesized) |
+| partition size | 19,000 estimated, 38,000 logic cells at most | 12,585 logic cells (13,129 synthesized), 23,119 placed |
+| top size | 17,000 estimated, 34,000 logic cells at most | 30,516 logic cells (30,521 synthesized), 57,917 placed |
+| block size | about 170,000 instances and 128 macros as placed | 242,869 standard cells and 128 macros placed (`runs/placed_cells_01.rst`) |
 | partition utilization | 46% | 46.6% at the floorplan, 56.9% routed |
 | outline | 3:1 | 623.70 x 207.90 um |
 | channels | at most 12 um | 11.56 um at most (top), 1.41 um (partition) |
