@@ -73,9 +73,12 @@ SIGNOFF_INPUTS_hunza_prf := gds-hunza_prf
 
 SIGNOFF_JOBS ?= 6
 
+# a release run takes the sign-off command's release bars: make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_FLAGS ?=
+
 define signoff_rule
 signoff-$(1): $(SIGNOFF_INPUTS_$(1))
-	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-shift-$(1): $(SIGNOFF_INPUTS_$(1))
 	signoff run signoff/$(1).toml -D variant=shift --only power,ir -j $(SIGNOFF_JOBS) --out build/signoff/$(1)_shift
