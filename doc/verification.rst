@@ -245,7 +245,8 @@ Each run is one plusargs entry. All runs use ``+period_ns=1.111``.
        ``mbist_en`` has fallen, then a reset and traffic again; a second pass
        with a stuck-at-one read bit in every macro
        (``models/fakeregfile_fault.sv``) must set every bit of
-       ``mbist_fail``
+       ``mbist_fail``; a third with one bit of one word stuck at 0 in a random
+       macro of a random cluster must set that cluster's bit alone
      - 
    * - ``+test=bypass +seed=8``
      - consumers of recent results with a random extra delay of 0 to 3 edges,
@@ -374,13 +375,10 @@ only what it fixes:
 Results
 -------
 
-The figures below come from the sign-off command on the five-cycle RTL of
-commit ``5cd27f5`` with the bench of this document, from ``signoff run
-signoff/LEVEL.toml --only bench,mutants`` and ``signoff run
-signoff/LEVEL.toml --only coverage`` at each level. ``make bench`` and
-``make bench-four-state`` pass on the same sources. On the four-cycle RTL of
-commit ``9a787bb`` every run fails, at the first result that leaves at
-I5 + 1 (the bypass run at edge 14, for an issue at edge 8).
+The figures below come from the sign-off command's bench, coverage and
+mutant checks at each level (``signoff run signoff/LEVEL.toml --only
+lock,design,bench,coverage,mutants``) on commit ``e6ab0f7``. ``make bench``
+and ``make bench-four-state`` pass on the same sources.
 
 .. list-table::
    :header-rows: 1
@@ -391,22 +389,26 @@ I5 + 1 (the bypass run at edge 14, for an issue at edge 8).
      - mutants, all
      - mutants, control
    * - ``hunza_prf``
-     - 694 of 694
-     - 181 of 181
+     - 100%
+     - 100%
      - 29 of 30 (26 needed)
      - 20 of 20 (14 needed)
    * - ``prf_cluster``
-     - 207 of 207
-     - 78 of 78
-     - 28 of 30
-     - 18 of 20
+     - 100%
+     - 100%
+     - 29 of 30 (26 needed)
+     - 19 of 20 (14 needed)
 
-Both ``coverage/uncovered.txt`` files are empty. Before the zero-tag check
-and the steering steps, the top's draw caught 25 of 30. The mutants that
-they now catch are a stuck source enable in the input queue
-(``top_decode_queue.sv:135``), a free count one too high in bank 7
-(``top_free_list.sv:171``), and two dropped terms of the steering's
-thermometer adder (``top_steer.sv:40``), which give duplicate tags.
+Both ``coverage/uncovered.txt`` files are empty. Two partition mutants
+that survived release 1.2 are now caught. Bit 15 of entry 4's uid stuck at 0
+in the result queue (``cluster_result_queue.sv:105``) fails the run with uids
+from F000h. ``all_ones`` stuck at 1 in the BIST compare
+(``cluster_mbist.sv:76``) fails the BIST run with a bit stuck at 0, since
+only the reads of ones see it. A third, a read data register's clock gate held
+enabled (``cluster_bank.sv:162``) now fails an assertion in the bank when the
+mutant is written into a copy of the RTL, but the sign-off command
+reads the RTL without assertions and its mutant runs still report it as a
+survivor.
 
 The survivors have these reasons:
 
@@ -418,22 +420,25 @@ The survivors have these reasons:
      - reason
    * - ``hunza_prf.sv:381``
      - partition 3's done bit stuck at 1 in ``mbist_done``
-     - every partition finishes BIST at the same edge (see Not checked)
-   * - ``cluster_result_queue.sv:101``
-     - bit 15 of ``res_uid`` stuck at 0 for entry 4
-     - no run reaches uid 8000h, so bit 15 is never 1
-   * - ``cluster_mbist.sv:76``
-     - ``all_ones`` stuck at 1
-     - the fault package injects only a stuck-at-one read bit, which the
-       reads of 1 cannot show
-   * - ``cluster_bank.sv:156``
+     - equivalent: every partition gets the same ``mbist_en`` and reset and
+       counts the same March C- sequence, so the eight done bits are equal at
+       every edge after reset and the AND never sees bit 3 differ from the
+       others. No assertion can tell the mutant apart, since it changes only
+       the AND's copy of a bit that equals its seven neighbours.
+   * - ``cluster_bank.sv:162``
      - a read data register's clock gate held enabled
-     - the register then loads zero when its bank is not addressed, the
-       value that it holds anyway
-   * - ``cluster_bank.sv:145``
-     - write history active during BIST
-     - BIST leaves a gap cycle after the read and write of each index, so a
-       registered read never meets a write and the history never hits
+     - equivalent at the ports: the register then loads zeros while its
+       macro is idle, and neither the gather nor the chains read it then.
+       The bank's assertion that the gate is disabled while the macro is
+       idle catches it when the mutant is written into a copy of the RTL
+       (``+test=random +seed=1`` stops at the first idle cycle), but the
+       sign-off command's mutant runs leave assertions out. The testbench may not reach inside the design, so no
+       bench check stands in.
+   * - ``cluster_bank.sv:151``
+     - write history match active during BIST
+     - equivalent under the interface: the match also needs a port read,
+       and BIST starts from an idle block and accepts no transfer, so no port
+       reads while it runs. The bank asserts that no port reads during BIST.
 
 Netlist checks
 --------------
@@ -548,6 +553,10 @@ quarter period after each edge.
      - ``mbist_done`` and ``mbist_fail`` held
    * - first edge after ``mbist_en`` falls
      - ``mbist_done`` and ``mbist_fail`` 0
+   * - ``+test=random +seed=10 +uid_start=61440``
+     - the random traffic of seed 1 with uids from F000h, so that bit 15 is 1
+       in every entry of the result queues and the uids wrap through 0
+     - 
 
 A reset of four edges follows, since BIST leaves the banks undefined. March
 C- has six elements, and each visits the 64 words of ``BANK_ENTRIES`` in two
@@ -561,12 +570,14 @@ leaves ``mbist_fail`` unknown and fails the run.
 ``make bist-netlist-fault`` runs the same sequence with a stuck-at-one read
 bit in one word of one macro, planted through the fault package
 (``models/fakeregfile_fault.sv``). The plusargs ``+stuck_cluster``,
-``+stuck_macro`` (read port r, ``gen_port[r]``), ``+stuck_index`` and
-``+stuck_bit`` choose it, and ``BIST_STUCK`` in ``tb/bist/bist.mk`` sets them
-to cluster 5, macro 11, word 42 and bit 17. The run passes only when
-``mbist_fail`` is exactly that cluster's bit and the word was read five times,
-once in each read element, which shows that the fault sat in exactly one
-macro.
+``+stuck_macro`` (read port r, ``gen_port[r]``), ``+stuck_index``,
+``+stuck_bit`` and ``+stuck_value`` choose it, and ``BIST_STUCK`` in
+``tb/bist/bist.mk`` sets them to cluster 5, macro 11, word 42, bit 17, stuck
+at 1. ``make bist-netlist-fault-zero`` plants a bit stuck at 0 instead
+(``BIST_STUCK_ZERO``: cluster 2, macro 6, word 19, bit 40), which only the
+elements that read ones can see. A run passes only when ``mbist_fail`` is
+exactly that cluster's bit and the word was read five times, once in each
+read element, which shows that the fault sat in exactly one macro.
 
 .. list-table::
    :header-rows: 1
@@ -582,11 +593,15 @@ macro.
    * - ``bist-netlist-fault``
      - edge 771
      - 00100000
-     - about 12 s
+     - about 3 s
+   * - ``bist-netlist-fault-zero``
+     - edge 771
+     - 00000100
+     - about 4 s
 
-The figures come from the netlists built at commit ``553d33d``. Each run
-time includes about 6 s of compiling the netlists, on one core shared with
-other jobs. ``bist_netlist_tb`` also runs on the RTL unchanged, where ``mbist_done``
+The figures come from the netlists of release 1.2 (commit ``7e05d63``) with
+the testbench of commit ``3729711``. Each run time is the simulation alone,
+after the netlists are compiled. ``bist_netlist_tb`` also runs on the RTL unchanged, where ``mbist_done``
 rises at the same edge.
 
 Failing inputs
@@ -641,8 +656,8 @@ Not checked
 * The BIST run starts from an idle block after power-up, with every input at
   0. BIST after traffic, with offers on the inputs, is left to the testbench
   on RTL.
-* Only a stuck-at-one read bit is planted. Stuck-at-zero, coupling and
-  address faults, which March C- also detects, are not simulated.
+* Only single stuck read bits are planted, one at 1 and one at 0. Coupling
+  and address faults, which March C- also detects, are not simulated.
 
 Layout checks
 -------------
