@@ -516,7 +516,7 @@ handoff-bad`` takes a view out of a linked copy of the partition's folder and
 expects the manifest step to fail.
 
 Sign-off run
-^^^^^^^^^^^^
+~~~~~~~~~~~~
 
 SPEF and SDC are taken from ``HANDOFF_SIGNOFF`` (``build/signoff`` by
 default, where ``make signoff`` writes). The run's report lists the checksum
@@ -527,7 +527,7 @@ rules be tried against an older run. The manifest header then states that the
 files come from another layout, and such a folder must not be handed over.
 
 Timing views
-^^^^^^^^^^^^
+~~~~~~~~~~~~
 
 The partition's views are the ones that the top was built and signed off
 with (``flow/abstract.tcl``). The top's views are written the same way by
@@ -548,7 +548,7 @@ as they are. Flat timing, which reads both netlists with their SPEF, stays
 the reference for paths across the partition boundary.
 
 Netlist
-^^^^^^^
+~~~~~~~
 
 The flow's ``final.v`` is written after fill, and holds every filler and tap
 instance. In release 1.2 (run ``release_1_2``) 167,451 of its 190,586
@@ -562,7 +562,7 @@ flops, tie cells, clock tree, port cells and repair buffers stay.
 ``runs/placed_cells_01.rst`` takes the standard cells apart by origin.
 
 Parasitics and constraints
-^^^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The kit has one extraction model, so the three SPEF files of a run are equal.
 They keep the corner names that sign-off times them under. The SDC files give

@@ -262,6 +262,10 @@ Each run is one plusargs entry. All runs use ``+period_ns=1.111``.
        near and far, a load return against an ALU result for one write slot,
        and operations without destination
      - DR15, DR16
+   * - ``+test=random +seed=10 +uid_start=61440``
+     - the random traffic of seed 1 with uids from F000h, so that bit 15 is 1
+       in every entry of the result queues and the uids wrap through 0
+     - 
 
 The random start state comes from ``+verilator+rand+reset+2`` in Verilator
 and from the simulator's two-state random start of ``hunza_prf`` in
@@ -553,10 +557,6 @@ quarter period after each edge.
      - ``mbist_done`` and ``mbist_fail`` held
    * - first edge after ``mbist_en`` falls
      - ``mbist_done`` and ``mbist_fail`` 0
-   * - ``+test=random +seed=10 +uid_start=61440``
-     - the random traffic of seed 1 with uids from F000h, so that bit 15 is 1
-       in every entry of the result queues and the uids wrap through 0
-     - 
 
 A reset of four edges follows, since BIST leaves the banks undefined. March
 C- has six elements, and each visits the 64 words of ``BANK_ENTRIES`` in two
@@ -589,7 +589,7 @@ read element, which shows that the fault sat in exactly one macro.
    * - ``bist-netlist``
      - edge 771
      - 00000000
-     - about 12 s
+     - about 4 s
    * - ``bist-netlist-fault``
      - edge 771
      - 00100000
