@@ -8,7 +8,8 @@ package fakeregfile_fault;
   // With stuck_macro empty and stuck_index at -1 the bit is stuck in every word of every macro.
   // Otherwise stuck_macro is the end of one macro's instance path, written as plain() gives it, and
   // stuck_scope, if set, must appear in the path before it. A flattened netlist may rename the
-  // instances above the macro (u_g_cluster[5] for g_cluster[5]), so the scope is matched anywhere.
+  // instances above the macro (u_g_cluster[5] for g_cluster[5], u_u_bank for u_bank), so the
+  // scope is matched anywhere and the end is kept short.
   string stuck_macro = "";
   string stuck_scope = "";
   int stuck_index = -1;
