@@ -27,7 +27,7 @@ build/hunza_prf/synth.v: $(RTL_TOP) constraints/hunza_prf/func.sdc tools/synth.t
 
 FLOW_COMMON := flow/load.tcl tools/layout_hooks.tcl flow/settings/%.tcl
 
-build/%/2_floorplan.odb build/%/2_floorplan.def: build/%/synth.v flow/floorplan.tcl flow/taps.tcl flow/%/outline.tcl flow/%/grid.tcl flow/%/pins.tcl \
+build/%/2_floorplan.odb build/%/2_floorplan.def: build/%/synth.v flow/floorplan.tcl flow/floorplan.py flow/flowdata.py flow/taps.tcl flow/%/grid.tcl flow/%/pins.tcl \
 		$(FLOW_COMMON) constraints/%/func.sdc
 	LEVEL=$* $(PNR) -log build/$*/2_floorplan.log flow/floorplan.tcl
 

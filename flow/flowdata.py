@@ -1,0 +1,119 @@
+import math
+import os
+import re
+
+
+class FlowError(Exception):
+    pass
+
+
+def tcl_round(value):
+    # Tcl rounds halves away from zero, Python to even
+    whole = math.floor(value)
+    return whole + 1 if value - whole >= 0.5 else whole
+
+
+def dictionary_key(name):
+    # the order of Tcl's lsort -dictionary: digits by value, letters without case
+    parts = re.findall(r"\d+|\D", name)
+    return [(0, int(part), len(part)) if part.isdigit() else (1, part.lower(), part) for part in parts]
+
+
+def read_settings(path):
+    settings = {}
+    for number, line in enumerate(open(path), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        match = re.match(r"set\s+(\w+)\s+(.*)$", text)
+        if not match:
+            raise FlowError(f"{path}:{number}: not a setting: {text}")
+        name, value = match.groups()
+        if value.startswith("{"):
+            depth = 0
+            for end, char in enumerate(value):
+                depth += {"{": 1, "}": -1}.get(char, 0) if value[end - 1:end] != "\\" else 0
+                if depth == 0:
+                    break
+            if depth or value[end + 1:].strip():
+                raise FlowError(f"{path}:{number}: unbalanced value: {text}")
+            settings[name] = value[1:end]
+        elif value.startswith("[concat ") and value.endswith("]"):
+            words = []
+            for word in value[8:-1].split():
+                if word.startswith("$"):
+                    if word[1:] not in settings:
+                        raise FlowError(f"{path}:{number}: {word} is not set above")
+                    words.append(settings[word[1:]])
+                else:
+                    words.append(word)
+            settings[name] = " ".join(words)
+        elif re.fullmatch(r"[^\s\[\]${}]+", value):
+            settings[name] = value
+        else:
+            raise FlowError(f"{path}:{number}: value not understood: {text}")
+    return settings
+
+
+def platform_lefs(level):
+    folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
+    paths = [os.path.join(folder, "asap7_tech_1x_201209.lef")]
+    paths += [os.path.join(folder, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+    paths.append(os.path.join(folder, "fakeregfile_64x64.lef"))
+    if level == "hunza_prf":
+        paths.append("build/prf_cluster/prf_cluster.lef")
+    return paths
+
+
+def read_lefs(paths):
+    # database units, and each master's size (um), class and pins (direction, use)
+    library = {"dbu": None, "masters": {}}
+    for path in paths:
+        master = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if words[:2] == ["DATABASE", "MICRONS"] and library["dbu"] is None:
+                library["dbu"] = int(float(words[2]))
+            elif words[:1] == ["MACRO"]:
+                master = {"name": words[1], "size": None, "class": None, "pins": {}}
+                library["masters"].setdefault(words[1], master)
+            elif master and words[:1] == ["SIZE"]:
+                master["size"] = (float(words[1]), float(words[3]))
+            elif master and words[:1] == ["CLASS"] and master["class"] is None:
+                master["class"] = words[1]
+            elif master and words[:1] == ["PIN"]:
+                pin = {"direction": "INPUT", "use": "SIGNAL"}
+                master["pins"][words[1]] = pin
+            elif pin is not None and words[:1] in (["DIRECTION"], ["USE"]):
+                pin[words[0].lower()] = words[1]
+            elif master and words[:1] == ["END"] and words[1:2] == [master["name"]]:
+                master = None
+                pin = None
+    if library["dbu"] is None:
+        raise FlowError(f"no DATABASE MICRONS in {', '.join(paths)}")
+    for master in library["masters"].values():
+        if master["size"] is None:
+            raise FlowError(f"LEF macro {master['name']} has no SIZE")
+    return library
+
+
+def read_netlist(path):
+    # the top module's instances in file order, as (name in the database, master)
+    instances = []
+    statement = ""
+    for line in open(path):
+        statement += line
+        if ";" not in line:
+            continue
+        match = re.match(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", statement)
+        statement = ""
+        if not match or match.group(1) in ("module", "input", "output", "inout", "wire", "assign"):
+            continue
+        name = match.group(2)
+        if name.startswith("\\"):
+            name = re.sub(r"([\[\]])", r"\\\1", name[1:])
+        instances.append((name, match.group(1)))
+    if not instances:
+        raise FlowError(f"no instances in {path}")
+    return instances
