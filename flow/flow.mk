@@ -37,7 +37,7 @@ build/%/3_scan.odb build/%/3_scan.def: build/%/2_floorplan.odb flow/scan_swap.tc
 build/%/4_stitch.odb build/%/4_stitch.def: build/%/3_scan.odb flow/scan_stitch.tcl $(FLOW_COMMON) constraints/%/func.sdc
 	LEVEL=$* $(PNR) -log build/$*/4_stitch.log flow/scan_stitch.tcl
 
-build/%/5_place.odb build/%/5_place.def build/%/5_place.v: build/%/4_stitch.odb flow/place.tcl flow/port_buffers.tcl $(FLOW_COMMON) constraints/%/func.sdc
+build/%/5_place.odb build/%/5_place.def build/%/5_place.v: build/%/4_stitch.odb flow/place.tcl flow/port_buffers.tcl flow/port_buffers.py flow/flowdata.py $(FLOW_COMMON) constraints/%/func.sdc
 	LEVEL=$* $(PNR) -log build/$*/5_place.log flow/place.tcl
 
 # clock tree, routing and fill of the partition; repair at the slow and fast corners

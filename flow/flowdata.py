@@ -117,3 +117,70 @@ def read_netlist(path):
     if not instances:
         raise FlowError(f"no instances in {path}")
     return instances
+
+
+def read_def(path):
+    # die, components, signal and supply pins, and nets with their connections in the database's order
+    text = open(path).read()
+    design = {"components": {}, "pins": {}, "nets": {}, "clock_nets": set()}
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not units or not die:
+        raise FlowError(f"{path}: no UNITS or DIEAREA")
+    design["dbu"] = int(units.group(1))
+    design["die"] = tuple(int(value) for value in die.groups())
+
+    def section(name):
+        match = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}", text, re.M | re.S)
+        if not match:
+            raise FlowError(f"{path}: no {name} section")
+        entries = [entry.strip() for entry in match.group(2).split(";\n") if entry.strip()]
+        if len(entries) != int(match.group(1)):
+            raise FlowError(f"{path}: {name} holds {len(entries)} entries, its count says {match.group(1)}")
+        return entries
+
+    for entry in section("COMPONENTS"):
+        match = re.match(r"- (\S+) (\S+)(?:.*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+))?", entry, re.S)
+        if not match:
+            raise FlowError(f"{path}: component not understood: {entry[:80]}")
+        name, master, x, y, orient = match.groups()
+        design["components"][name] = (master, int(x or 0), int(y or 0), orient)
+
+    for entry in section("PINS"):
+        match = re.match(r"- (\S+) \+ NET (\S+).*?\+ DIRECTION (\S+) \+ USE (\S+)", entry, re.S)
+        if not match:
+            raise FlowError(f"{path}: pin not understood: {entry[:80]}")
+        name, net, direction, use = match.groups()
+        box = None
+        if use not in ("POWER", "GROUND"):
+            shape = re.search(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+            if not shape or shape.group(7) != "N" or entry.count("+ LAYER") != 1:
+                raise FlowError(f"{path}: pin {name} is not one north-facing shape")
+            x1, y1, x2, y2, x, y = (int(value) for value in shape.groups()[:6])
+            box = (x + x1, y + y1, x + x2, y + y2)
+        design["pins"][name] = {"net": net, "direction": direction, "use": use, "box": box}
+
+    for entry in section("NETS"):
+        match = re.match(r"- (\S+)(.*)", entry, re.S)
+        name, rest = match.groups()
+        connections = re.findall(r"\( (\S+) (\S+) \)", rest.split("+", 1)[0])
+        design["nets"][name] = connections
+        if re.search(r"\+ USE CLOCK", rest):
+            design["clock_nets"].add(name)
+    return design
+
+
+def read_order(path):
+    # instances (with their do-not-touch flag) and ports in the database's order, as the stage lists them
+    order = {"instances": [], "dont_touch": set(), "ports": []}
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if fields[:1] == ["instance"] and len(fields) == 3:
+            order["instances"].append(fields[1])
+            if fields[2] == "1":
+                order["dont_touch"].add(fields[1])
+        elif fields[:1] == ["port"] and len(fields) == 2:
+            order["ports"].append(fields[1])
+        elif fields and not fields[0].startswith("#"):
+            raise FlowError(f"{path}:{number}: not understood: {line.strip()}")
+    return order
