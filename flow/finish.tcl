@@ -22,6 +22,7 @@ source flow/threshold_repair.tcl
 # The same recovery as at placement, on extracted wires, leaves the clock network and the registers
 # as they are; a swap to another threshold keeps the cell's footprint and pins, so the wires stand.
 set recovery_keep_clocked 1
+set recovery_name 10_finish
 source flow/threshold_recovery.tcl
 
 # ASAP7 has no antenna rules; the check runs so that a kit with rules is seen

@@ -37,7 +37,8 @@ build/%/3_scan.odb build/%/3_scan.def: build/%/2_floorplan.odb flow/scan_swap.tc
 build/%/4_stitch.odb build/%/4_stitch.def: build/%/3_scan.odb flow/scan_stitch.tcl $(FLOW_COMMON) constraints/%/func.sdc
 	LEVEL=$* $(PNR) -log build/$*/4_stitch.log flow/scan_stitch.tcl
 
-build/%/5_place.odb build/%/5_place.def build/%/5_place.v: build/%/4_stitch.odb flow/place.tcl flow/port_buffers.tcl flow/port_buffers.py flow/flowdata.py $(FLOW_COMMON) constraints/%/func.sdc
+build/%/5_place.odb build/%/5_place.def build/%/5_place.v: build/%/4_stitch.odb flow/place.tcl flow/port_buffers.tcl flow/port_buffers.py \
+		flow/threshold_recovery.tcl flow/threshold_recovery.py flow/flowdata.py $(FLOW_COMMON) constraints/%/func.sdc
 	LEVEL=$* $(PNR) -log build/$*/5_place.log flow/place.tcl
 
 # clock tree, routing and fill of the partition; repair at the slow and fast corners
@@ -58,7 +59,8 @@ build/%/9_eco.odb build/%/9_eco.def: build/%/8_route.odb flow/eco.tcl $(FLOW_COM
 	LEVEL=$* CORNERS="$(REPAIR_CORNERS)" $(PNR) -log build/$*/9_eco.log flow/eco.tcl
 
 # the functional mode again, fill, and the final database, DEF and netlist
-build/%/final.odb build/%/final.def build/%/final.v: build/%/9_eco.odb flow/finish.tcl $(FLOW_COMMON) constraints/%/func.sdc
+build/%/final.odb build/%/final.def build/%/final.v: build/%/9_eco.odb flow/finish.tcl flow/threshold_repair.tcl flow/threshold_repair.py \
+		flow/threshold_recovery.tcl flow/threshold_recovery.py flow/flowdata.py $(FLOW_COMMON) constraints/%/func.sdc
 	LEVEL=$* CORNERS="$(REPAIR_CORNERS)" $(PNR) -log build/$*/10_finish.log flow/finish.tcl
 
 # GDS: the cells' layouts merged with the routed DEF; the macro has no layout and stays a black box

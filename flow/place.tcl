@@ -102,6 +102,7 @@ if {[info exists place_spread_density]} {
   repair_design
   repair_timing -setup
 }
+set recovery_name 5_place
 source flow/threshold_recovery.tcl
 detailed_placement
 check_placement -verbose

@@ -1,22 +1,8 @@
-# Setup repair turns cells to SLVT freely, past a third of the cells. Cells with slack to spare on
-# every pin go back to LVT, then RVT, where the slack stays above the margin; the worst first kept.
-# With recovery_keep_clocked set (on a layout with its clock trees and hold repair), the clock
-# network's cells and the registers keep their threshold: a slower clock buffer moves the skew that
-# the hold repair was built on, and a slower register needs more hold time at its data pin. Every
-# other cell only gets slower, which hold can only gain from.
-set recovery_margin $threshold_margin
+# Setup repair turns cells to SLVT freely, past a third of the cells. flow/threshold_recovery.py
+# proposes cells with slack to spare on every pin for LVT, then RVT, the most slack first; a swap
+# stays only where the cell keeps the margin after it. The caller names the files in recovery_name
+# and sets recovery_keep_clocked on a layout with its clock trees and hold repair.
 set keep_clocked [expr {[info exists recovery_keep_clocked] && $recovery_keep_clocked}]
-set swaps 0
-
-proc is_clocked {inst} {
-  if {[[$inst getMaster] isSequential]} { return 1 }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
-  }
-  return 0
-}
 
 proc cell_slack {inst} {
   set worst 1e30
@@ -27,30 +13,49 @@ proc cell_slack {inst} {
   return $worst
 }
 
-foreach slower {L R} {
-  set candidates {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst isDoNotTouch]} continue
-    if {$keep_clocked && [is_clocked $inst]} continue
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} continue
-    if {($slower eq "L" && $vt ne "SL") || ($slower eq "R" && $vt ne "L")} continue
-    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$slower]
-    if {$twin eq "NULL"} continue
-    set slack [cell_slack $inst]
-    if {$slack > 1e20} continue
-    lappend candidates [list $slack $inst $twin]
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
   }
-  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-    lassign $candidate slack inst twin
-    if {$slack < $recovery_margin} break
-    set original [$inst getMaster]
-    $inst swapMaster $twin
-    if {[cell_slack $inst] < $recovery_margin} {
-      $inst swapMaster $original
-    } else {
-      incr swaps
+  return 0
+}
+
+set block [ord::get_db_block]
+set swaps 0
+set proposed 0
+foreach slower {L R} {
+  set cells $build/${recovery_name}_recovery_$slower.cells
+  set handle [open $cells w]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    puts $handle "[$inst getName] [$master getName] [$inst isDoNotTouch] [$master isSequential] [drives_clock $inst] [cell_slack $inst]"
+  }
+  close $handle
+  set proposals $build/${recovery_name}_recovery_$slower.txt
+  puts [exec python3 flow/threshold_recovery.py $level $slower $keep_clocked $cells $proposals 2>@1]
+
+  set handle [open $proposals]
+  foreach line [split [read $handle] \n] {
+    set fields [split $line]
+    switch -- [lindex $fields 0] {
+      margin { set recovery_margin [lindex $fields 1] }
+      swap {
+        lassign $fields - name from to
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} { error "threshold recovery: no $from $name" }
+        incr proposed
+        set original [$inst getMaster]
+        $inst swapMaster [[ord::get_db] findMaster $to]
+        if {[cell_slack $inst] < $recovery_margin} {
+          $inst swapMaster $original
+        } else {
+          incr swaps
+        }
+      }
     }
   }
+  close $handle
 }
-puts "threshold recovery: $swaps cells to a slower threshold"
+puts "threshold recovery: $swaps cells to a slower threshold, of $proposed proposed"
