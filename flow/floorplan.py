@@ -2,7 +2,7 @@
 import math
 import sys
 
-from flowdata import FlowError, dictionary_key, platform_lefs, read_lefs, read_netlist, read_settings, tcl_round
+from flowdata import FlowError, dictionary_key, platform_lefs, read_lefs, read_netlist, read_settings, run, tcl_round
 
 ROW_HEIGHT = 0.27
 SITE = "asap7sc7p5t"
@@ -126,7 +126,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        main()
-    except (FlowError, OSError, KeyError, ValueError) as error:
-        sys.exit(f"floorplan.py: {error}")
+    run(main)

@@ -1,6 +1,7 @@
 import math
 import os
 import re
+import sys
 
 
 class FlowError(Exception):
@@ -184,3 +185,14 @@ def read_order(path):
         elif fields and not fields[0].startswith("#"):
             raise FlowError(f"{path}:{number}: not understood: {line.strip()}")
     return order
+
+
+def run(main):
+    # a fault in the inputs stops the stage with one line that names it
+    script = os.path.basename(sys.argv[0])
+    try:
+        main()
+    except FlowError as error:
+        sys.exit(f"{script}: {error}")
+    except (OSError, KeyError, ValueError, IndexError) as error:
+        sys.exit(f"{script}: {type(error).__name__}: {error}")

@@ -2,7 +2,7 @@
 import re
 import sys
 
-from flowdata import FlowError, platform_lefs, read_def, read_lefs, read_order, read_settings, tcl_round
+from flowdata import FlowError, platform_lefs, read_def, read_lefs, read_order, read_settings, run, tcl_round
 
 # two-stage gates and their inverting twins, with the inputs or the output inverted
 TWINS = {"inputs": [("OR2", "NAND2"), ("AND2", "NOR2")],
@@ -263,7 +263,4 @@ def design_name(path):
 
 
 if __name__ == "__main__":
-    try:
-        main()
-    except (FlowError, OSError, KeyError, ValueError) as error:
-        sys.exit(f"port_buffers.py: {error!r}")
+    run(main)

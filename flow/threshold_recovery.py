@@ -2,7 +2,7 @@
 import re
 import sys
 
-from flowdata import FlowError, platform_lefs, read_lefs, read_settings
+from flowdata import FlowError, platform_lefs, read_lefs, read_settings, run
 
 FROM = {"L": "SL", "R": "L"}
 
@@ -48,7 +48,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        main()
-    except (FlowError, OSError, KeyError, ValueError) as error:
-        sys.exit(f"threshold_recovery.py: {error!r}")
+    run(main)
