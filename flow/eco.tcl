@@ -18,7 +18,40 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 extract_for_timing {*}$extract_args
 report_stage 9_eco_${test_hold_mode}_before
-repair_after_routing -extract_args $extract_args -hold_margin $test_hold_margin -hold_beyond $test_hold_beyond
+
+# hold slack at every end, for flow/eco_hold.py to choose the ends and their targets
+set ends $build/9_eco_hold_ends.txt
+set handle [open $ends w]
+set end_pins [dict create]
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  set name [get_full_name $endpoint]
+  if {[dict exists $end_pins $name]} continue
+  dict set end_pins $name $endpoint
+  puts $handle "$name [get_property $endpoint slack_min]"
+}
+close $handle
+set pads $build/9_eco_hold.txt
+puts [exec python3 flow/eco_hold.py $level $ends $pads 2>@1]
+
+# the routed repair is the layout tool's own, through the hook; its margin and reach come from the list
+set handle [open $pads]
+set targets {}
+foreach line [split [read $handle] \n] {
+  set fields [split $line]
+  switch -- [lindex $fields 0] {
+    repair { lassign $fields - eco_margin eco_beyond }
+    pad { lappend targets [lindex $fields 1] [lindex $fields 3] }
+  }
+}
+close $handle
+repair_after_routing -extract_args $extract_args -hold_margin $eco_margin -hold_beyond $eco_beyond
 report_stage 9_eco_$test_hold_mode
+
+set reached 0
+foreach {name target} $targets {
+  if {[get_property [dict get $end_pins $name] slack_min] >= $target} { incr reached }
+}
+puts "hold ECO: [expr {[llength $targets] / 2}] ends listed, $reached at their target after the repair"
 
 save_stage 9_eco

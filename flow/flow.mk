@@ -55,7 +55,7 @@ build/%/8_route.odb build/%/8_route.def: build/%/7_groute.odb flow/route.tcl $(F
 	LEVEL=$* CORNERS="$(REPAIR_CORNERS)" $(PNR) -log build/$*/8_route.log flow/route.tcl
 
 # ECO on the routed database: hold in the test mode
-build/%/9_eco.odb build/%/9_eco.def: build/%/8_route.odb flow/eco.tcl $(FLOW_COMMON) constraints/%/shift.sdc
+build/%/9_eco.odb build/%/9_eco.def: build/%/8_route.odb flow/eco.tcl flow/eco_hold.py flow/flowdata.py $(FLOW_COMMON) constraints/%/shift.sdc
 	LEVEL=$* CORNERS="$(REPAIR_CORNERS)" $(PNR) -log build/$*/9_eco.log flow/eco.tcl
 
 # the functional mode again, fill, and the final database, DEF and netlist
