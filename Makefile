@@ -36,7 +36,7 @@ ci-early-prf_cluster: build/prf_cluster/5_place.def build/prf_cluster/fakeregfil
 ci-early-hunza_prf: build/hunza_prf/synth.v build/hunza_prf/2_floorplan.odb build/prf_cluster/prf_cluster.lef
 	signoff run signoff/hunza_prf.toml --early build/hunza_prf/synth.v --out build/signoff-ci/hunza_prf.early
 
-ci-floorplan: check-floorplan-prf_cluster targets-bad
+ci-floorplan: check-floorplan-prf_cluster targets-bad scripts-bad
 
 # sign-off of every level, the shift variants' power and drop, and the project's own checks
 # The layouts are built first, one at a time. The steps then run side by side, each recording its

@@ -34,7 +34,27 @@ targets-bad: tests/cases/targets_bad.py tests/cases/targets_bad/shift.sdc tests/
 	@$(call targets_case,prf_cluster,cut_short,,2,)
 	@$(call targets_case,prf_cluster,missing,,2,)
 
-.PHONY: targets-prf_cluster targets-hunza_prf targets-bad
+# The floorplan and ECO scripts must each stop on a bad input in tests/cases/, with a line that
+# names the fault.
+SCRIPTS_BAD := build/scripts-bad
+
+# one case: script, arguments, text of the line that must name the fault
+define script_case
+python3 flow/$(1).py $(2) > $(SCRIPTS_BAD)/$(1).txt 2>&1; status=$$?; \
+sed 's/^/$(1): /' $(SCRIPTS_BAD)/$(1).txt; \
+test $$status != 0 || { echo "$(1): took a bad input"; exit 1; }; \
+grep -q "$(3)" $(SCRIPTS_BAD)/$(1).txt || { echo "$(1): stopped without naming the fault"; exit 1; }
+endef
+
+scripts-bad:
+	mkdir -p $(SCRIPTS_BAD)
+	@$(call script_case,floorplan,prf_cluster tests/cases/floorplan_few_macros.v $(SCRIPTS_BAD)/floorplan.plan,found 15 fakeregfile_64x64)
+	@$(call script_case,port_buffers,tests/cases/port_buffers_undriven.def tests/cases/port_buffers_undriven.order $(SCRIPTS_BAD)/ports.list,output res_valid has no driving cell)
+	@$(call script_case,threshold_recovery,prf_cluster L 1 tests/cases/threshold_recovery_short_line.cells $(SCRIPTS_BAD)/recovery.list,short_line.cells:2: not understood)
+	@$(call script_case,threshold_repair,prf_cluster tests/cases/threshold_repair_cell_first.paths $(SCRIPTS_BAD)/repair.list,cell_first.paths:1: not understood)
+	@$(call script_case,eco_hold,prf_cluster tests/cases/eco_hold_no_slack.ends $(SCRIPTS_BAD)/hold.list,no_slack.ends:2: not understood)
+
+.PHONY: targets-prf_cluster targets-hunza_prf targets-bad scripts-bad
 
 # origin of each level's placed cells, from the finished layouts and their sign-off runs
 placed-cells:
