@@ -1,0 +1,210 @@
+Hunza-PRF layout flow
+=====================
+
+Each level is laid out by Tcl stages under make (``flow/flow.mk``), one layout
+tool session a stage, each stage starting from the database of the one
+before. The stages keep to OpenROAD's commands and reach the layout tool's own
+commands only through ``tools/layout_hooks.tcl``. The floorplan and the
+project's own ECO decisions are computed by Python scripts in ``flow/``. The
+layout tool runs Tcl only, so a stage writes the facts that a script needs
+(a DEF, lists of cells and slacks from the timer), runs the script with
+``exec python3``, and applies what the script writes. The scripts run in the
+system ``python3`` with the standard library alone and share their readers
+for settings, LEF, netlists and DEF in ``flow/flowdata.py``.
+
+Every figure stays in ``flow/settings/LEVEL.tcl``, which both the stages and
+the scripts read. A script takes each line there as ``set NAME VALUE``, where
+the value is a word, a braced list, or a ``[concat ...]`` of words and earlier
+settings. Any other line stops the script.
+
+Scripts and stages
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - reads
+     - writes
+     - applied by
+   * - ``2_floorplan``
+     - ``floorplan.py``
+     - ``synth.v``, the LEF views, the settings
+     - ``floorplan.txt``
+     - ``initialize_floorplan``, ``place_macro``, ``setOrient``,
+       ``setLocation``, ``setPlacementStatus``, ``tapcell`` for the halo
+   * - ``5_place`` (partition)
+     - ``port_buffers.py``
+     - ``5_place_ports.def``, ``5_place_order.txt``
+     - ``5_place_ports.txt``
+     - ``dbInst_create``, ``dbNet_create``, ``connect``, ``swapMaster``,
+       ``setLocation``, then ``detailed_placement``
+   * - ``5_place``, ``10_finish``
+     - ``threshold_recovery.py``
+     - ``STAGE_recovery_L.cells``, then ``STAGE_recovery_R.cells``
+     - ``STAGE_recovery_L.txt``, ``STAGE_recovery_R.txt``
+     - ``swapMaster``, each swap tried on the timer
+   * - ``10_finish``
+     - ``threshold_repair.py``
+     - ``10_finish_repair_paths.txt``
+     - ``10_finish_repair.txt``
+     - ``swapMaster``, each swap tried on the timer
+   * - ``9_eco``
+     - ``eco_hold.py``
+     - ``9_eco_hold_ends.txt``
+     - ``9_eco_hold.txt``
+     - the router's repair on extracted wires (``repair_after_routing``)
+
+Every file lies in the level's build folder. A written file begins with a
+comment line that names the script and its input.
+
+Three repairs stay with the layout tool, since they are its own commands and
+the project adds no rule to them: the top's port buffers (``buffer_ports``),
+the hold repair in shift after the clock tree (``repair_hold_beyond`` in
+``flow/cts.tcl``, at the settings' ``test_hold_beyond``) and the functional
+repair on the routed design in ``flow/finish.tcl``. In the test-mode ECO the
+router's repair also picks the cells, and ``eco_hold.py`` sets which ends it
+must pad and how far.
+
+Floorplan file
+--------------
+
+One line a fact, fields separated by single spaces, lengths in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - fields
+   * - ``die``
+     - x0 y0 x1 y1 of the die
+   * - ``core``
+     - x0 y0 x1 y1 of the core, the die itself at both levels
+   * - ``rows``
+     - site, count of rows, sites in a row, which the stage checks after
+       ``initialize_floorplan``
+   * - ``halo``
+     - master and the keep-out around each of its instances, by which
+       ``tapcell`` cuts the rows
+   * - ``place``
+     - instance, master, x, y, orientation, and ``track`` for a macro that
+       ``place_macro`` moves onto the tracks or ``exact`` for a partition,
+       which stands on the partition grid
+
+The floorplan has no placement or routing blockage beyond the halos, so the
+file has no line for one. The outline is derived in Hunza-PRF plan, Partition
+size and Die outline.
+
+Change lists
+------------
+
+The port cell list holds one change a line, in the order in which the stage
+makes them, each with the rule that asked for it and the port that it serves.
+Positions are in database units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - fields
+   * - ``swap``
+     - instance, new master, rule, port
+   * - ``place``
+     - instance, x, y, rule, port
+   * - ``insert``
+     - new instance, master, input net, x, y, rule, port, the output port it
+       takes over or ``-``, then the input pins it takes over as instance
+       and pin pairs
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - change
+   * - ``gate_of_ports``
+     - a two-stage gate whose inputs are all ports becomes its inverting twin,
+       with an inverter at each input pin
+   * - ``gate_to_output``
+     - a two-stage gate that alone drives an output port becomes its inverting
+       twin, with an inverter at the pin
+   * - ``feedthrough``
+     - a buffer from an input port to an output port is the hop's one
+       buffer and stands midway between the pins
+   * - ``input_port``
+     - a buffer at the pin for every other load of an input
+   * - ``output_driver``
+     - a buffer or inverter that alone drives an output port is taken for
+       its port cell and stands at the pin
+   * - ``output_port``
+     - a buffer at the pin of every other output
+
+The threshold lists give the margins first (``margin``) and then one
+``swap`` line a proposal: instance, present master, new master, and the slack
+or path that asked for it. The repair list gives each path (``path``, with
+its index, end and slack) and each of its cells (``cell``) before the cell's
+swaps. The stage tries every swap in turn on the timer. A recovery swap stays
+where the cell keeps the threshold margin. A repair swap stays where the
+path's end gains setup and every pin of the cell keeps the hold floor, and the
+rest of a path is left once its end meets the setup margin. Each stage prints
+how many swaps it kept of those proposed.
+
+The hold list gives the repair's margin and reach (``repair``) and one
+``pad`` line for each end under the margin, with its slack and its target
+after the repair. The stage prints how many listed ends reach their target.
+
+Stage inputs
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - one line holds
+   * - ``5_place_order.txt``
+     - ``instance`` name and do-not-touch flag, or ``port`` name, in the
+       database's order, which the DEF does not keep
+   * - ``*_recovery_*.cells``
+     - instance, master, do-not-touch, sequential, drives a clock net, worst
+       setup slack of its pins (ps)
+   * - ``10_finish_repair_paths.txt``
+     - ``path`` index, end and slack, then ``cell`` name, master and the same
+       three flags, or ``cell`` name ``-`` where the database has no such
+       instance
+   * - ``9_eco_hold_ends.txt``
+     - end and its hold slack (ps)
+
+``make scripts-bad`` feeds each script a bad input from ``tests/cases/`` and
+fails unless every script stops with the line that names the fault. CI runs
+it with the floorplan checks.
+
+Equality with release 1.2
+-------------------------
+
+With the decisions moved to the scripts, the partition built at eight threads
+(``make build/prf_cluster/final.def THREADS=8``) gives DEFs byte for byte
+equal to those of release 1.2 at every stage from the floorplan to
+``final.def``, and the same ``final.v``. The top's floorplan DEF is equal too.
+The port cell list applies every change that it makes: 215 gates of ports
+alone and 1,281 gates to outputs turned inverting, 1,803 inputs and 646
+outputs buffered at their pins, and 243 feedthroughs buffered midway, as in
+release 1.2. The swaps tried on the timer were kept as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of the partition
+     - kept
+     - proposed
+   * - threshold recovery (``5_place``)
+     - 4,752
+     - 5,251
+   * - hold ECO ends (``9_eco``)
+     - 2 at their target
+     - 2
+   * - threshold repair (``10_finish``)
+     - 51 (54 tried)
+     - 98
+   * - threshold recovery (``10_finish``)
+     - 3,595
+     - 5,635

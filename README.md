@@ -123,8 +123,9 @@ pictures, and the sign-off command `signoff`. Results go to `build/`.
 
 `make ci` runs the sign-off command's lock, design, bench, coverage and
 mutant checks at both levels, the partition's flow through placement with its
-timing reports and floorplan check, the targets check's failing cases, an
-equivalence proof of the placed partition against its RTL, and the early
+timing reports and floorplan check, the failing cases of the targets check and
+of the floorplan and ECO scripts, an equivalence proof of the placed partition
+against its RTL, and the early
 constraints check of both levels. The top's synthesis, floorplan and checks
 read the partition's views at the routed partition's paths, so CI also routes
 the partition. `scripts/ci.py` runs the steps in two lanes side by side, each
@@ -164,10 +165,10 @@ what it rests on is in `doc/integration.rst` (Views).
 | `models/` | the simulation model of the register-file macro |
 | `tb/` | the testbench, reference model and netlist checks |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | floorplan, grid, pins, scan, placement, clock tree, routing, GDS, abstract and check scripts |
+| `flow/` | the layout stages in Tcl, the floorplan and ECO scripts in Python (`doc/flow.rst`), GDS, abstract and check scripts |
 | `tools/` | the tool commands, synthesis script, equivalence script and the layout tool's hooks |
 | `signoff/` | the sign-off configurations, the locked limits and the pending list |
 | `designs/` | the design descriptions that the sign-off command reads |
-| `doc/` | plan, interface, integration notes, verification, design review, pictures |
+| `doc/` | plan, interface, integration notes, layout flow, verification, design review, pictures |
 | `runs/` | the run table and the records of runs that decided something |
 | `tests/cases/` | inputs written for the project's own checks |
