@@ -39,9 +39,11 @@ set handle [open $pads]
 set targets {}
 foreach line [split [read $handle] \n] {
   set fields [split $line]
-  switch -- [lindex $fields 0] {
+  switch -glob -- [lindex $fields 0] {
+    "" - #* {}
     repair { lassign $fields - eco_margin eco_beyond }
     pad { lappend targets [lindex $fields 1] [lindex $fields 3] }
+    default { error "hold ECO: line not understood: $line" }
   }
 }
 close $handle

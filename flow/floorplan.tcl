@@ -12,11 +12,11 @@ foreach line [split [read $handle] \n] {
   # split keeps the backslashes of escaped names, which list commands would take out
   set fields [split [string trim $line]]
   set kind [lindex $fields 0]
-  if {$kind eq "" || [string match #* $kind]} continue
-  if {$kind eq "place"} {
-    dict lappend plan place [lrange $fields 1 end]
-  } else {
-    dict set plan $kind [lrange $fields 1 end]
+  switch -glob -- $kind {
+    "" - #* {}
+    place { dict lappend plan place [lrange $fields 1 end] }
+    die - core - rows - halo { dict set plan $kind [lrange $fields 1 end] }
+    default { error "floorplan file: line not understood: $line" }
   }
 }
 close $handle

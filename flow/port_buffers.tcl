@@ -32,7 +32,8 @@ proc place_cell {inst x y} {
 set handle [open $build/5_place_ports.txt]
 foreach line [split [read $handle] \n] {
   set fields [split $line]
-  switch -- [lindex $fields 0] {
+  switch -glob -- [lindex $fields 0] {
+    "" - #* {}
     swap {
       lassign $fields - name master
       [find_inst $name] swapMaster [find_master $master]
@@ -60,6 +61,7 @@ foreach line [split [read $handle] \n] {
       }
       place_cell $inst $x $y
     }
+    default { error "port cells: line not understood: $line" }
   }
 }
 close $handle

@@ -39,7 +39,8 @@ foreach slower {L R} {
   set handle [open $proposals]
   foreach line [split [read $handle] \n] {
     set fields [split $line]
-    switch -- [lindex $fields 0] {
+    switch -glob -- [lindex $fields 0] {
+      "" - #* {}
       margin { set recovery_margin [lindex $fields 1] }
       swap {
         lassign $fields - name from to
@@ -54,6 +55,7 @@ foreach slower {L R} {
           incr swaps
         }
       }
+      default { error "threshold recovery: line not understood: $line" }
     }
   }
   close $handle

@@ -56,7 +56,8 @@ set tried 0
 set handle [open $proposals]
 foreach line [split [read $handle] \n] {
   set fields [split $line]
-  switch -- [lindex $fields 0] {
+  switch -glob -- [lindex $fields 0] {
+    "" - #* {}
     margin { lassign $fields - speedup_setup speedup_hold }
     path {
       set endpoint [lindex $endpoints [lindex $fields 1]]
@@ -84,6 +85,7 @@ foreach line [split [read $handle] \n] {
         set cell_stopped 1
       }
     }
+    default { error "threshold repair: line not understood: $line" }
   }
 }
 close $handle
