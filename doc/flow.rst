@@ -184,7 +184,8 @@ Equality with release 1.2
 With the decisions moved to the scripts, the partition built at eight threads
 (``make build/prf_cluster/final.def THREADS=8``) gives DEFs byte for byte
 equal to those of release 1.2 at every stage from the floorplan to
-``final.def``, and the same ``final.v``. The top's floorplan DEF is equal too.
+``final.def``, and the same ``final.v``. So does the top, built from release
+1.2's netlist and partition views (run ``flow_scripts_01``).
 The port cell list applies every change that it makes: 215 gates of ports
 alone and 1,281 gates to outputs turned inverting, 1,803 inputs and 646
 outputs buffered at their pins, and 243 feedthroughs buffered midway, as in

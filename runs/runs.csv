@@ -107,3 +107,5 @@ release_1_2_top,2026-12-25,hunza_prf,signoff,18.0,0,9.1,,0,129667,7e05d63,releas
 release_1_2_top_shift,2026-12-25,hunza_prf,signoff ir shift,,,,,,,7e05d63,release 1.2: 49.04 mW; drop 0.167% VDD and 0.201% VSS
 release_1_2_flat,2026-12-25,hunza_prf,flat timing,15.1,,8.8,,,,7e05d63,release 1.2: every mode passes at SS and FF; func SS +15.1 ps (res_ready[2] into partition 2); chains +114.3 ps setup and +39.8 ps hold
 placed_cells_01,2026-12-25,both,placed cells by origin,,,,,,,7e05d63,release 1.2 database: 23119 partition and 57917 top cells in classes; 242869 in the block against about 170000; no change
+flow_scripts_01,2026-12-25,prf_cluster,final,3.5,0.0,7.9,,,,d4dcc93,floorplan and ECO decisions by flow/*.py: every stage's DEF and final.v equal to release 1.2's; threshold repair kept 51 of 98 proposed; layout report at SS (setup) and FF (hold)
+flow_scripts_01_top,2026-12-25,hunza_prf,final,-8.0,-235.3,10.3,,,,d4dcc93,the same on release 1.2's netlist and partition views: every DEF equal; threshold repair kept 352 of 733 proposed; layout report with the 25 ps port margin as in release 1.2
