@@ -164,6 +164,9 @@ def main():
                  if design["pins"][port]["use"] not in ("POWER", "GROUND") and port not in unbuffered]
     switching_set = set(switching)
 
+    # A buffer costs two stages. Where a two-stage gate meets ports, it becomes its inverting twin
+    # and the lost inversion goes to the pin, so the port cell costs one stage.
+
     # gates whose inputs are all ports: an inverter at each pin
     merged = 0
     for inst in order["instances"]:
