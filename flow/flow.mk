@@ -27,8 +27,8 @@ build/hunza_prf/synth.v: $(RTL_TOP) constraints/hunza_prf/func.sdc tools/synth.t
 
 FLOW_COMMON := flow/load.tcl tools/layout_hooks.tcl flow/settings/%.tcl
 
-build/%/2_floorplan.odb build/%/2_floorplan.def: build/%/synth.v flow/floorplan.tcl flow/floorplan.py flow/flowdata.py flow/taps.tcl flow/%/grid.tcl flow/%/pins.tcl \
-		$(FLOW_COMMON) constraints/%/func.sdc
+build/%/2_floorplan.odb build/%/2_floorplan.def build/%/2_floorplan_unpinned.def: build/%/synth.v flow/floorplan.tcl flow/floorplan.py flow/flowdata.py flow/taps.tcl \
+		flow/%/grid.tcl flow/%/pins.tcl flow/pins.py flow/pin_order.csv $(FLOW_COMMON) constraints/%/func.sdc
 	LEVEL=$* $(PNR) -log build/$*/2_floorplan.log flow/floorplan.tcl
 
 build/%/3_scan.odb build/%/3_scan.def: build/%/2_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)

@@ -49,6 +49,10 @@ set bump_pattern checkerboard
 set bump_pitch 50.0
 set bump_pad 16.0
 
+# pins: the south edge's pins step outward from clk over at most this share of the free M5
+# tracks on each side, and stand on every second track at the closest
+set south_pin_share 0.9
+
 # placement
 set port_buffers 1
 set place_density 0.55

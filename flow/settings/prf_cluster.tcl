@@ -39,6 +39,10 @@ set macro_m5_pitch 1.08
 # they stopped short of the rail just below it, which then fed a row of cells from the next channel.
 set macro_grid_halo 0.27
 
+# pins: the south edge's pins step outward from clk over at most this share of the free M5
+# tracks on each side, and stand on every second track at the closest
+set south_pin_share 0.8
+
 # placement
 # a cell at each port that switches; the clocks meet one cell each, and the mode ports are held
 # constant in every mode
