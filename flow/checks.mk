@@ -73,3 +73,37 @@ placed-cells-bad: scripts/placed_cells.py tests/cases/placed_cells_bad.py
 	done
 
 .PHONY: placed-cells placed-cells-bad
+
+# south-edge pins of both levels against the pin table: order, edge, layer and the partitions' spans
+check-pins: build/prf_cluster/final.def build/hunza_prf/final.def flow/check_pins.py flow/pin_order.csv
+	python3 flow/check_pins.py build/prf_cluster/final.def build/hunza_prf/final.def
+
+# the same on the floorplans, which CI builds
+check-pins-floorplan: build/prf_cluster/2_floorplan.def build/hunza_prf/2_floorplan.def flow/check_pins.py flow/pin_order.csv
+	python3 flow/check_pins.py build/prf_cluster/2_floorplan.def build/hunza_prf/2_floorplan.def
+
+# Both pin scripts must fail, naming the fault, on copies of the table with a missing pin or two pins
+# swapped.
+PINS_BAD := build/pins_bad
+PINS_BAD_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef build/prf_cluster/prf_cluster.lef
+
+$(PINS_BAD)/missing.csv $(PINS_BAD)/swapped.csv $(PINS_BAD)/swapped_cluster.csv &: tests/cases/pin_order_bad.py flow/pin_order.csv
+	mkdir -p $(PINS_BAD)
+	python3 tests/cases/pin_order_bad.py flow/pin_order.csv $(PINS_BAD)
+
+pins-bad: $(PINS_BAD)/missing.csv $(PINS_BAD)/swapped_cluster.csv build/hunza_prf/2_floorplan_unpinned.def flow/pins.py
+	! python3 flow/pins.py hunza_prf build/hunza_prf/2_floorplan_unpinned.def $(PINS_BAD)/missing.txt \
+	  --table $(PINS_BAD)/missing.csv --lef $(PINS_BAD_LEFS) 2> $(PINS_BAD)/missing.err
+	grep 'in no row of the table, first ren_ready' $(PINS_BAD)/missing.err
+	! python3 flow/pins.py hunza_prf build/hunza_prf/2_floorplan_unpinned.def $(PINS_BAD)/swapped_cluster.txt \
+	  --table $(PINS_BAD)/swapped_cluster.csv --lef $(PINS_BAD_LEFS) 2> $(PINS_BAD)/swapped_cluster.err
+	grep 'iss_valid\[0\] follows iss_ready\[0\] in the table but stands west of it' $(PINS_BAD)/swapped_cluster.err
+
+check-pins-bad: $(PINS_BAD)/swapped.csv build/prf_cluster/2_floorplan.def build/hunza_prf/2_floorplan.def flow/check_pins.py
+	! python3 flow/check_pins.py build/prf_cluster/2_floorplan.def build/hunza_prf/2_floorplan.def \
+	  --table $(PINS_BAD)/swapped.csv > $(PINS_BAD)/swapped.txt
+	grep '^FAIL' $(PINS_BAD)/swapped.txt
+	test "$$(grep -c '^FAIL' $(PINS_BAD)/swapped.txt)" = 1
+	grep -q '^FAIL  hunza_prf region order: ret_ready stands at' $(PINS_BAD)/swapped.txt
+
+.PHONY: check-pins check-pins-floorplan pins-bad check-pins-bad

@@ -14,7 +14,7 @@ LAYOUT = [
     ("routed partition views, top synthesis and floorplan", "ci-top-inputs", ["place-prf_cluster"]),
     ("partition flow checks through global placement", "ci-flow", ["place-prf_cluster"]),
     ("equivalence of the placed partition netlist", "ci-equiv", ["place-prf_cluster"]),
-    ("floorplan and scan targets", "ci-floorplan", ["place-prf_cluster"]),
+    ("floorplan, scan and pin targets", "ci-floorplan", ["place-prf_cluster", "ci-top-inputs"]),
     ("early constraints check of the partition", "ci-early-prf_cluster", ["place-prf_cluster"]),
     ("early constraints check of the top", "ci-early-hunza_prf", ["ci-top-inputs"]),
 ]
