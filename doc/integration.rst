@@ -229,15 +229,24 @@ Pin order
 ---------
 
 All 2,676 signal pins lie on the south edge, on M5, each 24 nm wide and 84 nm
-deep. The ports of cluster c (``iss_``, ``ld_`` and ``res_``) stand under the
-pins of partition c that they feed, so partitions 0 to 3 serve the west part
-of the edge and 4 to 7 the east part. The decode, renamed and retire ports
-lie under the top region, with ``clk`` at the middle of the die and the test
-and BIST ports beside it. Within a field the bits ascend from west to east,
-and the bits of cluster c in a per-cluster field lie under partition c.
+deep. Of them, 2,604 belong to the six wide interfaces (``dec_``, ``ren_``,
+``iss_``, ``ld_``, ``res_`` and ``ret_``), and 72 are the clock, reset,
+test, scan and BIST ports. The ports of cluster c (``iss_``, ``ld_`` and
+``res_``) stand under the pins of partition c that they feed, so partitions 0
+to 3 serve the west part of the edge and 4 to 7 the east part. The decode,
+renamed and retire ports lie under the top region, with ``clk`` at the middle
+of the die and the test and BIST ports beside it. Within a field the bits
+ascend from west to east, and the bits of cluster c in a per-cluster field
+lie under partition c.
 
-The order and positions below are those of the release layout, placed by
-``flow/hunza_prf/pins.tcl`` and read from its final DEF. Positions are from
+The order is the pin table's (``flow/pin_order.csv``, Hunza-PRF interface,
+Pin order), from which the floorplan places the pins and against which
+``make check-pins`` reads both final layouts. The decode, retire and renamed
+ports stand slot by slot, each operation's fields together, with slot 0 at
+the west. Release 1.2 held them field by field, in the alphabetical order of
+the field names. The table keeps release 1.2's places, so the positions below
+are those of its layout, and only the pins within the decode, retire and
+renamed stretches have changed places among themselves. Positions are from
 the block's south-west corner. Within each group of four, the partitions
 stand on a 64.8 um pitch.
 
@@ -256,22 +265,47 @@ stand on a 64.8 um pitch.
        ``iss_uid``, ``ld_valid``, ``ld_ready``, ``ld_dst``, ``ld_data``,
        ``res_valid``, ``res_ready``, ``res_dst_en``, ``res_tag``, ``res_uid``,
        ``res_data``
-   * - top region, west of ``clk``
-     - 276.40 to 311.77
-     - 344
-     - the ``dec_`` fields and then the ``ret_`` fields (each set in the
-       alphabetical order of the field names), then ``rst_n``,
-       ``test_mode``, ``scan_en``, ``scan_in``, ``mbist_en`` and
+   * - decode slots 0 to 5
+     - 276.40 to 298.67
+     - 36 each
+     - ``dec_valid``, ``dec_cfg``, ``dec_dst_en``, ``dec_dst``,
+       ``dec_src1_en``, ``dec_src1``, ``dec_src2_en``, ``dec_src2``,
+       ``dec_uid`` of the slot, slot j from about 276.40 + 3.7j um
+   * - ``dec_ready``
+     - 298.76
+     - 1
+     -
+   * - retire slots 0 to 5
+     - 298.86 to 307.84
+     - 15 each
+     - ``ret_valid``, ``ret_arch``, ``ret_new`` of the slot
+   * - ``ret_ready``, ``ret_flush``
+     - 307.93 to 308.41
+     - 2
+     -
+   * - test inputs
+     - 308.51 to 311.77
+     - 35
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``mbist_en``,
        ``test_clk_g0`` to ``test_clk_g3``
    * - ``clk``
      - 311.87
      - 1
      -
-   * - top region, east of ``clk``
-     - 311.96 to 351.13
-     - 379
-     - ``scan_out``, ``mbist_done``, ``mbist_fail``, then the ``ren_`` fields
-       in the alphabetical order of the field names
+   * - test outputs
+     - 311.96 to 315.76
+     - 36
+     - ``scan_out``, ``mbist_done``, ``mbist_fail``
+   * - ``ren_ready``
+     - 315.85
+     - 1
+     -
+   * - renamed slots 0 to 5
+     - 315.95 to 351.13
+     - 57 each
+     - ``ren_valid``, ``ren_cluster``, ``ren_dst_en``, ``ren_dst``,
+       ``ren_old``, ``ren_src1``, ``ren_src2``, ``ren_uid`` of the slot, slot
+       j from about 315.95 + 5.9j um
    * - cluster c, c from 4 to 7
      - 367.93 + 64.8(c - 4) to 398.27 + 64.8(c - 4)
      - 244 each

@@ -735,3 +735,80 @@ addressed in this cycle, was addressed in the previous one, or the partition
 is in reset. It loads zero when its bank is not addressed and during reset, so
 it is zero after every read and after every reset, whatever it held at
 power-up or after scan.
+
+Pin order
+---------
+
+Every signal pin of both levels but the chain pins stands on the south edge,
+on M5, 24 nm wide and 84 nm deep. The order of the pins along the edge, west
+to east, is the schedulers' pin order and is kept in one table,
+``flow/pin_order.csv``. The floorplan of each level places its pins from it
+(``flow/pins.py``), and ``make check-pins`` holds the final layouts of both
+levels to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - south edge
+     - west and east edges
+     - signal pins
+   * - ``hunza_prf``
+     - 2,676
+     - none
+     - 2,676
+   * - ``prf_cluster``
+     - 262
+     - 4,736 chain pins
+     - 4,998
+
+Of the top's 2,676 pins, 2,604 belong to the six wide interfaces (217
+``dec_``, 343 ``ren_``, 640 ``iss_``, 576 ``ld_``, 736 ``res_`` and 92
+``ret_``) and 72 to the clock, reset, test, scan and BIST ports. Of the
+partition's 262 south pins, 244 belong to its cluster interface.
+
+Each row of the table names a port, its bits a slot and the slots that it
+covers. Rows that follow each other with the same stretch, group and slots are
+laid slot by slot: every row's bits of the first slot, then those of the next.
+The bits of a field ascend from west to east, and so do the slots. A row
+without a port is an empty place. The stretches are placed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stretch
+     - place
+   * - ``clock``
+     - ``clk``, on the first free track at or east of the middle of the die
+   * - ``west``, ``east``
+     - outward from ``clk`` on every second free M5 track, or wider apart
+       when few pins share the side; at the top, inside the top region
+   * - ``partition``
+     - at the top, the pins of cluster c under partition c, each on the free
+       track nearest the partition pin that it feeds
+
+The top's edge therefore holds, west to east, the pins of clusters 0 to 3, the
+decode and retire slots, the test inputs, ``clk``, the test outputs, the
+renamed slots, and the pins of clusters 4 to 7.
+
+The decoded operations, the renamed operations and the retire frees are
+ordered slot by slot, with each operation's fields together. The decoder
+drives one operation a slot, and a scheduler writes one renamed operation
+into one entry through one write port, so each slot's 36 decode pins and 57
+renamed pins form one span of about 3.5 and 5.8 um, and the wires of one slot
+cross no other slot's. Field by field, one entry's 57 bits would be gathered
+from the whole 35 um of the renamed stretch. Inside the top every slot is
+loaded into a register first (the input queue, the output queue and the
+retire stage), so the order changes only the port wires. The ready of each
+group, and ``ret_flush``, stand at the end of their stretch nearest the middle
+of the top region, where the queues' control logic is.
+
+On the result bus ``res_tag`` stands west of ``res_data``, so that the
+scheduler's wakeup, which compares the tag before its bypass selects the
+data, meets the tag first. The partition's order is that of release 1.2 and
+is fixed, because the partition is hardened. The empty place after
+``iss_dst`` is part of that order.
+
+.. csv-table:: Pin order, west to east (``flow/pin_order.csv``)
+   :file: ../flow/pin_order.csv
+   :header-rows: 1
