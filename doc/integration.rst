@@ -239,16 +239,17 @@ of the die and the test and BIST ports beside it. Within a field the bits
 ascend from west to east, and the bits of cluster c in a per-cluster field
 lie under partition c.
 
-The order is the pin table's (``flow/pin_order.csv``, Hunza-PRF interface,
-Pin order), from which the floorplan places the pins and against which
-``make check-pins`` reads both final layouts. The decode, retire and renamed
-ports stand slot by slot, each operation's fields together, with slot 0 at
-the west. Release 1.2 held them field by field, in the alphabetical order of
+The order is the pin table's (``flow/pin_order.csv``, Hunza-PRF interface, Pin
+order), from which the floorplan places the pins and against which ``make
+check-pins`` reads both final layouts. The decode, retire and renamed ports
+stand slot by slot, each operation's fields together, with slot 0 at the west,
+and each interface's valid bits stand with its ready at the end nearest
+``clk``. Release 1.2 held them field by field, in the alphabetical order of
 the field names. The table keeps release 1.2's places, so the positions below
 are those of its layout, and only the pins within the decode, retire and
-renamed stretches have changed places among themselves. Positions are from
-the block's south-west corner. Within each group of four, the partitions
-stand on a 64.8 um pitch.
+renamed stretches have changed places among themselves. Positions are from the
+block's south-west corner. Within each group of four, the partitions stand on
+a 64.8 um pitch.
 
 .. list-table::
    :header-rows: 1
@@ -266,23 +267,24 @@ stand on a 64.8 um pitch.
        ``res_valid``, ``res_ready``, ``res_dst_en``, ``res_tag``, ``res_uid``,
        ``res_data``
    * - decode slots 0 to 5
-     - 276.40 to 298.67
-     - 36 each
-     - ``dec_valid``, ``dec_cfg``, ``dec_dst_en``, ``dec_dst``,
-       ``dec_src1_en``, ``dec_src1``, ``dec_src2_en``, ``dec_src2``,
-       ``dec_uid`` of the slot, slot j from about 276.40 + 3.7j um
-   * - ``dec_ready``
-     - 298.76
-     - 1
-     -
+     - 276.40 to 297.13
+     - 34 each
+     - ``dec_dst_en``, ``dec_dst``, ``dec_src1_en``, ``dec_src1``,
+       ``dec_src2_en``, ``dec_src2``, ``dec_uid`` of the slot, slot j from
+       about 276.40 + 3.5j um
+   * - decode handshake
+     - 297.61 to 298.76
+     - 13
+     - ``dec_valid`` and ``dec_cfg`` of slot 0, of slot 1 and so on, then
+       ``dec_ready``
    * - retire slots 0 to 5
-     - 298.86 to 307.84
-     - 15 each
-     - ``ret_valid``, ``ret_arch``, ``ret_new`` of the slot
-   * - ``ret_ready``, ``ret_flush``
-     - 307.93 to 308.41
-     - 2
-     -
+     - 298.86 to 307.26
+     - 14 each
+     - ``ret_arch``, ``ret_new`` of the slot
+   * - retire handshake
+     - 307.36 to 308.41
+     - 8
+     - ``ret_valid``, ``ret_ready``, ``ret_flush``
    * - test inputs
      - 308.51 to 311.77
      - 35
@@ -296,16 +298,16 @@ stand on a 64.8 um pitch.
      - 311.96 to 315.76
      - 36
      - ``scan_out``, ``mbist_done``, ``mbist_fail``
-   * - ``ren_ready``
-     - 315.85
-     - 1
-     -
+   * - renamed handshake
+     - 315.85 to 316.43
+     - 7
+     - ``ren_ready``, ``ren_valid``
    * - renamed slots 0 to 5
-     - 315.95 to 351.13
-     - 57 each
-     - ``ren_valid``, ``ren_cluster``, ``ren_dst_en``, ``ren_dst``,
-       ``ren_old``, ``ren_src1``, ``ren_src2``, ``ren_uid`` of the slot, slot
-       j from about 315.95 + 5.9j um
+     - 316.52 to 351.13
+     - 56 each
+     - ``ren_cluster``, ``ren_dst_en``, ``ren_dst``, ``ren_old``,
+       ``ren_src1``, ``ren_src2``, ``ren_uid`` of the slot, slot j from about
+       316.52 + 5.8j um
    * - cluster c, c from 4 to 7
      - 367.93 + 64.8(c - 4) to 398.27 + 64.8(c - 4)
      - 244 each

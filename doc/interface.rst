@@ -794,14 +794,26 @@ renamed slots, and the pins of clusters 4 to 7.
 The decoded operations, the renamed operations and the retire frees are
 ordered slot by slot, with each operation's fields together. The decoder
 drives one operation a slot, and a scheduler writes one renamed operation
-into one entry through one write port, so each slot's 36 decode pins and 57
-renamed pins form one span of about 3.5 and 5.8 um, and the wires of one slot
-cross no other slot's. Field by field, one entry's 57 bits would be gathered
-from the whole 35 um of the renamed stretch. Inside the top every slot is
-loaded into a register first (the input queue, the output queue and the
-retire stage), so the order changes only the port wires. The ready of each
-group, and ``ret_flush``, stand at the end of their stretch nearest the middle
-of the top region, where the queues' control logic is.
+into one entry through one write port, so each slot's 34 decode, 14 retire
+and 56 renamed pins form one span of about 3.5, 1.3 and 5.8 um, and the wires
+of one slot cross no other slot's. Field by field, one entry's 56 bits would
+be gathered from the whole 35 um of the renamed stretch. Inside the top each
+slot's fields are loaded into registers first (the input queue, the output
+queue and the retire stage), so their order acts only on the wires between
+the pins and those registers.
+
+The valid bits are read as a group, with the ready: the input queue accepts a
+group on ``dec_ready`` and any bit of ``dec_valid``, and the schedulers take
+a renamed group in the same way. The six valid bits of each interface, with
+``dec_cfg`` beside each decode valid bit, therefore stand with the group's
+ready, and with ``ret_flush``, at the end of the stretch nearest the middle of
+the top region, where the queues' control logic is. In a trial layout with
+the valid bits in their slots, the input queue's control and the flush
+register were placed at the west end of the region (x = 270 to 274 um,
+against 293 to 296 um in release 1.2), and the path from ``ret_flush`` into
+the rename stage kept 23 ps of setup slack at SS in the layout's reading,
+against 56 ps in release 1.2 and 118 ps with the valid bits gathered (run
+``pins_01``).
 
 On the result bus ``res_tag`` stands west of ``res_data``, so that the
 scheduler's wakeup, which compares the tag before its bypass selects the
