@@ -662,8 +662,8 @@ Not checked
 Layout checks
 -------------
 
-Two scripts of the project cover what the sign-off command does not judge.
-Both run in ``make signoff``.
+Three scripts of the project cover what the sign-off command does not judge.
+All three run in ``make signoff``.
 
 Flat timing (``flow/flat_timing.tcl``, ``make flat-timing``) reads the final
 netlists of both levels from their sign-off runs, links the top with its
@@ -707,3 +707,16 @@ Each check fails on a bad input: ``flat-timing-bad`` gives flat timing a
 partition netlist without the partition, and ``targets-bad`` plants one fault
 for each target in small layouts and constraints written by
 ``tests/cases/targets_bad.py``, and fails on exactly those lines.
+
+The pin check (``flow/check_pins.py``, ``make check-pins``) reads the final
+DEF of both levels and holds every south-edge pin to the pin table
+(``flow/pin_order.csv``, Hunza-PRF interface, Pin order): every port but the
+chain pins is in the table once, stands on the table's edge and layer, and
+follows the table's order from west to east. At the top, the pins of cluster
+c must lie within the span of partition c, in the order of the partition's
+own pins, and the other pins in the top region. CI runs the same check on the
+floorplans of both levels. ``check-pins-bad`` swaps ``ret_ready`` and
+``ret_flush`` in a copy of the table and must fail on the top region's order
+alone, and ``pins-bad`` gives the placement script (``flow/pins.py``) a table
+without ``ren_ready`` and one whose cluster rows swap ``iss_valid`` and
+``iss_ready``, and must stop on each.

@@ -167,14 +167,18 @@ def free_south_tracks(design, clearance):
             if not any(x > box[0] - clearance and x < box[2] + clearance for box in straps)]
 
 
-def spread_from_clock(places, middle, west, east, share):
-    """clk on the first place at or past the middle, the west and east stretches outward from it."""
+def spread_from_clock(places, middle, stretches, share):
+    """The clock on the first place at or past the middle, the west and east stretches outward from it."""
+    clock = [place[0] for place in stretches.get("clock", [])]
+    if len(clock) != 1:
+        raise TableError(f"the clock stretch holds {len(clock)} pins, not one")
+    west, east = stretches.get("west", []), stretches.get("east", [])
     middle_index = sum(1 for x in places if x < middle)
     step = max(2, int(share * middle_index / max(len(west), len(east))))
     if middle_index - step * len(west) < 0 or middle_index + step * len(east) >= len(places):
         raise TableError(f"{len(west)} pins west and {len(east)} east of clk do not fit {len(places)} places at every {step}")
     placed = [(name, places[middle_index - step * count]) for count, (name, *_) in enumerate(reversed(west), 1)]
-    placed.append(("clk", places[middle_index]))
+    placed.append((clock[0], places[middle_index]))
     placed += [(name, places[middle_index + step * count]) for count, (name, *_) in enumerate(east, 1)]
     return [(name, x) for name, x in placed if name], step
 
@@ -182,14 +186,14 @@ def spread_from_clock(places, middle, west, east, share):
 def partition_south(design, stretches, settings):
     # a strap wider than a track needs 72 nm of space, more than the layer's minimum
     places = free_south_tracks(design, round(0.084 * design["dbu"]))
-    placed, step = spread_from_clock(places, design["die"][2] // 2, stretches.get("west", []), stretches.get("east", []),
-                                     float(settings["south_pin_share"]))
+    placed, step = spread_from_clock(places, design["die"][2] // 2, stretches, float(settings["south_pin_share"]))
     print(f"south pins: {len(stretches.get('west', []))} places west of clk and {len(stretches.get('east', []))} east, every {step} free M5 tracks")
     return placed
 
 
 def top_south(design, stretches, settings, sizes, macro_pins):
     dbu = design["dbu"]
+    # the top's straps keep the layer's minimum space of 40 nm from a pin
     places = free_south_tracks(design, round(0.052 * dbu))
     master = settings["partition_master"]
     width = round(sizes[master][0] * dbu)
@@ -227,9 +231,9 @@ def top_south(design, stretches, settings, sizes, macro_pins):
     region_west = max([x for x in edges if x < middle], default=design["die"][0])
     region_east = min([x for x in edges if x > middle], default=design["die"][2])
     region = [x for x in places if region_west + dbu < x < region_east - dbu]
-    west, east = stretches.get("west", []), stretches.get("east", [])
-    region_placed, step = spread_from_clock(region, middle, west, east, float(settings["south_pin_share"]))
-    print(f"south pins: {len(placed)} under the partitions, {len(west)} places west of clk and {len(east)} east, every {step} free M5 tracks")
+    region_placed, step = spread_from_clock(region, middle, stretches, float(settings["south_pin_share"]))
+    print(f"south pins: {len(placed)} under the partitions, {len(stretches.get('west', []))} places west of clk and "
+          f"{len(stretches.get('east', []))} east, every {step} free M5 tracks")
     return [(name, track) for name, track, *_ in placed] + region_placed
 
 

@@ -1,4 +1,5 @@
-# the floorplan as it stands, for flow/pins.py, which places the pins from flow/pin_order.csv
+# the floorplan as it stands, for flow/pins.py: the south pins in the order of flow/pin_order.csv,
+# and the chain pins
 set unpinned $build/2_floorplan_unpinned.def
 set pin_file $build/2_floorplan_pins.txt
 write_def $unpinned
