@@ -4,6 +4,8 @@
 import argparse
 import sys
 
+# import without leaving compiled files in flow/
+sys.dont_write_bytecode = True
 from pins import TableError, expand, parse_def, read_table, table_pins
 
 
