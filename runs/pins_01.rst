@@ -122,7 +122,49 @@ Hold at FF on these interfaces stays between 11.5 and 54.4 ps (release 1.2:
 11.1 to 65.4 ps). Global routing ended with an overflow of 2 tracks (release
 1.2: 1), and detailed routing with no violation.
 
-Not run: sign-off and flat timing on this layout, the shift, capture and BIST
-modes beyond the layout's own test-mode ECO, and the IR drop. The partition
+Sign-off timing (``pins_01b``)
+------------------------------
+
+The sign-off command's timing groups alone (``signoff run
+signoff/hunza_prf.toml --only timing``) passed every item (slack, clocks,
+electrical, parasitics, corners, sdc, constrained, exceptions), with the
+port budgets as specified:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2 (ps)
+     - ``pins_01b`` (ps)
+   * - setup, func, SS
+     - +18.0 (``iss_src2[22]``)
+     - +0.3 (``rst_n`` to partition 2)
+   * - setup, BIST, SS
+     - +19.8
+     - +19.3
+   * - hold, func, FF
+     - +9.1
+     - +10.5
+   * - ``dec_`` paths, setup SS and hold FF
+     - +103.4 and +10.9
+     - +87.8 and +12.5
+   * - ``ren_`` paths, setup SS and hold FF
+     - +71.0 and +38.9
+     - +65.7 and +32.2
+   * - ``ret_`` paths, setup SS and hold FF
+     - +242.0 and +9.1
+     - +198.0 and +10.5
+
+The setup figure at SS in func is the 200 ps bound on ``rst_n`` into
+partitions 2 and 3 (functional constraints), whose pins did not move. The
+scan-mode hold repair after the tree put five hold buffers on the shared
+trunk of ``rst_n``, before its branch to partitions 2 and 3, where release
+1.2 put them on the branch to the top's own reset synchronizer, and the
+routed ECO added two more. The bound then holds by 0.7 ps in the layout and
+0.3 ps in sign-off, against 17.3 ps in release 1.2. The next paths are the
+cluster ports at +19.3 ps, as in release 1.2.
+
+Not run: the rest of sign-off and flat timing on this layout, and the IR
+drop. The partition
 was not rebuilt for these runs beyond a repeat of its stages, which gave
 databases identical to release 1.2's.
