@@ -157,11 +157,12 @@ port budgets as specified:
 
 The setup figure at SS in func is the 200 ps bound on ``rst_n`` into
 partitions 2 and 3 (functional constraints), whose pins did not move. The
-scan-mode hold repair after the tree put five hold buffers on the shared
-trunk of ``rst_n``, before its branch to partitions 2 and 3, where release
-1.2 put them on the branch to the top's own reset synchronizer, and the
-routed ECO added two more. The bound then holds by 0.7 ps in the layout and
-0.3 ps in sign-off, against 17.3 ps in release 1.2. The next paths are the
+scan-mode hold repair after the tree put five hold buffers on the trunk of
+``rst_n`` that also feeds partitions 2 and 3 (``6_cts``), and the routed ECO
+two more, where the same path in release 1.2 passed one. The bound then holds
+by 0.7 ps in the layout and 0.3 ps in sign-off, against 17.3 ps in release
+1.2. The cause lies in where the hold repair puts its buffers, not in the pin
+order, and it was not changed here. The next paths are the
 cluster ports at +19.3 ps, as in release 1.2.
 
 Not run: the rest of sign-off and flat timing on this layout, and the IR

@@ -111,4 +111,4 @@ flow_scripts_01,2026-12-25,prf_cluster,final,3.5,0.0,7.9,,,,d4dcc93,floorplan an
 flow_scripts_01_top,2026-12-25,hunza_prf,final,-8.0,-235.3,10.3,,,,d4dcc93,the same on release 1.2's netlist and partition views: every DEF equal; threshold repair kept 352 of 733 proposed; layout report with the 25 ps port margin as in release 1.2
 pins_01a,2026-12-25,hunza_prf,finish,-2.4,-10.5,15.7,1,0,129667,9543692,trial: dec_ ren_ ret_ slot by slot with the valid bits in their slots; ret_flush to u_rename +22.6 ps at SS against +55.6 in release 1.2 (queue control placed at the west end of the region)
 pins_01b,2026-12-25,hunza_prf,finish,-3.9,-79.6,13.2,2,0,129667,b13c984,slot by slot with each interface's valid bits beside its ready; ret_flush +118.0 ps; worst paths the unmoved cluster ports; partition pins identical to release 1.2
-pins_01b_signoff,2026-12-25,hunza_prf,signoff timing,0.3,,10.5,,,,b13c984,timing groups only: every item passes; func SS +0.3 ps on the 200 ps rst_n bound (hold buffers on the shared reset trunk); cluster ports +19.3 ps; dec_ ren_ ret_ at least +65.7 ps setup and +10.5 ps hold
+pins_01b_signoff,2026-12-25,hunza_prf,signoff timing,0.3,,10.5,,,,b13c984,timing groups only: every item passes; func SS +0.3 ps on the 200 ps rst_n bound (seven hold buffers on its trunk against one); cluster ports +19.3 ps; dec_ ren_ ret_ at least +65.7 ps setup and +10.5 ps hold
