@@ -123,10 +123,11 @@ pictures, and the sign-off command `signoff`. Results go to `build/`.
 
 `make ci` runs the sign-off command's lock, design, bench, coverage and
 mutant checks at both levels, the partition's flow through placement with its
-timing reports and floorplan check, the failing cases of the targets check and
-of the floorplan and ECO scripts, an equivalence proof of the placed partition
-against its RTL, and the early
-constraints check of both levels. The top's synthesis, floorplan and checks
+timing reports and floorplan check, the pin check of both floorplans against
+the pin order table (`flow/pin_order.csv`), the failing cases of the targets
+check, the pin scripts and the floorplan and ECO scripts, an equivalence proof
+of the placed partition against its RTL, and the early constraints check of
+both levels. The top's synthesis, floorplan and checks
 read the partition's views at the routed partition's paths, so CI also routes
 the partition. `scripts/ci.py` runs the steps in two lanes side by side, each
 on half of the cores. The layout lane builds both levels and runs the flow,
@@ -144,8 +145,9 @@ chains on the routed netlists, the four-state check that no control output is
 unknown after reset, the memory BIST simulation on the routed netlists of the
 top and its eight partitions (March C- over all 128 macros from the `mbist_`
 ports, then again with a stuck bit planted in one macro, which must be
-reported by the right cluster), the floorplan check and the targets check
-(`flow/check_targets.py`). Each of the project's own checks has a target that
+reported by the right cluster), the floorplan check, the targets check
+(`flow/check_targets.py`) and the pin check of both final layouts against the
+pin order table (`flow/check_pins.py`). Each of the project's own checks has a target that
 feeds it a bad input and must fail (`*-bad`). The release run took 134
 minutes, its first 48 beside trial timing runs (`runs/release_1_2.rst`).
 
