@@ -112,3 +112,8 @@ flow_scripts_01_top,2026-12-25,hunza_prf,final,-8.0,-235.3,10.3,,,,d4dcc93,the s
 pins_01a,2026-12-25,hunza_prf,finish,-2.4,-10.5,15.7,1,0,129667,9543692,trial: dec_ ren_ ret_ slot by slot with the valid bits in their slots; ret_flush to u_rename +22.6 ps at SS against +55.6 in release 1.2 (queue control placed at the west end of the region)
 pins_01b,2026-12-25,hunza_prf,finish,-3.9,-79.6,13.2,2,0,129667,b13c984,slot by slot with each interface's valid bits beside its ready; ret_flush +118.0 ps; worst paths the unmoved cluster ports; partition pins identical to release 1.2
 pins_01b_signoff,2026-12-25,hunza_prf,signoff timing,0.3,,10.5,,,,b13c984,timing groups only: every item passes; func SS +0.3 ps on the 200 ps rst_n bound (seven hold buffers on its trunk against one); cluster ports +19.3 ps; dec_ ren_ ret_ at least +65.7 ps setup and +10.5 ps hold
+record_1_3_cluster,2026-12-25,prf_cluster,signoff record,2.1,,4.0,,0,12157,4887d45,record run on the release 1.2 build: SIGNOFF PASS; 20 figures into runs/signoff.csv
+record_1_3_top,2026-12-25,hunza_prf,signoff record,18.0,,9.1,,0,129667,e6ab0f7,record run on the release 1.2 build: 21 figures recorded; FAIL on gatesim (stuck-at-zero macro path; fixed in 376d97f) and levels (partition run older than the bank assertions)
+release_1_3_cluster,2026-12-25,prf_cluster,signoff,2.1,0,4.0,,0,12157,376d97f,release 1.3 under the release bars: SIGNOFF PASS 29 passed; drop 0.380%; 27.64 mW; mutants 29/30 and 19/20
+release_1_3_top,2026-12-25,hunza_prf,signoff,18.0,0,9.1,,0,129667,376d97f,release 1.3 under the release bars: SIGNOFF PASS 30 passed; drop 1.124%; 236.6 mW; layouts equal to release 1.2
+release_1_3_flat,2026-12-25,hunza_prf,flat timing,15.1,,8.8,,,,376d97f,release 1.3: every mode passes at SS and FF; the same lines as release 1.2

@@ -17,21 +17,21 @@ static drop maps of both levels in `doc/ir/`. A register read takes five
 cycles from the consumer's registered address to its operand register, for
 every bank (Hunza-PRF plan, Read pipeline).
 
-**Release 1.2 is commit `7e05d63`. The design is not signed off.** A clean
-`make signoff` and `make handoff` ran on that commit (run `release_1_2`,
-record `runs/release_1_2.rst`) and gave these verdicts:
+**Release 1.3 is commit `376d97f`, and the design is signed off at that
+commit.** A clean `make signoff SIGNOFF_FLAGS=--release` (the sign-off
+command's release bars, under which no item may stand open) and `make
+handoff` ran on it (run `release_1_3`, record `runs/release_1_3.rst`) and gave:
 
-    SIGNOFF OPEN prf_cluster (not signed off): 27 passed; open: goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF OPEN hunza_prf (not signed off): 28 passed; open: levels, record; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS prf_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hunza_prf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-No check of the sign-off command fails at either level, and every one of the
-project's own checks passes, flat timing included. The open items stand in
-`signoff/pending`:
-
-- `prf_cluster`, goals: the outline is 12,157 um2, derived at 46% from the
-  second freeze (RTL freeze below), against the first freeze's 11,730 um2
-  goal. The partition's record, and the top's levels and record items, wait
-  for a passing partition run.
+Every one of the project's own checks passed, flat timing included, and
+`signoff/pending` is empty. Release 1.3 has the layouts of release 1.2 (every
+DEF is the same file), the partition's outline goal of the second freeze, the
+record of both levels (`runs/signoff.csv`) and the testbench's new run and
+BIST pass. Not run: the typical corner in flat timing, a capture-cycle
+simulation or test patterns, and power and drop in BIST mode; the DRC deck
+ran on the sign-off command's sample of windows.
 
 A weakness of the sign-off command, found by a probe and failing no item
 (`runs/closure_05.rst`): its timer reads port budgets that count from a
@@ -46,9 +46,7 @@ at SS on `res_valid[7]`. Flat timing takes its port budgets from a
 partition's register, whose clock leaves the top's tree at the root, so the
 top's port paths lose the derates of the tree below it. The layout now keeps
 25 ps more setup slack on the top's port paths (`port_setup_margin`, run
-`closure_05`); the constraints' budgets are unchanged. The commits after the
-release add its record, the documents, and the pictures and drop maps drawn
-from it.
+`closure_05`); the constraints' budgets are unchanged.
 
 The tools that the flow needs, their versions and the step that each runs are
 listed in `tools/README.rst`.
@@ -67,7 +65,7 @@ or a failing test.
 
 ## Targets
 
-Every figure comes from the release run `release_1_2` at commit `7e05d63`. Timing is at the slow corner (SS, 0.63 V, 100 C) with
+Every figure comes from the release run `release_1_3` at commit `376d97f`. Timing is at the slow corner (SS, 0.63 V, 100 C) with
 5% OCV and the 30 ps setup uncertainty, on extracted parasitics. The top is
 timed with the partitions' timing views, which carry the partitions' wires;
 flat timing reads both levels' netlists and parasitics. Drop and power rest on
@@ -98,8 +96,8 @@ and the macro's timing view is typical only, so those figures are estimates.
 | static IR, top share | 2.0% | 0.854% VDD, 1.124% VSS func; 0.201% shift |
 | DRC and LVS | clean | clean at both levels |
 | coverage | 90% lines and branches | 100% and 100% at both levels |
-| mutants | 85% of all, 70% of control | partition 28 of 30 and 18 of 20; top 29 of 30 and 20 of 20 |
-| memory BIST | a stuck bit reported by its cluster | pass; the planted bit in partition 5 gives `mbist_fail` 00100000 |
+| mutants | 85% of all, 70% of control | partition 29 of 30 and 19 of 20; top 29 of 30 and 20 of 20 |
+| memory BIST | a stuck bit reported by its cluster | pass; a bit stuck at 1 in partition 5 gives `mbist_fail` 00100000, one stuck at 0 in partition 2 gives 00000100 |
 | power, workload at TT | none set | 27.64 mW partition, 236.6 mW top; shift 6.59 and 49.04 mW |
 
 The drop percentages are the sign-off command's, of 0.7 V. The maps in
@@ -144,12 +142,12 @@ hierarchy (`flow/flat_timing.tcl`), the scan shift simulation through all 27
 chains on the routed netlists, the four-state check that no control output is
 unknown after reset, the memory BIST simulation on the routed netlists of the
 top and its eight partitions (March C- over all 128 macros from the `mbist_`
-ports, then again with a stuck bit planted in one macro, which must be
-reported by the right cluster), the floorplan check, the targets check
+ports, then again with a bit stuck at 1 and with a bit stuck at 0, each
+planted in one macro, which must be reported by the right cluster), the floorplan check, the targets check
 (`flow/check_targets.py`) and the pin check of both final layouts against the
 pin order table (`flow/check_pins.py`). Each of the project's own checks has a target that
-feeds it a bad input and must fail (`*-bad`). The release run took 134
-minutes, its first 48 beside trial timing runs (`runs/release_1_2.rst`).
+feeds it a bad input and must fail (`*-bad`). The release run of release 1.3
+took 125 minutes beside other runs (`runs/release_1_3.rst`).
 
 `make handoff` runs after `make signoff` on the same build. Each level's
 folder under `build/handoff/` holds its GDS, LEF abstract, Liberty views at
