@@ -117,3 +117,7 @@ record_1_3_top,2026-12-25,hunza_prf,signoff record,18.0,,9.1,,0,129667,e6ab0f7,r
 release_1_3_cluster,2026-12-25,prf_cluster,signoff,2.1,0,4.0,,0,12157,376d97f,release 1.3 under the release bars: SIGNOFF PASS 29 passed; drop 0.380%; 27.64 mW; mutants 29/30 and 19/20
 release_1_3_top,2026-12-25,hunza_prf,signoff,18.0,0,9.1,,0,129667,376d97f,release 1.3 under the release bars: SIGNOFF PASS 30 passed; drop 1.124%; 236.6 mW; layouts equal to release 1.2
 release_1_3_flat,2026-12-25,hunza_prf,flat timing,15.1,,8.8,,,,376d97f,release 1.3: every mode passes at SS and FF; the same lines as release 1.2
+release_1_4_trial,2026-12-25,hunza_prf,signoff record trial,0.3,,10.5,,0,129667,4df1755,top of release 1.4's layout: every item passes but levels (partition run from another build); recorded figures move within the record
+release_1_4_cluster,2026-12-25,prf_cluster,signoff,2.1,0,4.0,,0,12157,cf9ec9e,release 1.4 under the release bars: SIGNOFF PASS 29 passed; the partition of release 1.3
+release_1_4_top,2026-12-25,hunza_prf,signoff,0.3,0,10.5,,0,129667,cf9ec9e,release 1.4 under the release bars: SIGNOFF PASS 30 passed; pins from the pin table; drop 1.108%; 236.9 mW; SLVT 2.9%
+release_1_4_flat,2026-12-25,hunza_prf,flat timing,15.5,,8.8,,,,cf9ec9e,release 1.4: every mode passes at SS and FF; chains +98.8 ps setup and +42.8 ps hold

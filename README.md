@@ -10,28 +10,38 @@ hardened once and placed eight times. The target is ASAP7 at 900 MHz.
 
 <img src="doc/hunza_prf.png" width="600" alt="hunza_prf, routed">
 
-The routed top of release 1.2: eight partitions in one row on a 10.8 um grid,
+The routed top of release 1.4: eight partitions in one row on a 10.8 um grid,
 the top's own logic between partitions 3 and 4, and the port strip along the
 south edge. The routed partition is drawn in `doc/prf_cluster.png`, and the
 static drop maps of both levels in `doc/ir/`. A register read takes five
 cycles from the consumer's registered address to its operand register, for
 every bank (Hunza-PRF plan, Read pipeline).
 
-**Release 1.3 is commit `376d97f`, and the design is signed off at that
+**Release 1.4 is commit `cf9ec9e`, and the design is signed off at that
 commit.** A clean `make signoff SIGNOFF_FLAGS=--release` (the sign-off
 command's release bars, under which no item may stand open) and `make
-handoff` ran on it (run `release_1_3`, record `runs/release_1_3.rst`) and gave:
+handoff` ran on it (run `release_1_4`, record `runs/release_1_4.rst`) and gave:
 
     SIGNOFF PASS prf_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS hunza_prf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Every one of the project's own checks passed, flat timing included, and
-`signoff/pending` is empty. Release 1.3 has the layouts of release 1.2 (every
-DEF is the same file), the partition's outline goal of the second freeze, the
-record of both levels (`runs/signoff.csv`) and the testbench's new run and
-BIST pass. Not run: the typical corner in flat timing, a capture-cycle
-simulation or test patterns, and power and drop in BIST mode; the DRC deck
-ran on the sign-off command's sample of windows.
+Every one of the project's own checks passed, flat timing and the pin check
+included, and `signoff/pending` is empty. Release 1.4 places the pins from the
+pin order table (`flow/pin_order.csv`, Hunza-PRF interface, Pin order) and
+computes the floorplan, the pins and the ECO decisions in Python scripts
+(`doc/flow.rst`); the partition is release 1.3's, file for file.
+
+Release 1.3 (commit `376d97f`, `runs/release_1_3.rst`) was signed off the same
+way with the layouts of release 1.2, the partition's outline goal of the
+second freeze, the record of both levels (`runs/signoff.csv`) and the
+testbench's new run and BIST pass.
+
+Not run: the typical corner in flat timing, a capture-cycle simulation or
+test patterns, and power and drop in BIST mode; the DRC deck ran on the
+sign-off command's sample of windows. The top's worst setup, +0.3 ps on the
+200 ps bound of `rst_n` into partitions 2 and 3, is 17.7 ps below release
+1.3's, because the scan-mode hold repair now puts seven buffers on the
+reset's shared trunk; it was not changed (`runs/release_1_4.rst`).
 
 A weakness of the sign-off command, found by a probe and failing no item
 (`runs/closure_05.rst`): its timer reads port budgets that count from a
@@ -58,14 +68,14 @@ five-cycle read and the bank offset in the address fields were in and the
 testbench passed. The synthesized partition has 13,145 cells in 1,822.2 um2
 beside its sixteen macros (3,745.3 um2), which at 46% utilization gives a
 partition of 61.34 x 198.18 um (12,157 um2, over the first freeze's 11,730 um2
-goal, which stays in the pending list). The die stays 623.70 x 207.90 um
+goal; the locked goal now follows the second freeze, 12,160 um2). The die stays 623.70 x 207.90 um
 (129,667 um2), a 3:1 rectangle. The derivation is in `doc/plan.rst` (Partition
 size, Die outline). A later RTL change needs a reason from a report, a review
 or a failing test.
 
 ## Targets
 
-Every figure comes from the release run `release_1_3` at commit `376d97f`. Timing is at the slow corner (SS, 0.63 V, 100 C) with
+Every figure comes from the release run `release_1_4` at commit `cf9ec9e`. Timing is at the slow corner (SS, 0.63 V, 100 C) with
 5% OCV and the 30 ps setup uncertainty, on extracted parasitics. The top is
 timed with the partitions' timing views, which carry the partitions' wires;
 flat timing reads both levels' netlists and parasitics. Drop and power rest on
@@ -75,34 +85,34 @@ and the macro's timing view is typical only, so those figures are estimates.
 | target | specification | measured |
 |---|---|---|
 | core clock, partition | 1.111 ns | setup +2.1 ps at SS in every mode |
-| core clock, top | 1.111 ns | setup +18.0 ps at SS in every mode (partition views) |
-| core clock, flat | 1.111 ns | setup +15.1 ps at SS in func, +18.6 ps in BIST, +176.7 ps in shift and capture; read chains +114.3 ps |
-| hold, every mode | 8 ps uncertainty | partition +4.0 ps, top +9.1 ps at FF; flat +8.8 ps at FF; read chains +39.8 ps |
+| core clock, top | 1.111 ns | setup +0.3 ps at SS in every mode (partition views) |
+| core clock, flat | 1.111 ns | setup +15.5 ps at SS in func, +17.7 ps in BIST, +162.8 ps in shift and capture; read chains +98.8 ps |
+| hold, every mode | 8 ps uncertainty | partition +4.0 ps, top +10.5 ps at FF; flat +8.8 ps at FF; read chains +41.7 ps |
 | renames a cycle | 6 | 6.000 (bench `+test=workload`) |
 | reads a cycle | 2 x clusters = 16 | 16.000 |
 | writes a cycle | clusters = 8 | 8.000 |
 | partition size | 19,000 estimated, 38,000 logic cells at most | 12,585 logic cells (13,129 synthesized), 23,119 placed |
-| top size | 17,000 estimated, 34,000 logic cells at most | 30,516 logic cells (30,521 synthesized), 57,917 placed |
-| block size | about 170,000 instances and 128 macros as placed | 242,869 standard cells and 128 macros placed (`runs/placed_cells_01.rst`) |
+| top size | 17,000 estimated, 34,000 logic cells at most | 30,516 logic cells (30,521 synthesized), 57,472 placed |
+| block size | about 170,000 instances and 128 macros as placed | 242,424 standard cells and 128 macros placed (origins in `runs/placed_cells_01.rst`) |
 | partition utilization | 46% | 46.6% at the floorplan, 56.9% routed |
 | outline | 3:1 | 623.70 x 207.90 um |
 | channels | at most 12 um | 11.56 um at most (top), 1.41 um (partition) |
-| wide interfaces | long south edge | all 2,604 pins south |
+| wide interfaces | long south edge, in the schedulers' pin order | all 2,604 pins south, in the order of `flow/pin_order.csv` (2,676 top pins in all) |
 | layers | partitions M1-M6, top M1-M7 | none above (sign-off `routing`) |
 | scan chain length | at most 1,500 flops | 1,046 (partition), 1,107 (top) |
 | shift stagger | at least 2 ns | 2.50 ns |
-| SLVT | at most 35% | 28.8% partition, 1.9% top |
+| SLVT | at most 35% | 28.8% partition, 2.9% top |
 | static IR, partition share | 0.4% | 0.380% VDD, 0.350% VSS func; 0.048% shift |
-| static IR, top share | 2.0% | 0.854% VDD, 1.124% VSS func; 0.201% shift |
+| static IR, top share | 2.0% | 0.883% VDD, 1.108% VSS func; 0.186% shift |
 | DRC and LVS | clean | clean at both levels |
 | coverage | 90% lines and branches | 100% and 100% at both levels |
 | mutants | 85% of all, 70% of control | partition 29 of 30 and 19 of 20; top 29 of 30 and 20 of 20 |
 | memory BIST | a stuck bit reported by its cluster | pass; a bit stuck at 1 in partition 5 gives `mbist_fail` 00100000, one stuck at 0 in partition 2 gives 00000100 |
-| power, workload at TT | none set | 27.64 mW partition, 236.6 mW top; shift 6.59 and 49.04 mW |
+| power, workload at TT | none set | 27.64 mW partition, 236.9 mW top; shift 6.59 and 49.07 mW |
 
 The drop percentages are the sign-off command's, of 0.7 V. The maps in
 `doc/ir/` give them in percent of 0.63 V, the minimum supply (the top's
-worst, VSS in func, is 7.87 mV, 1.25%).
+worst, VSS in func, is 7.76 mV, 1.23%).
 
 ## Building
 
@@ -132,8 +142,9 @@ on half of the cores. The layout lane builds both levels and runs the flow,
 equivalence and early checks, and the function lane runs the sign-off
 command's function checks, the top's once its floorplan is there. Each step's
 log is in `build/ci/`, and the run ends with a table of the steps' times. A
-clean run at commit `9260473` (the release commit's constraints and flow),
-with an empty HOME, took 14.7 minutes and passed all 9 steps.
+clean run at commit `29948e9` (the flow and checks of release 1.4), with an
+empty HOME, took 14.1 minutes beside the
+release 1.4 run and passed all 9 steps.
 
 `make signoff` builds both levels to GDS, then runs side by side, logging
 each step's status under `build/signoff-status/`: the sign-off command on each
@@ -146,8 +157,9 @@ ports, then again with a bit stuck at 1 and with a bit stuck at 0, each
 planted in one macro, which must be reported by the right cluster), the floorplan check, the targets check
 (`flow/check_targets.py`) and the pin check of both final layouts against the
 pin order table (`flow/check_pins.py`). Each of the project's own checks has a target that
-feeds it a bad input and must fail (`*-bad`). The release run of release 1.3
-took 125 minutes beside other runs (`runs/release_1_3.rst`).
+feeds it a bad input and must fail (`*-bad`). The release run of release 1.4
+took 156 minutes at seven cores beside other runs (`runs/release_1_4.rst`),
+that of release 1.3 125 minutes at eight.
 
 `make handoff` runs after `make signoff` on the same build. Each level's
 folder under `build/handoff/` holds its GDS, LEF abstract, Liberty views at
