@@ -12,7 +12,7 @@ Hunza-PRF plan. The views, their corners and how they are built are listed
 under Hand-off views below.
 
 The read path takes five cycles (Hunza-PRF interface, Issue, read and write
-timing). The release run (``runs/release_1_2.rst``, commit ``7e05d63``) took
+timing). The release run (``runs/release_1_4.rst``, commit ``cf9ec9e``) took
 that RTL through both layouts to GDS, the sign-off command and the project's
 own checks. A figure in these notes comes from that run unless another run is
 named.
@@ -32,7 +32,7 @@ register that the partition's timing view gives, which lies about 35 ps after
 the partition's mean at SS. Buffers at each partition's ``clk`` pin
 (``clkbuf_align_*``) therefore delay it until the partition's mean register
 latency, which is written beside its views (``clock_mean_CORNER.tcl``, 258.6
-ps at SS and 165.9 ps at FF from the pin in release 1.2), meets the mean of the top's
+ps at SS and 165.9 ps at FF from the pin in release 1.4), meets the mean of the top's
 registers. They are set after the tree on the placement's estimate and set
 again on the extracted wires after detailed routing, with the count that
 leaves the smaller offset at the worse of SS and FF.
@@ -141,7 +141,7 @@ the chains.
      - partition c
      - 1,046, 1,046, 1,045
 
-The scan shift simulation of the release run (``runs/release_1_2.rst``)
+The scan shift simulation of the release run (``runs/release_1_4.rst``)
 shifted these lengths through the routed netlists with 0 bits wrong. A chain
 holds at most 1,350 flops by plan, against the specification's 1,500. The
 scan flop has only an inverted output, so a chain of odd length inverts
@@ -414,22 +414,22 @@ Power and clock distribution.
      - run
    * - partition power, functional and shift
      - 27.64 mW, 6.59 mW
-     - ``release_1_2``
+     - ``release_1_4``
    * - block power, functional and shift, eight partitions and the top
-     - 236.6 mW, 49.04 mW
-     - ``release_1_2``
+     - 236.9 mW, 49.07 mW
+     - ``release_1_4``
    * - partition drop, functional, against 0.4%
      - 0.380% on VDD, 0.350% on VSS
-     - ``release_1_2``
+     - ``release_1_4``
    * - partition drop in shift
      - 0.048% on VDD, 0.047% on VSS
-     - ``release_1_2``
+     - ``release_1_4``
    * - top drop, functional, against 2.0%
-     - 0.854% on VDD, 1.124% on VSS
-     - ``release_1_2``
+     - 0.883% on VDD, 1.108% on VSS
+     - ``release_1_4``
    * - top drop in shift
-     - 0.167% on VDD, 0.201% on VSS
-     - ``release_1_2``
+     - 0.169% on VDD, 0.186% on VSS
+     - ``release_1_4``
 
 The drops are the sign-off command's percent of 0.7 V; all of them are
 estimates (below).
@@ -587,12 +587,12 @@ Netlist
 ~~~~~~~
 
 The flow's ``final.v`` is written after fill, and holds every filler and tap
-instance. In release 1.2 (run ``release_1_2``) 167,451 of its 190,586
-partition instances are fill and taps, and 749,785 of its 807,710 top
+instance. In release 1.4 (run ``release_1_4``) 167,451 of its 190,586
+partition instances are fill and taps, and 750,152 of its 807,632 top
 instances. The hand-off netlist is written again from the final database
 with the masters ``FILLER*``, ``TAPCELL*`` and ``DECAP*`` left out. It holds
 23,135 instances in the partition (23,119 standard cells and the 16 macros)
-and 57,925 at the top (57,917 standard cells and the eight partitions), which
+and 57,480 at the top (57,472 standard cells and the eight partitions), which
 are the sign-off figure ``placed_cells`` plus the macros or partitions. Scan
 flops, tie cells, clock tree, port cells and repair buffers stay.
 ``runs/placed_cells_01.rst`` takes the standard cells apart by origin.

@@ -6,7 +6,7 @@ server processor. It renames six operations a cycle, steers each destination
 to one of eight clustered register banks, and serves sixteen 64-bit reads and
 eight 64-bit writes a cycle. It is built in ASAP7 for a 900 MHz core clock at
 the SS corner (0.63 V, 100 C), with 128 SRAM macros. The estimate was about
-170,000 instances as placed, and release 1.2 places 242,869 standard cells
+170,000 instances as placed, and release 1.4 places 242,424 standard cells
 (Size below).
 
 The design has two levels. The top level ``hunza_prf`` holds decode input,
@@ -748,7 +748,7 @@ Budgets
    * - partition cells
      - 13,129 synthesized, 23,119 placed (estimate 19,000, at most 38,000 logic cells)
    * - top cells
-     - 30,521 synthesized, 57,917 placed (estimate 17,000, at most 34,000 logic cells)
+     - 30,521 synthesized, 57,472 placed in release 1.4 (estimate 17,000, at most 34,000 logic cells)
    * - partition area
      - about 13,150 um2 at 46% utilization
    * - die
@@ -845,7 +845,10 @@ Size
 
 ``CLUSTERS`` is 8, the top of its range, which keeps the 128 macros of the
 specification and sets the width of the read chains. The planned size is the
-measured one below, from run ``release_1_2`` (commit ``7e05d63``). Synthesized
+measured one below, from run ``release_1_3`` (commit ``376d97f``, the
+layouts of release 1.2, which ``runs/placed_cells_01.rst`` takes apart).
+Release 1.4 places 57,472 cells at the top and 242,424 in the block, because
+the pins in the table's order changed the top's repairs. Synthesized
 cells count every cell of the level's netlist, logic cells leave out the
 partitions' macros and the top's partitions, and placed cells are the sign-off
 figure ``placed_cells``, every standard cell with a signal pin in the routed
