@@ -37,3 +37,9 @@ proc synthesize_clock_tree {max_slew max_skew args} {
 proc unjoined_net_warning {line} {
   string match *STA-3192* $line
 }
+
+# The layout tool also buffers nets into and over hardened blocks, and wires that neighbours may
+# throw, for crosstalk that no limit here asks for; a level that sets noise_repair 0 leaves that out.
+proc set_noise_repair {on} {
+  set_signoff_parts -noise_cures $on
+}
