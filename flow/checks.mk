@@ -52,6 +52,19 @@ scripts-bad:
 	@$(call script_case,port_buffers,tests/cases/port_buffers_undriven.def tests/cases/port_buffers_undriven.order $(SCRIPTS_BAD)/ports.list,output res_valid has no driving cell)
 	@$(call script_case,threshold_recovery,prf_cluster L 1 tests/cases/threshold_recovery_short_line.cells $(SCRIPTS_BAD)/recovery.list,short_line.cells:2: not understood)
 	@$(call script_case,threshold_repair,prf_cluster tests/cases/threshold_repair_cell_first.paths $(SCRIPTS_BAD)/repair.list,cell_first.paths:1: not understood)
+	@$(call script_case,chain_repeaters,hunza_prf tests/cases/chain_repeaters_unread.nets tests/cases/chain_repeaters_view.lib $(SCRIPTS_BAD)/repeaters.list,unread.nets:1: not understood)
+	@python3 flow/chain_repeaters.py hunza_prf tests/cases/chain_repeaters_long.nets tests/cases/chain_repeaters_view.lib $(SCRIPTS_BAD)/repeaters_long.list
+	@grep -q "^net chain_near 90.0 [0-9.]* 0$$" $(SCRIPTS_BAD)/repeaters_long.list \
+	  && grep -q "^net chain_far 600.0 [0-9.]* [1-9]" $(SCRIPTS_BAD)/repeaters_long.list \
+	  || { echo "chain_repeaters: a 90 um net must take none and a 600 um net some"; exit 1; }
+	@$(call script_case,hold_branches,hunza_prf tests/cases/hold_branch_shared.critical tests/cases/hold_branch_unread.paths $(SCRIPTS_BAD)/branches.list,unread.paths:2: not understood)
+	@python3 flow/hold_branches.py hunza_prf tests/cases/hold_branch_shared.critical tests/cases/hold_branch_shared.paths $(SCRIPTS_BAD)/branches_shared.list
+	@grep -qx "branch net_east u_reset_sync.release_n/RESETN u_reset_sync.stage_n/RESETN" $(SCRIPTS_BAD)/branches_shared.list \
+	  && grep -q "^protect net_trunk " $(SCRIPTS_BAD)/branches_shared.list \
+	  || { echo "hold_branches: the reset ends that share the bounded trunk were not cut onto a branch"; exit 1; }
+	@python3 flow/hold_branches.py hunza_prf tests/cases/hold_branch_free.critical tests/cases/hold_branch_shared.paths $(SCRIPTS_BAD)/branches_free.list
+	@! grep -q "^branch\|^protect" $(SCRIPTS_BAD)/branches_free.list \
+	  || { echo "hold_branches: cut a branch where no net on the path is critical"; exit 1; }
 	@$(call script_case,eco_hold,prf_cluster tests/cases/eco_hold_no_slack.ends $(SCRIPTS_BAD)/hold.list,no_slack.ends:2: not understood)
 
 .PHONY: targets-prf_cluster targets-hunza_prf targets-bad scripts-bad

@@ -107,7 +107,7 @@ if {[info exists clock_align_buffer]} {
   report_clock_skew
 }
 
-repair_design
+repair_design -max_wire_length $repair_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -122,6 +122,10 @@ report_stage 6_cts
 # first mode that is set replaces the functional one. With scan_en free, the tree is repaired and
 # both the scan and the functional paths are timed on the test clocks; hold repair then pads only
 # the ends that miss, to the margin given.
+if {[info exists test_hold_guard]} {
+  source flow/hold_branches.tcl
+  write_critical_nets $build/6_cts_critical_nets.txt $test_hold_guard
+}
 set_mode $test_hold_mode
 estimate_parasitics -placement
 read_sdc constraints/$level/$test_hold_mode.sdc
@@ -170,8 +174,17 @@ if {[llength $test_clock_ports]} {
   }
   report_clock_skew
 }
-repair_design
+repair_design -max_wire_length $repair_wire_length
+if {[info exists test_hold_guard]} {
+  write_hold_paths $build/6_cts_hold_paths.txt 0
+  puts [exec python3 flow/hold_branches.py $level $build/6_cts_critical_nets.txt $build/6_cts_hold_paths.txt \
+    $build/6_cts_hold_branches.txt 2>@1]
+  set kept_nets [apply_hold_branches $build/6_cts_hold_branches.txt $test_hold_branch_cell]
+  global_connect
+  estimate_parasitics -placement
+}
 repair_hold_beyond 0 $test_hold_beyond
+if {[info exists test_hold_guard]} { release_hold_branches $kept_nets }
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

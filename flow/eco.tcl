@@ -11,6 +11,14 @@ set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 # the scan and the functional paths are both timed on the test clocks; the ends that miss are padded
 # past the margin by the distance given, and changed nets are routed again. The next stage, in a
 # session of its own with the functional constraints alone, mends what that took.
+if {[info exists test_hold_guard]} {
+  source flow/hold_branches.tcl
+  extract_for_timing {*}$extract_args
+  read_sdc constraints/$level/func.sdc
+  set_propagated_clock [all_clocks]
+  extract_for_timing {*}$extract_args
+  write_critical_nets $build/9_eco_critical_nets.txt $test_hold_guard
+}
 set_mode $test_hold_mode
 extract_for_timing {*}$extract_args
 read_sdc constraints/$level/$test_hold_mode.sdc
@@ -47,7 +55,15 @@ foreach line [split [read $handle] \n] {
   }
 }
 close $handle
+if {[info exists test_hold_guard]} {
+  write_hold_paths $build/9_eco_hold_paths.txt $eco_margin
+  puts [exec python3 flow/hold_branches.py $level $build/9_eco_critical_nets.txt $build/9_eco_hold_paths.txt \
+    $build/9_eco_hold_branches.txt 2>@1]
+  set kept_nets [apply_hold_branches $build/9_eco_hold_branches.txt $test_hold_branch_cell]
+  global_connect
+}
 repair_after_routing -extract_args $extract_args -hold_margin $eco_margin -hold_beyond $eco_beyond
+if {[info exists test_hold_guard]} { release_hold_branches $kept_nets }
 report_stage 9_eco_$test_hold_mode
 
 set reached 0

@@ -37,14 +37,14 @@ build/%/3_scan.odb build/%/3_scan.def: build/%/2_floorplan.odb flow/scan_swap.tc
 build/%/4_stitch.odb build/%/4_stitch.def: build/%/3_scan.odb flow/scan_stitch.tcl $(FLOW_COMMON) constraints/%/func.sdc
 	LEVEL=$* $(PNR) -log build/$*/4_stitch.log flow/scan_stitch.tcl
 
-build/%/5_place.odb build/%/5_place.def build/%/5_place.v: build/%/4_stitch.odb flow/place.tcl flow/port_buffers.tcl flow/port_buffers.py \
+build/%/5_place.odb build/%/5_place.def build/%/5_place.v: build/%/4_stitch.odb flow/place.tcl flow/chain_repeaters.py flow/port_buffers.tcl flow/port_buffers.py \
 		flow/threshold_recovery.tcl flow/threshold_recovery.py flow/flowdata.py $(FLOW_COMMON) constraints/%/func.sdc
 	LEVEL=$* $(PNR) -log build/$*/5_place.log flow/place.tcl
 
 # clock tree, routing and fill of the partition; repair at the slow and fast corners
 REPAIR_CORNERS := slow fast
 
-build/%/6_cts.odb build/%/6_cts.def: build/%/5_place.odb flow/cts.tcl $(FLOW_COMMON) constraints/%/func.sdc constraints/%/shift.sdc
+build/%/6_cts.odb build/%/6_cts.def: build/%/5_place.odb flow/cts.tcl flow/hold_branches.tcl flow/hold_branches.py flow/flowdata.py $(FLOW_COMMON) constraints/%/func.sdc constraints/%/shift.sdc
 	LEVEL=$* CORNERS="$(REPAIR_CORNERS)" $(PNR) -log build/$*/6_cts.log flow/cts.tcl
 
 build/%/7_groute.odb build/%/7_groute.def: build/%/6_cts.odb flow/global_route.tcl $(FLOW_COMMON) constraints/%/func.sdc
@@ -55,7 +55,7 @@ build/%/8_route.odb build/%/8_route.def: build/%/7_groute.odb flow/route.tcl $(F
 	LEVEL=$* CORNERS="$(REPAIR_CORNERS)" $(PNR) -log build/$*/8_route.log flow/route.tcl
 
 # ECO on the routed database: hold in the test mode
-build/%/9_eco.odb build/%/9_eco.def: build/%/8_route.odb flow/eco.tcl flow/eco_hold.py flow/flowdata.py $(FLOW_COMMON) constraints/%/shift.sdc
+build/%/9_eco.odb build/%/9_eco.def: build/%/8_route.odb flow/eco.tcl flow/eco_hold.py flow/hold_branches.tcl flow/hold_branches.py flow/flowdata.py $(FLOW_COMMON) constraints/%/shift.sdc
 	LEVEL=$* CORNERS="$(REPAIR_CORNERS)" $(PNR) -log build/$*/9_eco.log flow/eco.tcl
 
 # the functional mode again, fill, and the final database, DEF and netlist

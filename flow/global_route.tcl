@@ -17,7 +17,7 @@ report_stage 7_groute_before_repair
 
 # repair on the global routes
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $repair_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -2,6 +2,7 @@ source flow/load.tcl
 load_stage 4_stitch
 read_sdc constraints/$level/func.sdc
 set_layer_parasitics
+if {[info exists noise_repair]} { set_noise_repair $noise_repair }
 
 # nets between neighbouring partitions' pins
 # The chain ports of neighbouring partitions face each other across a 5.6 um channel. With views
@@ -24,10 +25,46 @@ if {[info exists partition_master]} {
     if {$gap < [microns 10.0]} {
       $net setDoNotTouch 1
       incr abutting
+    } else {
+      lappend crossing $net
     }
   }
 }
 puts "nets between partitions kept unbuffered: $abutting"
+
+# repeaters on the nets across the top region, as flow/chain_repeaters.py plans them from the
+# wire and the partition's view
+if {[info exists crossing]} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set handle [open $build/5_place_crossing_nets.txt w]
+  foreach net $crossing {
+    set driver ""
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { set load $iterm }
+    }
+    set points {}
+    foreach iterm [list $driver $load] {
+      set box [$iterm getBBox]
+      lappend points [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    puts $handle "net [$net getName] [[$driver getMTerm] getName] [[$load getMTerm] getName] $points"
+  }
+  close $handle
+  puts [exec python3 flow/chain_repeaters.py $level $build/5_place_crossing_nets.txt \
+    build/$partition_master/${partition_master}_slow.lib $build/5_place_repeaters.txt 2>@1]
+  set handle [open $build/5_place_repeaters.txt]
+  foreach line [split [read $handle] \n] {
+    set fields [split [string trim $line]]
+    if {[lindex $fields 0] ne "net"} continue
+    set net [$block findNet [lindex $fields 1]]
+    # the farthest first, each new one after the driver
+    foreach {y x} [lreverse [lrange $fields 5 end]] {
+      insert_buffer -net [$net getName] -buffer_cell $repeater_cell -location [list $x $y] -buffer_name repeater
+    }
+  }
+  close $handle
+}
 
 global_placement -timing_driven -routability_driven -density $place_density -skip_io
 estimate_parasitics -placement
@@ -79,13 +116,13 @@ foreach port $test_clock_ports {
 }
 
 # electrical repair first (scan_en and other wide nets get their buffer trees here), then setup
-repair_design
+repair_design -max_wire_length $repair_wire_length
 
 # the mode ports change only between tests, so every mode holds them constant and the repair
 # leaves their nets; with the case analysis lifted, those nets get trees too
 if {[info exists mode_ports] && [llength $mode_ports]} {
   unset_case_analysis [get_ports $mode_ports]
-  repair_design
+  repair_design -max_wire_length $repair_wire_length
   # as the functional constraints hold them
   set_case_analysis 0 [get_ports $mode_ports]
 }
@@ -99,7 +136,7 @@ repair_timing -setup
 if {[info exists place_spread_density]} {
   global_placement -incremental -routability_driven -density $place_spread_density
   estimate_parasitics -placement
-  repair_design
+  repair_design -max_wire_length $repair_wire_length
   repair_timing -setup
 }
 set recovery_name 5_place

@@ -60,6 +60,24 @@ set place_density 0.55
 # south-edge ports (2,182 slew buffers and 845 rebuffers in it), where global routing was left with
 # overflow on M2 and detailed routing with violations; the repaired netlist is spread again.
 set place_spread_density 0.55
+# The layout tool's repairs also buffer nets into and over the partitions, and wires that neighbours
+# might throw, for crosstalk that no limit here asks for: at release 1.4 that took 8,835 nets at
+# global route and most of the 3,058 long-wire buffers. Sign-off times the extracted wires as they
+# are, so the repairs go by the cells' slew and capacitance limits alone.
+set noise_repair 0
+
+# repeaters on the nets across the top region between partitions 3 and 4 (flow/chain_repeaters.py):
+# M4 and M5 as the platform gives them, 0.0198 kOhm and 0.181 fF a micron; a net gets repeaters where
+# its far pin's slew would pass a third of the cells' 320 ps limit (ps)
+set repeater_wire_r 0.0198
+set repeater_wire_c 0.181
+set repeater_slew 107
+set repeater_cell BUFx4f_ASAP7_75t_SL
+
+# repair: the longest wire that stays unbuffered, where its own RC step to the far pin (ln 9 r c L^2 / 2,
+# with M4 and M5 as the platform gives them, 0.0198 kOhm and 0.181 fF a micron) reaches a third of
+# the cells' 320 ps slew limit; the clock nets keep the tree builder's 60 ps (um)
+set repair_wire_length 160
 
 # slack that a cell keeps when threshold recovery turns it from SLVT to LVT or from LVT to RVT (ps)
 set threshold_margin 15
@@ -105,6 +123,11 @@ set test_hold_beyond 15
 # hold margin of the routed test-mode ECO (ps): sign-off read 1 ps less than the ECO at the fast
 # corner on the partitions' scan inputs
 set test_hold_margin 10
+# Test-mode hold padding stays off every net that a functional path with less setup slack than this
+# passes, such as the reset trunk to the 200 ps bound into partitions 2 and 3; the ends that miss are
+# cut onto a branch of their own below the last such net, and padded there (ps).
+set test_hold_guard 50
+set test_hold_branch_cell BUFx2_ASAP7_75t_R
 
 # global route: capacity taken off each layer
 set route_adjustments {M2 0.1 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
