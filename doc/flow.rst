@@ -50,6 +50,17 @@ Scripts and stages
      - ``10_finish_repair_paths.txt``
      - ``10_finish_repair.txt``
      - ``swapMaster``, each swap tried on the timer
+   * - ``5_place`` (top)
+     - ``chain_repeaters.py``
+     - ``5_place_crossing_nets.txt``, the partition's slow view
+     - ``5_place_repeaters.txt``
+     - ``insert_buffer -location``, before the repairs
+   * - ``6_cts``, ``9_eco`` (top)
+     - ``hold_branches.py``
+     - ``STAGE_critical_nets.txt``, ``STAGE_hold_paths.txt``
+     - ``STAGE_hold_branches.txt``
+     - ``dbInst_create``, ``connect``, ``setDoNotTouch`` while the test-mode
+       hold repair runs
    * - ``9_eco``
      - ``eco_hold.py``
      - ``9_eco_hold_ends.txt``
@@ -66,6 +77,46 @@ the hold repair in shift after the clock tree (``repair_hold_beyond`` in
 repair on the routed design in ``flow/finish.tcl``. In the test-mode ECO the
 router's repair also picks the cells, and ``eco_hold.py`` sets which ends it
 must pad and how far.
+
+Repairs
+-------
+
+Every ``repair_design`` call bounds the unbuffered wire at
+``repair_wire_length`` (160 um at both levels). A wire of length L on M4 and
+M5 (0.0198 kOhm and 0.181 fF a micron in the platform's values) adds
+ln 9 r c L^2 / 2 to the slew at its far pin, which reaches a third of the
+cells' 320 ps limit at 165 um. The repairs keep to the cells' slew,
+capacitance and fanout limits and to that bound. The layout tool's own
+crosstalk repairs, which buffer nets into and over hardened blocks with sharper
+edges than any limit asks for, are off at the top (``noise_repair 0``,
+through the hook ``set_noise_repair``). At release 1.4 these took 8,835 nets
+at the top's global route and most of its 3,058 long-wire buffers. The
+partition has no hardened block other than its macros, and its repairs made
+no such buffers.
+
+The nets between partitions 3 and 4 cross the 89.9 um top region. For each
+one ``chain_repeaters.py`` takes the slew of the partition's output at the
+wire's load from the slow view and adds the wire's own RC step. A net gets
+the fewest repeaters, evenly spaced along its run, that hold the far pin
+under ``repeater_slew`` (107 ps, a third of the limit). Each piece is driven
+as the partition's output drives the whole net, which errs long. The 2,368
+nets need none: the worst far pin reads 95 ps, on an address net with its
+13.5 fF input. ``make scripts-bad`` runs the script on a 90 um net, which
+must take none, and a 600 um one, which must take some.
+
+The test-mode hold repair pads the ends that miss hold in shift. At the top,
+the stage first lists, in the functional mode, every net that a path with
+less than ``test_hold_guard`` (50 ps) of setup slack passes, and then the
+paths of the ends that miss in shift. For each such end ``hold_branches.py``
+finds the last listed net on its path, and the end's pin on that net is cut
+onto a buffer of its own (``hold_branch_N``). The listed nets on the path
+stay under dont_touch while the repair runs, so its padding goes on the
+branch. The reset synchronizer's two ``RESETN`` pins, which missed hold in
+shift on the trunk of ``rst_n`` that also carries the 200 ps bound into
+partitions 2 and 3, are the case that the rule was written for. ``make
+scripts-bad`` runs the script on that case, where it must cut the branch and
+keep the trunk, and on the same paths with nothing critical, where it must
+do neither.
 
 Floorplan file
 --------------
@@ -173,6 +224,14 @@ Stage inputs
        instance
    * - ``9_eco_hold_ends.txt``
      - end and its hold slack (ps)
+   * - ``5_place_crossing_nets.txt``
+     - ``net`` name, the driving and the loading partition pin, and x y of
+       each pin (um)
+   * - ``*_critical_nets.txt``
+     - ``net`` name and the worst setup slack of the paths through it (ps)
+   * - ``*_hold_paths.txt``
+     - ``end`` pin and its hold slack (ps), then ``step`` net and input pin
+       for each input pin of the path
 
 ``make scripts-bad`` feeds each script a bad input from ``tests/cases/`` and
 fails unless every script stops with the line that names the fault. CI runs

@@ -54,10 +54,12 @@ set mode_ports {test_mode scan_en mbist_en}
 set unbuffered_ports [concat clk test_clk $mode_ports]
 set place_density 0.35
 
-# repair: the longest wire that stays unbuffered, where its own RC step to the far pin (ln 9 r c L^2 / 2,
+# repair: no bound on the unbuffered wire (0). A wire's own RC step to the far pin (ln 9 r c L^2 / 2,
 # with M4 and M5 as the platform gives them, 0.0198 kOhm and 0.181 fF a micron) reaches a third of
-# the cells' 320 ps slew limit; the clock nets keep the tree builder's 60 ps (um)
-set repair_wire_length 160
+# the cells' 320 ps slew limit at 165 um, the top's bound. Here that bound cut 103 nets of the
+# 198 um tall partition, res_ready's among them, whose input path in the timing view grew from 245
+# to 289 ps and then bound the top (run recovery_01).
+set repair_wire_length 0
 
 # slack that a cell keeps when threshold recovery turns it from SLVT to LVT or from LVT to RVT (ps)
 set threshold_margin 15
