@@ -67,7 +67,7 @@ def platform_lefs(level):
 
 
 def read_lefs(paths):
-    # database units, and each master's size (um), class and pins (direction, use)
+    # database units, and each master's size (um), class and pins (direction, use, first shape)
     library = {"dbu": None, "masters": {}}
     for path in paths:
         master = None
@@ -88,6 +88,8 @@ def read_lefs(paths):
                 master["pins"][words[1]] = pin
             elif pin is not None and words[:1] in (["DIRECTION"], ["USE"]):
                 pin[words[0].lower()] = words[1]
+            elif pin is not None and words[:1] == ["RECT"] and "box" not in pin:
+                pin["box"] = tuple(float(value) for value in words[1:5])
             elif master and words[:1] == ["END"] and words[1:2] == [master["name"]]:
                 master = None
                 pin = None
