@@ -38,6 +38,7 @@ build/%/4_stitch.odb build/%/4_stitch.def: build/%/3_scan.odb flow/scan_stitch.t
 	LEVEL=$* $(PNR) -log build/$*/4_stitch.log flow/scan_stitch.tcl
 
 build/%/5_place.odb build/%/5_place.def build/%/5_place.v: build/%/4_stitch.odb flow/place.tcl flow/port_buffers.tcl flow/port_buffers.py \
+		flow/ties.tcl flow/ties.py \
 		flow/threshold_recovery.tcl flow/threshold_recovery.py flow/flowdata.py $(FLOW_COMMON) constraints/%/func.sdc
 	LEVEL=$* $(PNR) -log build/$*/5_place.log flow/place.tcl
 
@@ -152,7 +153,7 @@ ci-equiv: equiv-prf_cluster
 check-floorplan-bad:
 	! python3 flow/check_floorplan.py prf_cluster tests/cases/floorplan_bad.def
 
-ci-flow: place-prf_cluster timing-prf_cluster check-floorplan-prf_cluster check-floorplan-bad
+ci-flow: place-prf_cluster timing-prf_cluster check-floorplan-prf_cluster check-floorplan-bad check-ties-placed-prf_cluster check-ties-bad
 
 .PHONY: $(foreach stage,synth floorplan scan place timing picture,$(foreach level,$(FLOW_LEVELS),$(stage)-$(level))) \
 	$(foreach stage,cts groute route eco finish gds,$(foreach level,$(FLOW_LEVELS),$(stage)-$(level))) picture-doc abstract-prf_cluster check-floorplan-bad ci-flow equiv-prf_cluster ci-equiv

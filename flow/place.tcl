@@ -72,6 +72,10 @@ if {$port_buffers && [info exists port_inverter_cell]} {
   buffer_ports -inputs -outputs
 }
 
+# shared tie cells, placed among their loads and kept from the repairs
+source flow/ties.tcl
+estimate_parasitics -placement
+
 # The test clocks are held at 0 here, and their nets get trees in the test mode after the core
 # clock's; data buffers that the repairs put on them would stay in those trees.
 foreach port $test_clock_ports {

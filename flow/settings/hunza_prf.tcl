@@ -61,6 +61,17 @@ set place_density 0.55
 # overflow on M2 and detailed routing with violations; the repaired netlist is spread again.
 set place_spread_density 0.55
 
+# tie cells: at most tie_max_fanout loads on a tie, each within tie_max_distance (um, Manhattan)
+# The kit's Liberty gives the tie cells no max_capacitance, no fanout limit and no arc, so neither
+# repair nor sign-off bounds a tie net. The partition's bound holds here too. The unused chain
+# inputs of partitions 0 and 7 stand 0.147 um apart on the partitions' outer edges and take
+# 2.73 fF each in the partition's slow view (0.025 fF for the unread pair 7), so 64 of them span
+# 9.4 um and hold at most 175 fF, with about 7.6 fF of wire within 20 um of the tie.
+set tie_max_fanout 64
+set tie_max_distance 20
+# 2,368 chain inputs at 64 a tie, the cluster_id straps and a few scan flops
+set tie_cells_max 128
+
 # slack that a cell keeps when threshold recovery turns it from SLVT to LVT or from LVT to RVT (ps)
 set threshold_margin 15
 

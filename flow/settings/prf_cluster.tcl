@@ -54,6 +54,18 @@ set mode_ports {test_mode scan_en mbist_en}
 set unbuffered_ports [concat clk test_clk $mode_ports]
 set place_density 0.35
 
+# tie cells: at most tie_max_fanout loads on a tie, each within tie_max_distance (um, Manhattan)
+# The kit's Liberty gives TIEHIx1 and TIELOx1 no max_capacitance, no fanout limit and no arc at any
+# corner, so neither repair nor sign-off bounds a tie net. The rule is one tie a macro: its 64
+# wmask_in pins of 5.0 fF (the macro's view) stand in a 6.07 um column and hold 320 fF. Within
+# 20 um of its tie a group's wire is at most about 40 um, at 0.189 fF/um (M4, the highest of M2 to
+# M6 in the kit's RC figures) 7.6 fF, so the worst tie net holds about 328 fF. The kit allows its
+# x1 inverter 46.08 fF, which at 5.0 fF a pin would be 8 pins a tie and 128 ties.
+set tie_max_fanout 64
+set tie_max_distance 20
+# sixteen macros' ties and a few for the constant outputs' port cells
+set tie_cells_max 64
+
 # slack that a cell keeps when threshold recovery turns it from SLVT to LVT or from LVT to RVT (ps)
 set threshold_margin 15
 
