@@ -43,7 +43,7 @@ ci-floorplan: check-floorplan-prf_cluster targets-bad scripts-bad check-pins-flo
 # exit status, the top's run after the partition's (it reads the partition's power and verdict) and
 # flat timing after both. The target fails if any step failed.
 SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level) signoff-shift-$(level)) flat-timing scan-shift xcheck bist-netlist-all \
-	$(foreach level,$(LEVELS),check-floorplan-$(level) targets-$(level)) check-pins
+	$(foreach level,$(LEVELS),check-floorplan-$(level) targets-$(level) check-ties-$(level)) check-pins
 SIGNOFF_STATUS := build/signoff-status
 SIGNOFF_PARALLEL ?= 3
 

@@ -107,3 +107,32 @@ check-pins-bad: $(PINS_BAD)/swapped.csv build/prf_cluster/2_floorplan.def build/
 	grep -q '^FAIL  hunza_prf region order: ret_ready stands at' $(PINS_BAD)/swapped.txt
 
 .PHONY: check-pins check-pins-floorplan pins-bad check-pins-bad
+
+# tie cells of each level against the settings' bounds: loads and distance on every tie net, and the
+# count of tie cells
+check-ties-%: build/%/final.def flow/check_ties.py flow/settings/%.tcl
+	python3 flow/check_ties.py $* build/$*/final.def
+
+check-ties: check-ties-prf_cluster check-ties-hunza_prf
+
+# the placed partition, which CI builds
+check-ties-placed-prf_cluster: build/prf_cluster/5_place.def flow/check_ties.py flow/settings/prf_cluster.tcl
+	python3 flow/check_ties.py prf_cluster build/prf_cluster/5_place.def
+
+# The check must fail each bound of tests/cases/ties_bad.tcl on its own line, and must stop with an
+# error on a layout cut short.
+TIES_BAD := build/ties_bad
+
+check-ties-bad: flow/check_ties.py tests/cases/ties_bad.def tests/cases/ties_bad.tcl
+	mkdir -p $(TIES_BAD)
+	python3 flow/check_ties.py prf_cluster tests/cases/ties_bad.def tests/cases/ties_bad.tcl > $(TIES_BAD)/bad.txt; \
+	status=$$?; cat $(TIES_BAD)/bad.txt; test $$status = 1 || { echo "ties_bad: exit $$status, expected 1"; exit 1; }
+	grep -q '^FAIL  tie cells: 3 (at most 2)' $(TIES_BAD)/bad.txt
+	grep -q '^FAIL  tie fanout: 1 nets over; worst tie_many_net of tie_many, 5 loads' $(TIES_BAD)/bad.txt
+	grep -q '^FAIL  tie distance: 1 nets over; worst load_far/A on tie_far_net, 40.00 um' $(TIES_BAD)/bad.txt
+	test $$(grep -c '^FAIL' $(TIES_BAD)/bad.txt) = 3
+	head -n 12 tests/cases/ties_bad.def > $(TIES_BAD)/cut_short.def
+	python3 flow/check_ties.py prf_cluster $(TIES_BAD)/cut_short.def tests/cases/ties_bad.tcl > $(TIES_BAD)/cut_short.txt; \
+	status=$$?; cat $(TIES_BAD)/cut_short.txt; test $$status = 2 || { echo "cut_short: exit $$status, expected 2"; exit 1; }
+
+.PHONY: check-ties check-ties-placed-prf_cluster check-ties-bad
