@@ -40,6 +40,12 @@ Scripts and stages
      - ``5_place_ports.txt``
      - ``dbInst_create``, ``dbNet_create``, ``connect``, ``swapMaster``,
        ``setLocation``, then ``detailed_placement``
+   * - ``5_place``
+     - ``ties.py``
+     - ``5_place_ties.txt``, the settings
+     - ``5_place_ties_plan.txt``
+     - ``dbInst_create``, ``dbNet_create``, ``connect``, ``setLocation``,
+       ``setDoNotTouch``, then ``detailed_placement``
    * - ``5_place``, ``10_finish``
      - ``threshold_recovery.py``
      - ``STAGE_recovery_L.cells``, then ``STAGE_recovery_R.cells``
@@ -139,6 +145,10 @@ Positions are in database units.
    * - ``output_port``
      - a buffer at the pin of every other output
 
+The tie plan holds a ``tie`` line for each new tie cell (name, master, x and
+y, then its loads as instance and pin pairs) and a ``remove`` line for each
+tie cell that it replaces.
+
 The threshold lists give the margins first (``margin``) and then one
 ``swap`` line a proposal: instance, present master, new master, and the slack
 or path that asked for it. The repair list gives each path (``path``, with
@@ -164,6 +174,10 @@ Stage inputs
    * - ``5_place_order.txt``
      - ``instance`` name and do-not-touch flag, or ``port`` name, in the
        database's order, which the DEF does not keep
+   * - ``5_place_ties.txt``
+     - ``dbu``, a ``tie`` line (net, cell, master) for each net that a tie
+       cell drives, and after it a ``load`` line (instance, pin, x, y) for
+       each pin on that net and a ``port`` line for each port
    * - ``*_recovery_*.cells``
      - instance, master, do-not-touch, sequential, drives a clock net, worst
        setup slack of its pins (ps)
@@ -177,6 +191,51 @@ Stage inputs
 ``make scripts-bad`` feeds each script a bad input from ``tests/cases/`` and
 fails unless every script stops with the line that names the fault. CI runs
 it with the floorplan checks.
+
+Tie cells
+---------
+
+Synthesis drives the constant inputs of a level from one tie cell of each
+value, and the layout tool's repair gives each tied pin a tie cell of its own.
+The placement stage shares them out instead. Once the port cells stand,
+``flow/ties.tcl`` lists every tie net with the position of each load pin, and
+``ties.py`` groups the loads of each tie master. The loads of one instance stay
+together where they fit, so that a macro's ``wmask_in`` bus takes one tie
+cell. A group is filled along the longer side of its loads' box and halved
+while its loads reach further than half the distance bound from the box's
+centre, which leaves the other half for legalization. The new tie cell
+stands at that centre. The tie cells and their nets are set do-not-touch, so
+that the later repairs leave them whole. Each repair then warns that it left
+the shared tie cells as they are, which is expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - partition
+     - top
+     - bound
+   * - ``tie_max_fanout``
+     - 64
+     - 64
+     - load pins on one tie cell
+   * - ``tie_max_distance``
+     - 20
+     - 20
+     - um from a tie cell's pin to each load pin, Manhattan
+   * - ``tie_cells_max``
+     - 64
+     - 128
+     - tie cells in the level
+
+The kit's Liberty gives the tie cells no ``max_capacitance`` and no fanout
+limit, so sign-off's electrical checks do not bound a tie net. The bounds are
+the project's and are derived beside them in ``flow/settings/LEVEL.tcl``.
+``flow/check_ties.py`` (``make check-ties`` on both final layouts, and on the
+placed partition in CI) fails a tie net over either bound and a level over its
+count. ``make check-ties-bad`` must see it fail each bound of
+``tests/cases/ties_bad.tcl`` on ``tests/cases/ties_bad.def`` and stop on a
+layout cut short.
 
 Equality with release 1.2
 -------------------------
