@@ -8,6 +8,7 @@ include flow/handoff.mk
 include tb/bench.mk
 include tb/scan/scan.mk
 include tb/bist/bist.mk
+include tb/capture/capture.mk
 
 .DEFAULT_GOAL := all
 
