@@ -27,7 +27,7 @@ else \
 fi
 endef
 
-.PHONY: capture
+.PHONY: capture capture-bad
 
 capture: $(TOP_NETLISTS) build/prf_cluster/synth.v build/hunza_prf/synth.v $(CAPTURE_SOURCES)
 	@failed=0; \
@@ -35,4 +35,36 @@ capture: $(TOP_NETLISTS) build/prf_cluster/synth.v build/hunza_prf/synth.v $(CAP
 	test $$status = 0 || failed=1; \
 	$(call capture_run,capture_hunza_prf,$(capture_top_map),$(TOP_NETLISTS),1); \
 	test $$status = 0 || failed=1; \
+	exit $$failed
+
+# broken copies of the partition, each with one flop at a chosen chain and bit
+CAPTURE_FAULTS := cut stuck
+capture_fault_place_cut := 1 762
+capture_fault_place_stuck := 2 415
+capture_fault_place_rename := 0 300
+CAPTURE_BAD_NETLISTS := $(foreach fault,$(CAPTURE_FAULTS) rename,$(CAPTURE_DIR)/bad/prf_cluster_$(fault).v)
+
+$(CAPTURE_BAD_NETLISTS): $(CAPTURE_DIR)/bad/prf_cluster_%.v: $(CLUSTER_NETLIST) tests/cases/capture_break_flop.py tb/capture/capture.mk
+	mkdir -p $(@D)
+	python3 tests/cases/capture_break_flop.py $* $(capture_fault_place_$*) $< $@ > $@.txt
+
+# passes only when the check fails on each broken partition with mismatches at that flop alone
+define capture_bad_run
+cat $(CAPTURE_DIR)/bad/prf_cluster_$(1).v.txt; \
+$(call capture_run,capture_bad_$(1),$(call capture_cluster_map,$(CAPTURE_DIR)/bad/prf_cluster_$(1).v),$(CAPTURE_DIR)/bad/prf_cluster_$(1).v,0); \
+test $$status != 0 && grep -q "^CAPTURE FAIL" $(NETLIST_DIR)/capture_bad_$(1).log \
+  && test "$$(grep -c '^MISMATCH' $(NETLIST_DIR)/capture_bad_$(1).log)" = 1 \
+  && grep -q "^MISMATCH chain $(word 1,$(capture_fault_place_$(1))) bit $(word 2,$(capture_fault_place_$(1))) " \
+     $(NETLIST_DIR)/capture_bad_$(1).log || failed=1;
+endef
+
+# a flop renamed in the routed copy must stop the run before the simulation
+capture-bad: $(CAPTURE_BAD_NETLISTS) build/prf_cluster/synth.v $(CAPTURE_SOURCES)
+	@failed=0; \
+	$(foreach fault,$(CAPTURE_FAULTS),$(call capture_bad_run,$(fault))) \
+	cat $(CAPTURE_DIR)/bad/prf_cluster_rename.v.txt; \
+	rm -f $(NETLIST_DIR)/capture_bad_rename.log; \
+	$(call capture_run,capture_bad_rename,$(call capture_cluster_map,$(CAPTURE_DIR)/bad/prf_cluster_rename.v),$(CAPTURE_DIR)/bad/prf_cluster_rename.v,0); \
+	test $$status != 0 && test ! -e $(NETLIST_DIR)/capture_bad_rename.log \
+	  && grep -q "^unmatched: prf_cluster .*_moved" $(CAPTURE_DIR)/capture_bad_rename/map.log || failed=1; \
 	exit $$failed
