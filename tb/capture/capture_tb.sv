@@ -397,9 +397,9 @@ module capture_tb;
         if ($isunknown(want) || $isunknown(got)) begin
           unknowns[chain][position]++;
           if (reported++ < REPORT_LIMIT) begin
-            $error("pattern %0d chain %0d bit %0d %s: unknown capture, routed %b, reference %b (source: %s)", pattern,
+            $error("pattern %0d chain %0d bit %0d %s: unknown capture, routed %b, reference %b (X from %s)", pattern,
               chain, position, flop_name(chain, position), got, want,
-              $isunknown(want) ? "the synthesized netlist's own logic" : "the routed netlist alone");
+              !$isunknown(want) ? "the routed netlist alone" : !$isunknown(got) ? "the reference alone" : "both netlists");
           end
         end
         if (!$isunknown(want) && got !== want) begin
