@@ -148,6 +148,14 @@ scan flop has only an inverted output, so a chain of odd length inverts
 (Hunza-PRF verification, Scan shift): chains 0 and 1 and every partition's
 third chain invert.
 
+The scan capture simulation (``make capture``, Hunza-PRF verification, Scan
+capture) loads every chain through the scan ports, gives each group one
+capture edge in the order above and compares every unloaded bit with the
+synthesized netlists set to the same state. It was added after the release
+run. On the routed netlists of run ``release_1_4`` it compared all 28,416
+flops in each of 34 patterns, a reset, the first edge after it and 32 random
+ones, with no mismatch and no unknown capture.
+
 Reset
 -----
 
@@ -496,9 +504,11 @@ These items were not run or not met in the release run:
   one for hold, times every port path of the block in every mode at SS and
   FF, and passes.
 * The typical corner was not timed flat.
-* No capture cycle was simulated and no test pattern was generated. The scan
-  shift simulation has no delays, so shift timing and the hold between groups
-  rest on the timing sign-off alone.
+* The release run simulated no capture cycle, and no test pattern was
+  generated. The capture check added since (Scan chains) uses random
+  patterns, and neither it nor the scan shift simulation has delays, so shift
+  and capture timing and the hold between groups rest on the timing sign-off
+  alone.
 * BIST was simulated with a stuck-at-one read bit only, and BIST-mode power
   and drop were not analysed.
 * The DRC deck ran on a sample of each level's windows (36 of 140 in the

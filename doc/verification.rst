@@ -447,7 +447,7 @@ The survivors have these reasons:
 Netlist checks
 --------------
 
-Three short simulations run on the routed netlists, ``build/prf_cluster/final.v``
+Four short simulations run on the routed netlists, ``build/prf_cluster/final.v``
 and ``build/hunza_prf/final.v``, in the four-state simulator. The top runs with its eight partitions, each an
 instance of the partition netlist, with the kit's cell models and the macro
 model. Specify paths are off, so the runs check connections and logic, not
@@ -455,7 +455,7 @@ delays. The kit models only the R cells, and the L and SL cells have the same
 functions, so the copies that are simulated (``build/netlist/``) name the R
 cell throughout. ``NETLIST_STAGE=5_place`` runs the placed netlists of both
 levels in place of the routed ones. The scan and X checks are in ``tb/scan/``,
-the BIST run in ``tb/bist/``.
+the BIST run in ``tb/bist/`` and the capture check in ``tb/capture/``.
 
 Scan shift
 ~~~~~~~~~~
@@ -604,13 +604,132 @@ the testbench of commit ``3729711``. Each run time is the simulation alone,
 after the netlists are compiled. ``bist_netlist_tb`` also runs on the RTL unchanged, where ``mbist_done``
 rises at the same edge.
 
+Scan capture
+~~~~~~~~~~~~
+
+``make capture`` runs capture cycles on the partition alone and then on the
+top with its partitions. Every chain is loaded through ``scan_in``, each
+stagger group gets one capture edge with ``scan_en`` at 0, and every chain is
+unloaded through ``scan_out``. Each captured bit is compared with a reference,
+the synthesized netlists (``build/prf_cluster/synth.v`` and
+``build/hunza_prf/synth.v``), which have no scan and no layout. The reference
+is simulated beside the routed netlists, with its flops set to the loaded
+state and given the same capture edges in the same order.
+
+The reference is written by ``tb/capture/capture_reference.py`` into
+``build/capture/RUN/``. The script traces each chain of the routed netlist
+from ``scan_in`` through buffers and inverters, flop by flop, to ``scan_out``,
+and records each flop's polarity from ``scan_in``. A chain that splits, loops
+or ends at another port stops the script. The layout keeps the synthesized
+instance names, so each routed scan flop is matched by name with a flop of the
+synthesized netlist. A routed flop without a synthesized twin, or a
+synthesized flop on no chain, is printed as unmatched and fails the run before
+the simulation. The copy of the synthesized netlists has its modules renamed
+(``prf_cluster_reference``, ``hunza_prf_reference``), and each of its flops is
+replaced by a model whose state the testbench sets and reads by name
+(``tb/capture/capture_reference_flop.sv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - routed netlist
+     - reference
+   * - load
+     - one shift per bit of the longest chain (1,107 at the top), with the
+       timing of the shift check and the previous pattern's unload
+     - no clock
+   * - before capture
+     - ``scan_en`` falls, the functional inputs take the pattern's values
+     - flops set to the loaded state, same inputs
+   * - capture
+     - one rising edge on each group's test clock, group 0 first, 2.5 ns apart
+     - the same edges
+   * - after capture
+     - ``scan_en`` rises, and the next load unloads every chain
+     - flop states read
+
+``test_mode`` is 1 and ``clk`` and ``mbist_en`` are 0 throughout. Each run has
+34 patterns:
+
+* Pattern 0 starts from a random state and holds ``rst_n`` low for four
+  capture cycles, the minimum reset.
+* Pattern 1 loads the state that the reference reached in pattern 0 and
+  captures the first edge after the reset, with every functional input at 0.
+* Patterns 2 to 33 load a random state and drive random values on every
+  functional input (at the partition alone, also on ``cluster_id`` and the
+  chain inputs). The seed is ``CAPTURE_SEED`` (1 unless set), passed as
+  ``+seed``.
+
+The register-file macros are not on the chains, and their read data register
+holds whatever the last shift read, which is X for a word never written. Before
+each capture the testbench therefore sets the read data of every macro, in
+both netlists, to the same random word. A trial on the release 1.4 partition
+that left the routed netlist's macros unset gave 3,202 mismatches, all in read
+data registers.
+
+A captured bit fails as a mismatch when the reference's bit is known and the
+routed bit differs from it or is unknown. A bit that is X or Z in either
+netlist is an unknown capture. It is printed with its flop and with the
+netlist where the X arose, and since no flop has a written reason in the
+testbench, every unknown capture fails. The run also fails if no flop changes
+at the capture edges. Bit k of a chain is the k-th flop from ``scan_in``, and
+every failing bit is printed with its pattern, chain, bit and flop name, then
+summed per flop in ``MISMATCH`` lines.
+
+The figures below come from the routed and synthesized netlists of release
+1.4 (run ``release_1_4``, commit ``cf9ec9e``), with the checks of commit
+``556d7e9``, on one core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - chains
+     - flops
+     - captures compared
+     - changed at capture
+     - unknown
+     - mismatches
+     - run time
+   * - ``prf_cluster``
+     - 3
+     - 3,137
+     - 106,658
+     - 36,565
+     - 0
+     - 0
+     - 3 s
+   * - ``hunza_prf`` with partitions
+     - 27
+     - 28,416
+     - 966,144
+     - 311,611
+     - 0
+     - 0
+     - 62 s
+
+Each run time is the simulator's, compiling included. The whole target took
+72 s with the reference script, which takes about 7 s for the top. A trial on
+the same netlists in which the reference's four groups were clocked together,
+while the routed netlist kept the stagger, gave 10,335 mismatches in 1,888
+flops of groups 1 to 3. The order of the capture edges therefore matters, and
+the routed netlist captures in the stagger order.
+
+``make capture-bad`` runs the partition alone on three broken copies of its
+routed netlist (Failing inputs). It passes only when a flop with its D input
+left open and a flop with its SE tied to 1 each fail with one ``MISMATCH``
+line, at the chain and bit where the fault was planted, and when a renamed
+flop stops the run as unmatched. The copies of the release 1.4 partition
+failed as listed there.
+
 Failing inputs
 ~~~~~~~~~~~~~~
 
 Each check has a target that passes only when the check fails on a broken
-input, for the reason expected. ``tests/cases/scan_break_chain.py`` makes the
-broken copies of the partition netlist, and ``tests/cases/bist_break_top.py``
-those of the top.
+input, for the reason expected. ``tests/cases/scan_break_chain.py`` and
+``tests/cases/capture_break_flop.py`` make the broken copies of the partition
+netlist, and ``tests/cases/bist_break_top.py`` those of the top.
 
 .. list-table::
    :header-rows: 1
@@ -639,14 +758,27 @@ those of the top.
    * -
      - ``mbist_done`` of partition 5 left open in the top (``open``)
      - ``mbist_done`` X at edge 771, when the other partitions finish
+   * - ``capture-bad``
+     - D of ``u_bank.gen_port[4].held_q``, chain 1 bit 762, left open
+       (``cut``)
+     - that flop alone wrong, X in 34 of 34 patterns
+   * -
+     - SE of ``u_bank.gen_port[10].held_q``, chain 2 bit 415, tied to 1
+       (``stuck``)
+     - that flop alone wrong, in 16 of 34 patterns
+   * -
+     - the flop at chain 0 bit 300 renamed (``rename``)
+     - unmatched flop names, no simulation
 
 Not checked
 ~~~~~~~~~~~
 
 * Shift timing and the hold paths between groups are left to the timing
   sign-off, since the runs have no delays.
-* No capture cycle is run, so the scan flops' functional inputs and the
-  capture order of the groups are not simulated.
+* The capture check has no delays either, so capture timing also rests on
+  the timing sign-off. Its patterns are random, not generated for faults, and
+  it compares the flops only, not the functional outputs or the macros'
+  contents.
 * The reset synchronizers' flops are outside the chains, and no shift covers
   them.
 * The X check holds every input at 0 and checks only the control outputs.
