@@ -34,7 +34,6 @@ class Netlist:
         header_end = text.index(";", start)
         self.name = text[start + len("module "):header_end].split("(")[0].strip()
         self.widths = {}
-        self.directions = {}
         self.instances = {}
         self.loads = defaultdict(list)
         for statement in text[header_end + 1:end].split(";"):
@@ -47,8 +46,6 @@ class Netlist:
                 for name in names.split(","):
                     name = name.strip()
                     self.widths[name] = (int(msb), int(lsb)) if msb is not None else None
-                    if kind != "wire":
-                        self.directions[name] = kind
                 continue
             if statement.startswith("assign"):
                 sys.exit(f"{path}: assign statements are not read: {statement[:80]}")
@@ -107,7 +104,11 @@ def escaped(name):
     return "\\" + plain(name) + " "
 
 
-def trace(netlist, net, stop):
+def is_scan_out(net):
+    return port_bit(net, "scan_out") is not None
+
+
+def trace(netlist, net):
     """Follow a net through buffers and inverters to the scan pins that it reaches."""
     ends = []
     pending = [(net, 0)]
@@ -117,7 +118,7 @@ def trace(netlist, net, stop):
         if current in seen:
             continue
         seen.add(current)
-        if stop(current):
+        if is_scan_out(current):
             ends.append(("port", current, parity))
         for name, pin, bit in netlist.loads.get(current, []):
             cell, pins = netlist.instances[name]
@@ -138,13 +139,15 @@ def port_bit(net, port):
     return int(found.group(1)) if found else None
 
 
-def chains_of(netlist, count, path):
+def chains_of(netlist, path):
     """Each chain from scan_in[c] to scan_out[c]: its flops, or a partition's chain, with parities."""
     chains = []
     on_chain = set()
-    for chain in range(count):
-        stop = lambda net: port_bit(net, "scan_out") is not None
-        ends = trace(netlist, f"scan_in [{chain}]", stop)
+    width = netlist.widths.get("scan_in")
+    if not width:
+        sys.exit(f"{path}: no scan_in port")
+    for chain in range(abs(width[0] - width[1]) + 1):
+        ends = trace(netlist, f"scan_in [{chain}]")
         flops = []
         parity = 0
         while True:
@@ -163,7 +166,7 @@ def chains_of(netlist, count, path):
                 _, pins = netlist.instances[instance]
                 outputs = pins["scan_out"]
                 source = outputs[len(outputs) - 1 - bit]
-                after = trace(netlist, source, stop)
+                after = trace(netlist, source)
                 if len(after) != 1 or after[0][0] != "port" or port_bit(after[0][1], "scan_out") != chain:
                     sys.exit(f"{path}: chain {chain}: scan_out[{bit}] of {plain(instance)} does not reach scan_out[{chain}] alone")
                 chains.append({"partition": (instance, bit), "in": parity ^ step, "out": after[0][2]})
@@ -176,7 +179,7 @@ def chains_of(netlist, count, path):
             _, pins = netlist.instances[what]
             # a scan flop holds its SI and drives the inverse on QN
             parity ^= 1
-            ends = trace(netlist, pins["QN"][0], stop)
+            ends = trace(netlist, pins["QN"][0])
     every = {name for name, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell)}
     missed = sorted(every - on_chain)
     for name in missed:
@@ -234,7 +237,7 @@ def main():
     cluster = Netlist(arguments.cluster_routed)
     if cluster.name != PARTITION:
         sys.exit(f"{arguments.cluster_routed}: module {cluster.name}, expected {PARTITION}")
-    cluster_chains, missed = chains_of(cluster, 3, arguments.cluster_routed)
+    cluster_chains, missed = chains_of(cluster, arguments.cluster_routed)
     failed |= bool(missed)
     cluster_order = [name for chain in cluster_chains for name, _ in chain["flops"]]
     cluster_macros = sorted(name for name, (cell, _) in cluster.instances.items() if cell == MACRO)
@@ -245,7 +248,7 @@ def main():
     macros = []
     if arguments.top:
         top = Netlist(arguments.top_routed)
-        top_chains, missed = chains_of(top, 27, arguments.top_routed)
+        top_chains, missed = chains_of(top, arguments.top_routed)
         failed |= bool(missed)
         top_order = [name for chain in top_chains if "flops" in chain for name, _ in chain["flops"]]
         top_macros = sorted(name for name, (cell, _) in top.instances.items() if cell == MACRO)
@@ -253,12 +256,13 @@ def main():
         failed |= match(top_order, reference_flops, top_macros, reference_macros, "hunza_prf")
         partitions = sorted((name for name, (cell, _) in top.instances.items() if cell == PARTITION),
                             key=lambda name: int(re.search(r"\[(\d+)\]", name).group(1)))
+        own = sum("flops" in entry for entry in top_chains)
         for chain, entry in enumerate(top_chains):
             if "partition" in entry:
                 instance, bit = entry["partition"]
                 inner = cluster_chains[bit]
-                if partitions.index(instance) != (chain - 3) // 3:
-                    print(f"chain {chain} runs through {plain(instance)}")
+                if (partitions.index(instance), bit) != divmod(chain - own, len(cluster_chains)):
+                    sys.exit(f"{arguments.top_routed}: chain {chain} runs through scan_in[{bit}] of {plain(instance)}")
                 chains.append({
                     "scope": instance,
                     "group": partitions.index(instance) // 2,
