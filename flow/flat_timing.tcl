@@ -1,6 +1,6 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set corner_tag [dict get {slow SS fast FF} $corner]
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/flat"}]
 set trial [expr {[info exists ::env(TRIAL)] && $::env(TRIAL) eq "1"}]
 file mkdir $out
