@@ -65,6 +65,7 @@ $(SIGNOFF_STATUS)/%:
 
 $(SIGNOFF_STATUS)/signoff-hunza_prf: | $(SIGNOFF_STATUS)/signoff-prf_cluster
 $(SIGNOFF_STATUS)/signoff-shift-hunza_prf: | $(SIGNOFF_STATUS)/signoff-prf_cluster $(SIGNOFF_STATUS)/signoff-shift-prf_cluster
+$(SIGNOFF_STATUS)/signoff-bist-hunza_prf: | $(SIGNOFF_STATUS)/signoff-prf_cluster $(SIGNOFF_STATUS)/signoff-bist-prf_cluster
 $(SIGNOFF_STATUS)/flat-timing: | $(SIGNOFF_STATUS)/signoff-prf_cluster $(SIGNOFF_STATUS)/signoff-hunza_prf
 
 # what each level's whole run reads
@@ -82,7 +83,15 @@ signoff-$(1): $(SIGNOFF_INPUTS_$(1))
 
 signoff-shift-$(1): $(SIGNOFF_INPUTS_$(1))
 	signoff run signoff/$(1).toml -D variant=shift --only power,ir -j $(SIGNOFF_JOBS) --out build/signoff/$(1)_shift
+
+signoff-bist-$(1): $(SIGNOFF_INPUTS_$(1)) flow/check_bist_power.py
+	signoff run signoff/$(1).toml -D variant=bist --only power,ir -j $(SIGNOFF_JOBS) --out build/signoff/$(1)_bist
+	python3 flow/check_bist_power.py $(1) build/signoff/$(1)_bist $$(BIST_CHECK_FLAGS_$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rule,$(level))))
 
-.PHONY: all ci signoff $(foreach level,$(LEVELS),ci-bench-$(level) ci-early-$(level) signoff-$(level) signoff-shift-$(level)) ci-floorplan ci-top-inputs
+# the top's BIST power counts each partition at the power of the partition's own BIST run
+BIST_CHECK_FLAGS_hunza_prf := --partition build/signoff/prf_cluster_bist
+
+.PHONY: all ci signoff $(foreach level,$(LEVELS),ci-bench-$(level) ci-early-$(level) signoff-$(level) signoff-shift-$(level) signoff-bist-$(level)) \
+	ci-floorplan ci-top-inputs
