@@ -80,10 +80,14 @@ handoff-bad: handoff-prf_cluster
 	! python3 flow/handoff.py manifest $(HANDOFF)-bad $(HANDOFF_COMMIT) $(call handoff_entries,prf_cluster)
 	rm -rf $(HANDOFF)-bad
 
-# static drop maps of both rails from a sign-off run's IR results, functional and shift; IR_RUN
-# names the run on each map
+# static drop maps of both rails from a sign-off run's IR results, functional, shift and BIST; IR_RUN
+# names the run on each map, and IR_RUN_bist the BIST variant's run where that is another
 IR_SIGNOFF ?= build/signoff
 IR_RUN ?=
+IR_MODES := func shift bist
+IR_RUN_func = $(IR_RUN)
+IR_RUN_shift = $(IR_RUN)
+IR_RUN_bist ?= $(IR_RUN)
 IR_SHARE_prf_cluster := 0.4
 IR_SHARE_hunza_prf := 2.0
 IR_SCALE_prf_cluster := 3
@@ -91,18 +95,18 @@ IR_SCALE_hunza_prf := 1.5
 IR_NOTE_hunza_prf := The top's run takes each partition as one macro, the single point in each blank area. The partition's own drop (prf_cluster map) adds to the top's there.
 
 define ir_map_rule
-doc/ir/$(1)_$(2).svg: $(IR_SIGNOFF)/$(1)$(if $(filter shift,$(2)),_shift)/ir/VDD.voltage.csv flow/ir_map.py
-	@test -n "$$(IR_RUN)" || { echo "ir-maps: name the sign-off run with IR_RUN=..."; exit 1; }
+doc/ir/$(1)_$(2).svg: $(IR_SIGNOFF)/$(1)$(if $(filter-out func,$(2)),_$(2))/ir/VDD.voltage.csv flow/ir_map.py
+	@test -n "$$(IR_RUN_$(2))" || { echo "ir-maps: name the sign-off run with IR_RUN=..."; exit 1; }
 	mkdir -p doc/ir
-	python3 flow/ir_map.py $$(<D) $$@ --level $(1) --mode $(2) --run "$$(IR_RUN)" \
+	python3 flow/ir_map.py $$(<D) $$@ --level $(1) --mode $(2) --run "$$(IR_RUN_$(2))" \
 	  --share $(IR_SHARE_$(1)) --scale $(IR_SCALE_$(1)) --note "$(IR_NOTE_$(1))"
 endef
-$(foreach level,$(FLOW_LEVELS),$(foreach mode,func shift,$(eval $(call ir_map_rule,$(level),$(mode)))))
+$(foreach level,$(FLOW_LEVELS),$(foreach mode,$(IR_MODES),$(eval $(call ir_map_rule,$(level),$(mode)))))
 
-IR_FOLDERS := $(foreach level,$(FLOW_LEVELS),$(IR_SIGNOFF)/$(level)/ir $(IR_SIGNOFF)/$(level)_shift/ir)
+IR_FOLDERS := $(foreach level,$(FLOW_LEVELS),$(IR_SIGNOFF)/$(level)/ir $(IR_SIGNOFF)/$(level)_shift/ir $(IR_SIGNOFF)/$(level)_bist/ir)
 
 # .SECONDARY lets a map stand when its run is gone, so the run's results are looked for here
-ir-maps: $(foreach level,$(FLOW_LEVELS),doc/ir/$(level)_func.svg doc/ir/$(level)_shift.svg)
+ir-maps: $(foreach level,$(FLOW_LEVELS),$(foreach mode,$(IR_MODES),doc/ir/$(level)_$(mode).svg))
 	@for folder in $(IR_FOLDERS); do \
 	  for rail in VDD VSS; do \
 	    test -s $$folder/$$rail.voltage.csv || { echo "ir-maps: no $$folder/$$rail.voltage.csv"; exit 1; }; \

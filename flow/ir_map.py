@@ -111,7 +111,7 @@ def main():
     panel_width = max(columns, 300) if side_by_side else columns
     page_width = max((2 * panel_width + gap if side_by_side else columns) + 2 * margin, 640)
     parts = []
-    mode_name = {"func": "functional mode", "shift": "scan shift"}.get(arguments.mode, arguments.mode)
+    mode_name = {"func": "functional mode", "shift": "scan shift", "bist": "memory BIST"}.get(arguments.mode, arguments.mode)
     parts.append(text(margin, 22, f"{arguments.level}, {mode_name}: static drop at peak", 16, weight="bold"))
     parts.append(text(margin, 40, f"run {arguments.run}, layout final.def {layout}"))
     top = 50
