@@ -93,5 +93,25 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rule,$(level))))
 # the top's BIST power counts each partition at the power of the partition's own BIST run
 BIST_CHECK_FLAGS_hunza_prf := --partition build/signoff/prf_cluster_bist
 
+# A BIST run on a window without BIST passes the sign-off command with too low a power, and the
+# activity check must fail it. The idle variant stands in tests/cases, and the command reads
+# variants from signoff/ alone, so this run starts from a copy of the project's root made of links.
+BIST_BAD := build/signoff-bist-bad
+BIST_BAD_ROOT := $(BIST_BAD)/root
+
+signoff-bist-bad: $(SIGNOFF_INPUTS_prf_cluster) flow/check_bist_power.py tests/cases/prf_cluster_bist_idle.toml
+	rm -rf $(BIST_BAD)
+	mkdir -p $(BIST_BAD_ROOT)/signoff
+	for entry in $$(ls -A | grep -v '^\(build\|signoff\|\.git\)$$'); do ln -s $(CURDIR)/$$entry $(BIST_BAD_ROOT)/; done
+	ln -s $(realpath build) $(BIST_BAD_ROOT)/build
+	ln -s $(CURDIR)/signoff/* $(BIST_BAD_ROOT)/signoff/
+	ln -s $(CURDIR)/tests/cases/prf_cluster_bist_idle.toml $(BIST_BAD_ROOT)/signoff/prf_cluster_bist_idle.toml
+	cd $(BIST_BAD_ROOT) && signoff run signoff/prf_cluster.toml -D variant=bist_idle --only power -j $(SIGNOFF_JOBS) \
+	  --out $(CURDIR)/$(BIST_BAD)/run
+	! python3 flow/check_bist_power.py prf_cluster $(BIST_BAD)/run > $(BIST_BAD)/check.txt
+	cat $(BIST_BAD)/check.txt
+	grep -q '^FAIL  mbist_en high through the window' $(BIST_BAD)/check.txt
+	test $$(grep -c '^FAIL  u_bank.gen_port\[[0-9]*\].u_regfile.u_macro: read enable' $(BIST_BAD)/check.txt) = 16
+
 .PHONY: all ci signoff $(foreach level,$(LEVELS),ci-bench-$(level) ci-early-$(level) signoff-$(level) signoff-shift-$(level) signoff-bist-$(level)) \
-	ci-floorplan ci-top-inputs
+	signoff-bist-bad ci-floorplan ci-top-inputs
