@@ -430,12 +430,40 @@ Power and clock distribution.
    * - top drop in shift
      - 0.169% on VDD, 0.186% on VSS
      - ``release_1_4``
+   * - partition power in BIST
+     - 26.41 mW
+     - ``bist_power_01``
+   * - block power in BIST, eight partitions and the top
+     - 217.5 mW
+     - ``bist_power_01``
+   * - partition drop in BIST, against 0.4%
+     - 0.387% on VDD, 0.363% on VSS
+     - ``bist_power_01``
+   * - top drop in BIST, against 2.0%
+     - 0.652% on VDD, 0.846% on VSS
+     - ``bist_power_01``
 
 The drops are the sign-off command's percent of 0.7 V; all of them are
 estimates (below).
 
-The static drop maps of both rails, in functional mode and in shift, are in
-``doc/ir/`` (``make ir-maps IR_SIGNOFF=... IR_RUN=...``). Each names its run
+BIST power and drop are taken by the sign-off command in a BIST variant of
+each level's configuration (``signoff/LEVEL_bist.toml``, ``make
+signoff-bist-LEVEL``). The activity comes from the testbench's BIST run
+(``+test=bist +seed=7``) from 270 to 1120 ns, inside its first March C-,
+which runs from the edge after ``mbist_en`` rises (267.3 ns) to
+``mbist_done`` (1124.5 ns). Every macro is read and written at every second
+edge there and draws the modelled 1.0 mW, as in functional mode, and the top
+counts each partition at the 26.41 mW of the partition's BIST run. Run
+``bist_power_01`` took the layouts of release 1.4 (commit ``cf9ec9e``) with
+the extraction of its sign-off runs. The partition's BIST drop is 0.007% over
+its functional drop at the same place (the clock buffer of macro 14), because
+the macros then draw 16.30 mW against 16.06 mW. March C- toggles the read and
+write enables of every macro at every edge, and the macro's view charges each
+toggle. Both drops are within the share.
+
+The static drop maps of both rails, in functional mode, in shift and in
+BIST, are in ``doc/ir/`` (``make ir-maps IR_SIGNOFF=... IR_RUN=...``, with
+``IR_RUN_bist=...`` where the BIST maps come from another run). Each names its run
 and layout, gives the drop in mV and in percent of 0.63 V, and marks the worst
 instance and the level's share. The top's run takes each partition as one macro
 instance that carries the partition's power, drawn as a single point in its
@@ -495,12 +523,15 @@ These items were not run or not met in the release run:
   timer. Flat timing, which takes the early arrival for setup and the late
   one for hold, times every port path of the block in every mode at SS and
   FF, and passes.
-* The typical corner was not timed flat.
+* The typical corner was not timed flat. It was timed after the release on
+  its layouts, in the functional and BIST modes, and passed (Hunza-PRF
+  verification, Layout checks).
 * No capture cycle was simulated and no test pattern was generated. The scan
   shift simulation has no delays, so shift timing and the hold between groups
   rest on the timing sign-off alone.
 * BIST was simulated with a stuck-at-one read bit only, and BIST-mode power
-  and drop were not analysed.
+  and drop were not analysed. They were analysed after the release on its
+  layouts (run ``bist_power_01``, Layers and power).
 * The DRC deck ran on a sample of each level's windows (36 of 140 in the
   partition, 265 of 1,323 at the top), as the sign-off command draws them.
 

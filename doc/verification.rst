@@ -662,19 +662,63 @@ Not checked
 Layout checks
 -------------
 
-Three scripts of the project cover what the sign-off command does not judge.
-All three run in ``make signoff``.
+Four scripts of the project cover what the sign-off command does not judge.
+The first three run in ``make signoff``, and the BIST activity check in
+``make signoff-bist-LEVEL``.
 
 Flat timing (``flow/flat_timing.tcl``, ``make flat-timing``) reads the final
 netlists of both levels from their sign-off runs, links the top with its
 eight partitions, and reads each partition's parasitics once for each copy,
 by its instance path, with the top's own. Each mode is timed at the slow and
-fast corners in a session of its own. The report lists the worst setup and
-hold slack, the worst chain paths with the partitions that they cross, and
-the spread of clock arrival at the registers on port paths of both levels,
-which must stay within 5% of the period (55.6 ps at the core clock) of the
-mean, as the sign-off command holds each level alone. Any miss, and any
-input that cannot be read or linked, fails the check.
+fast corners, and the functional and BIST modes also at the typical corner
+(TT cells and each level's ``TT.spef``), each in a session of its own. The
+report lists the worst setup and hold slack, the worst chain paths with the
+partitions that they cross, and the spread of clock arrival at the registers
+on port paths of both levels, which must stay within 5% of the period (55.6
+ps at the core clock) of the mean, as the sign-off command holds each level
+alone. Any miss, and any input that cannot be read or linked, fails the
+check.
+
+The typical corner passed on the layouts of release 1.4 (commit ``cf9ec9e``,
+the sign-off runs of run ``release_1_4``) in run ``flat_typical_01``, which
+took 3 minutes for all ten sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup
+     - hold
+     - chain setup
+     - chain hold
+     - port skew
+   * - func
+     - +157.1 ps (top to partition 2)
+     - +14.3 ps (partition 2)
+     - +366.3 ps
+     - +65.7 ps
+     - 19.0 ps
+   * - bist
+     - +166.1 ps (top)
+     - +14.3 ps (partition 2)
+     - +366.0 ps
+     - +65.7 ps
+     - 19.0 ps
+
+The BIST activity check (``flow/check_bist_power.py``) reads the activity and
+report of the BIST variant's power run. In the partition, ``mbist_en`` must
+be high and ``mbist_done`` low through the window, each macro's clock pins
+must toggle at the core clock, and the read and write enables of each macro
+must each be high for at least 0.375 of the window. March C- reads in five of
+its six elements and writes in five, at every second edge, which gives 5/12
+(0.417) for a window inside the test, and the bound is nine tenths of that.
+Functional traffic reads a macro in about one edge of eight, so neither an
+idle window nor a functional one passes. The sixteen macros must also draw at
+least 99% of their modelled 16 mW. At the top, each partition's
+``mbist_en`` and ``mbist_done`` are held to the same rule, and the power
+counted for each partition must lie within 2% of the partition's own BIST
+run. A run of the sign-off command that did not pass its power item, or a
+file that cannot be read, fails the check.
 
 The targets check (``flow/check_targets.py``, ``make targets-LEVEL``) reads a
 level's final DEF and constraints. The partition's utilization is judged at
@@ -704,7 +748,11 @@ beside it.
      - judged where an SDC limits it (none does)
 
 Each check fails on a bad input: ``flat-timing-bad`` gives flat timing a
-partition netlist without the partition, and ``targets-bad`` plants one fault
+partition netlist without the partition, at the slow and the typical corner,
+``signoff-bist-bad`` runs the partition's power on a window of the BIST run
+between its first and second March C- (``tests/cases/prf_cluster_bist_idle.toml``),
+which the sign-off command passes and the BIST activity check must fail on
+``mbist_en`` and on all sixteen macros, and ``targets-bad`` plants one fault
 for each target in small layouts and constraints written by
 ``tests/cases/targets_bad.py``, and fails on exactly those lines.
 

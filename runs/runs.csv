@@ -121,3 +121,6 @@ release_1_4_trial,2026-12-25,hunza_prf,signoff record trial,0.3,,10.5,,0,129667,
 release_1_4_cluster,2026-12-25,prf_cluster,signoff,2.1,0,4.0,,0,12157,cf9ec9e,release 1.4 under the release bars: SIGNOFF PASS 29 passed; the partition of release 1.3
 release_1_4_top,2026-12-25,hunza_prf,signoff,0.3,0,10.5,,0,129667,cf9ec9e,release 1.4 under the release bars: SIGNOFF PASS 30 passed; pins from the pin table; drop 1.108%; 236.9 mW; SLVT 2.9%
 release_1_4_flat,2026-12-25,hunza_prf,flat timing,15.5,,8.8,,,,cf9ec9e,release 1.4: every mode passes at SS and FF; chains +98.8 ps setup and +42.8 ps hold
+flat_typical_01,2026-12-25,hunza_prf,flat timing TT,157.1,,14.3,,,,6286209,release 1.4 layouts: func and bist pass at TT; chains +366.0 ps setup and +65.7 ps hold
+bist_power_01_cluster,2026-12-25,prf_cluster,power bist,,,,,,,f89fdb5,release 1.4 layouts: 26.41 mW; drop 0.387% VDD and 0.363% VSS against 0.4%
+bist_power_01_top,2026-12-25,hunza_prf,power bist,,,,,,,f89fdb5,release 1.4 layouts: 217.5 mW; drop 0.652% VDD and 0.846% VSS against 2.0%
