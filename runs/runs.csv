@@ -121,3 +121,5 @@ release_1_4_trial,2026-12-25,hunza_prf,signoff record trial,0.3,,10.5,,0,129667,
 release_1_4_cluster,2026-12-25,prf_cluster,signoff,2.1,0,4.0,,0,12157,cf9ec9e,release 1.4 under the release bars: SIGNOFF PASS 29 passed; the partition of release 1.3
 release_1_4_top,2026-12-25,hunza_prf,signoff,0.3,0,10.5,,0,129667,cf9ec9e,release 1.4 under the release bars: SIGNOFF PASS 30 passed; pins from the pin table; drop 1.108%; 236.9 mW; SLVT 2.9%
 release_1_4_flat,2026-12-25,hunza_prf,flat timing,15.5,,8.8,,,,cf9ec9e,release 1.4: every mode passes at SS and FF; chains +98.8 ps setup and +42.8 ps hold
+ties_01,2026-12-25,prf_cluster,signoff electrical and timing,4.2,0,7.6,,,12157,23bbd0a,shared tie cells: 26 in the partition (1065 before); 63 at the top at placement (2410 before)
+ties_01_top,2026-12-25,hunza_prf,place func,0.0,0.0,,,,103167,23bbd0a,shared tie cells: 63 at placement (2410 before); views of the ties_01 partition
