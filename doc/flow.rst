@@ -233,9 +233,9 @@ limit, so sign-off's electrical checks do not bound a tie net. The bounds are
 the project's and are derived beside them in ``flow/settings/LEVEL.tcl``.
 ``flow/check_ties.py`` (``make check-ties`` on both final layouts, and on the
 placed partition in CI) fails a tie net over either bound and a level over its
-count. Run ``ties_01`` gives 26 tie cells in the partition's final layout and 63 at
-the top's placement, against 1,065 and 2,410 before. ``make check-ties-bad``
-must see the check fail each bound of
+count. Run ``ties_01`` gives 26 tie cells in the partition's final layout and
+63 at the top's placement, against 1,065 and 2,410 before. ``make
+check-ties-bad`` must see the check fail each bound of
 ``tests/cases/ties_bad.tcl`` on ``tests/cases/ties_bad.def`` and stop on a
 layout cut short.
 

@@ -53,6 +53,7 @@ scripts-bad:
 	@$(call script_case,threshold_recovery,prf_cluster L 1 tests/cases/threshold_recovery_short_line.cells $(SCRIPTS_BAD)/recovery.list,short_line.cells:2: not understood)
 	@$(call script_case,threshold_repair,prf_cluster tests/cases/threshold_repair_cell_first.paths $(SCRIPTS_BAD)/repair.list,cell_first.paths:1: not understood)
 	@$(call script_case,eco_hold,prf_cluster tests/cases/eco_hold_no_slack.ends $(SCRIPTS_BAD)/hold.list,no_slack.ends:2: not understood)
+	@$(call script_case,ties,prf_cluster tests/cases/ties_no_dbu.txt $(SCRIPTS_BAD)/ties.plan,ties_no_dbu.txt: no dbu line)
 
 .PHONY: targets-prf_cluster targets-hunza_prf targets-bad scripts-bad
 

@@ -131,7 +131,7 @@ pictures, and the sign-off command `signoff`. Results go to `build/`.
 
 `make ci` runs the sign-off command's lock, design, bench, coverage and
 mutant checks at both levels, the partition's flow through placement with its
-timing reports and floorplan check, the pin check of both floorplans against
+timing reports, floorplan check and tie check, the pin check of both floorplans against
 the pin order table (`flow/pin_order.csv`), the failing cases of the targets
 check, the pin scripts and the floorplan and ECO scripts, an equivalence proof
 of the placed partition against its RTL, and the early constraints check of
@@ -155,7 +155,7 @@ unknown after reset, the memory BIST simulation on the routed netlists of the
 top and its eight partitions (March C- over all 128 macros from the `mbist_`
 ports, then again with a bit stuck at 1 and with a bit stuck at 0, each
 planted in one macro, which must be reported by the right cluster), the floorplan check, the targets check
-(`flow/check_targets.py`) and the pin check of both final layouts against the
+(`flow/check_targets.py`), the tie check (`flow/check_ties.py`) and the pin check of both final layouts against the
 pin order table (`flow/check_pins.py`). Each of the project's own checks has a target that
 feeds it a bad input and must fail (`*-bad`). The release run of release 1.4
 took 156 minutes at seven cores beside other runs (`runs/release_1_4.rst`),
