@@ -66,6 +66,7 @@ scripts-bad:
 	@! grep -q "^branch\|^protect" $(SCRIPTS_BAD)/branches_free.list \
 	  || { echo "hold_branches: cut a branch where no net on the path is critical"; exit 1; }
 	@$(call script_case,eco_hold,prf_cluster tests/cases/eco_hold_no_slack.ends $(SCRIPTS_BAD)/hold.list,no_slack.ends:2: not understood)
+	@$(call script_case,ties,prf_cluster tests/cases/ties_no_dbu.txt $(SCRIPTS_BAD)/ties.plan,ties_no_dbu.txt: no dbu line)
 
 .PHONY: targets-prf_cluster targets-hunza_prf targets-bad scripts-bad
 

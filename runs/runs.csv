@@ -124,3 +124,5 @@ release_1_4_flat,2026-12-25,hunza_prf,flat timing,15.5,,8.8,,,,cf9ec9e,release 1
 flat_typical_01,2026-12-25,hunza_prf,flat timing TT,157.1,,14.3,,,,6286209,release 1.4 layouts: func and bist pass at TT; chains +366.0 ps setup and +65.7 ps hold
 bist_power_01_cluster,2026-12-25,prf_cluster,power bist,,,,,,,f89fdb5,release 1.4 layouts: 26.41 mW; drop 0.387% VDD and 0.363% VSS against 0.4%
 bist_power_01_top,2026-12-25,hunza_prf,power bist,,,,,,,f89fdb5,release 1.4 layouts: 217.5 mW; drop 0.652% VDD and 0.846% VSS against 2.0%
+ties_01,2026-12-25,prf_cluster,signoff electrical and timing,4.2,0,7.6,,,12157,23bbd0a,shared tie cells: 26 in the partition (1065 before); 63 at the top at placement (2410 before)
+ties_01_top,2026-12-25,hunza_prf,place func,0.0,0.0,,,,103167,23bbd0a,shared tie cells: 63 at placement (2410 before); views of the ties_01 partition
