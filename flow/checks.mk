@@ -107,3 +107,25 @@ check-pins-bad: $(PINS_BAD)/swapped.csv build/prf_cluster/2_floorplan.def build/
 	grep -q '^FAIL  hunza_prf region order: ret_ready stands at' $(PINS_BAD)/swapped.txt
 
 .PHONY: check-pins check-pins-floorplan pins-bad check-pins-bad
+
+# hold cells that serve a margin rather than a violation, timed on a finished build's sign-off parasitics
+HOLD_RELEASE ?= build
+hold-buffers: scripts/hold_buffers.py scripts/hold_buffers.tcl
+	python3 scripts/hold_buffers.py $(HOLD_RELEASE) build/hold_buffers --cpus $(CPUS)
+
+# must read a whole case, and stop on a timer line cut short and on a missing sign-off table
+HOLD_BUFFERS_BAD := build/hold_buffers_bad
+hold-buffers-bad: scripts/hold_buffers.py tests/cases/hold_buffers_bad.py
+	mkdir -p $(HOLD_BUFFERS_BAD)
+	python3 tests/cases/hold_buffers_bad.py $(HOLD_BUFFERS_BAD)
+	python3 scripts/hold_buffers.py $(HOLD_BUFFERS_BAD)/whole/release $(HOLD_BUFFERS_BAD)/whole/out --level prf_cluster > $(HOLD_BUFFERS_BAD)/whole.txt
+	grep 'prf_cluster summary: 3 hold cells on 2 ends, 2 ends past their target.* 2 cells removable' $(HOLD_BUFFERS_BAD)/whole.txt
+	@for case in "cut:func_FF.tsv:4: not understood" "missing:missing file: .*shift/FF/sta.tsv"; do \
+	  name=$${case%%:*}; \
+	  if python3 scripts/hold_buffers.py $(HOLD_BUFFERS_BAD)/$$name/release $(HOLD_BUFFERS_BAD)/$$name/out \
+	    --level prf_cluster > $(HOLD_BUFFERS_BAD)/$$name.txt 2>&1; then echo "$$name: passed, expected a failure"; exit 1; fi; \
+	  grep -q "FAIL: .*$${case#*:}" $(HOLD_BUFFERS_BAD)/$$name.txt || { echo "$$name: stopped without naming the fault"; exit 1; }; \
+	  echo "$$name: $$(grep -m1 FAIL $(HOLD_BUFFERS_BAD)/$$name.txt)"; \
+	done
+
+.PHONY: hold-buffers hold-buffers-bad
