@@ -2,7 +2,6 @@
 import argparse
 import collections
 import gzip
-import hashlib
 import math
 import os
 import re
@@ -94,15 +93,13 @@ def timer_inputs(release, level, out, corner):
             shutil.copyfile(source, target)
 
 
-def run_timer(release, level, out, mode, corner, ends, cpus, trial=None):
-    stem = f"{mode}_{corner}" if trial is None else f"trial_{mode}_{corner}"
+def run_timer(release, level, out, mode, corner, ends, cpus):
+    stem = f"{mode}_{corner}"
     table = out / f"{stem}.tsv"
-    key = None if trial is None else hashlib.sha1(trial.read_bytes()).hexdigest()
-    if table.is_file() and (key is None or f"list {key}" in open(table).readline()):
+    if table.is_file():
         return table
     timer_inputs(release, level, out, corner)
-    extra = {} if trial is None else {"HOLD_REMOVE": str(trial), "HOLD_REMOVE_KEY": key}
-    environment = dict(os.environ, **extra, HOLD_LIBS=str(out / f"libs_{corner}.txt"), HOLD_ODB=str(out / "final.odb"),
+    environment = dict(os.environ, HOLD_LIBS=str(out / f"libs_{corner}.txt"), HOLD_ODB=str(out / "final.odb"),
                        HOLD_SPEF=str(out / f"{corner}.spef"), HOLD_SDC=f"constraints/{level}/{mode}.sdc",
                        HOLD_MODE=mode, HOLD_CORNER=corner, HOLD_ROOT=os.getcwd(), HOLD_ENDS=str(ends),
                        HOLD_OUT=str(table) + ".part")
@@ -137,27 +134,6 @@ def read_timer(path):
     if worst is None:
         raise Failure(f"{path}: no worst slacks")
     return cells, worst
-
-
-def read_trial(path):
-    ends = {}
-    worst = None
-    with open(need(path)) as handle:
-        header = handle.readline()
-        if "written by scripts/hold_buffers.tcl" not in header:
-            raise Failure(f"{path}:1: not a table of scripts/hold_buffers.tcl")
-        for line_number, line in enumerate(handle, 2):
-            fields = line.rstrip("\n").split("\t")
-            where = f"{path}:{line_number}"
-            if fields[0] == "worst" and len(fields) == 3:
-                worst = (number(fields[1], where), number(fields[2], where))
-            elif fields[0] == "end" and len(fields) == 4:
-                ends[fields[1]] = number(fields[2], where) if fields[2] else None
-            else:
-                raise Failure(f"{where}: not understood: {line.strip()}")
-    if worst is None:
-        raise Failure(f"{path}: no worst slacks")
-    return ends, worst
 
 
 def cell_delay(times):
@@ -380,17 +356,7 @@ def read_level(release, out, level, cpus):
     func_only = [("func", "delay_FF", "hold_margin"), ("slow_hold", "delay_SS", "hold_margin")]
     gone = removable(cells, children, strict)
 
-    # the removal tried in the timer
-    trial = out / "trial.txt"
-    text = "".join(f"cell\t{name}\n" for name in sorted(gone))
-    text += "".join(f"end\t{name}\n" for name in sorted({cell[key] for cell in cells.values()
-                                                          for key in ("func_end", "shift_end") if cell[key]}))
-    if not trial.is_file() or trial.read_text() != text:
-        trial.write_text(text)
-    trials = {}
-    for mode, corner in (("func", "FF"), ("shift", "FF"), ("func", "SS")):
-        trials[mode, corner] = read_trial(run_timer(release, level, out, mode, corner, 0, cpus, trial))
-    return {"trials": trials, "worst": {key: read_timer(out / f"{key[0]}_{key[1]}.tsv")[1] for key in trials},"level": level, "cells": cells, "gone_ids": {id(cells[name]) for name in gone}, "children": children, "ends": ends,
+    return {"level": level, "cells": cells, "gone_ids": {id(cells[name]) for name in gone}, "children": children, "ends": ends,
             "hold_margin": hold_margin, "test_margin": test_margin, "test_target": test_target, "beyond": beyond,
             "gone": gone, "gone_floor": removable(cells, children, floor),
             "gone_func": removable(cells, children, func_only)}
@@ -485,19 +451,6 @@ def report(data, delays):
     table(f"{level}: hold cells kept, by reason", ["reason", "cells"],
           [[reason, f"{count:,}"] for reason, count in blocked.most_common()])
 
-    rows = []
-    for (mode, corner), (after, worst) in data["trials"].items():
-        before = data["worst"][mode, corner]
-        served = [(end, info["target"], info["slack"] if corner == "FF" else math.inf)
-                  for (end_mode, end), info in ends.items() if end_mode == mode]
-        under = [end for end, target, slack in served
-                 if after.get(end) is not None and after[end] < min(target, slack) - 0.05]
-        rows.append([f"{mode} at {corner}", f"{before[0]:.1f}", f"{worst[0]:.1f}",
-                     f"{len(served):,}", f"{len(under):,}", f"{before[1]:.1f}", f"{worst[1]:.1f}"])
-    table(f"{level}: the removable cells taken out in the timer", [
-        "mode and corner", "worst hold before (ps)", "worst hold after (ps)", "ends served",
-        "ends that fall under the target", "worst setup before (ps)", "worst setup after (ps)"], rows)
-
     setup_cost = [cell for cell in cells.values() if cell["slow_setup"] is not None and cell["slow_setup"] < 50]
     print(f"Setup at SS: {len(setup_cost):,} hold cells lie on paths with less than 50 ps of setup slack "
           f"({sum(1 for name, cell in cells.items() if name in data['gone'] and cell['slow_setup'] is not None and cell['slow_setup'] < 50):,} "
@@ -518,24 +471,29 @@ def report(data, delays):
         if kept and all(cells[member]["delay_FF"] is not None for member in kept):
             chains.append(kept)
     slowest = delays["HB4xp67_ASAP7_75t_R"]
+    sizes = [delays[f"HB{size}xp67_ASAP7_75t_R"] for size in range(1, 5)]
     rows = []
     totals = [0, 0, 0, 0.0, 0.0]
     for size in sorted({min(len(chain), 5) for chain in chains}):
         group = [chain for chain in chains if min(len(chain), 5) == size]
         needed = 0
         area_now = 0.0
+        area_then = 0.0
         for chain in group:
+            # the fewest delay cells that reach the chain's delay, each the smallest that does its share
             delay = sum(cells[member]["delay_FF"] for member in chain)
-            needed += max(1, math.ceil(delay / slowest["FF"] - 1e-9))
+            count = max(1, math.ceil(delay / slowest["FF"] - 1e-9))
+            needed += count
+            area_then += count * next((size for size in sizes if size["FF"] >= delay / count), slowest)["area"]
             area_now += sum(delays[VT.sub("_R", cells[member]["master"])]["area"] for member in chain)
         cells_now = sum(len(chain) for chain in group)
         rows.append([f"{size}" if size < 5 else "5 and more", f"{len(group):,}", f"{cells_now:,}", f"{needed:,}",
-                     f"{area_now:.1f}", f"{needed * slowest['area']:.1f}"])
+                     f"{area_now:.1f}", f"{area_then:.1f}"])
         totals = [totals[0] + len(group), totals[1] + cells_now, totals[2] + needed, totals[3] + area_now,
-                  totals[4] + needed * slowest["area"]]
+                  totals[4] + area_then]
     rows.append(["all", f"{totals[0]:,}", f"{totals[1]:,}", f"{totals[2]:,}", f"{totals[3]:.1f}", f"{totals[4]:.1f}"])
-    table(f"{level}: single-load chains kept after the removal, as HB4xp67 cells of at least their FF delay",
-          ["cells in the chain", "chains", "cells now", "HB4xp67 cells", "area now (um2)", "area as HB4xp67 (um2)"],
+    table(f"{level}: single-load chains kept after the removal, as HB1xp67 to HB4xp67 cells of at least their FF delay",
+          ["cells in the chain", "chains", "cells now", "delay cells", "area now (um2)", "area as delay cells (um2)"],
           rows)
     data["chains"] = totals
     excess = sorted(end["slack"] - end["target"] for end in past.values())

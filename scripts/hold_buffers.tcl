@@ -1,8 +1,7 @@
 # hold cells of one level in one mode and corner, timed as sign-off times them
 # Environment: HOLD_LIBS (a file listing the Liberty files), HOLD_ODB, HOLD_SPEF, HOLD_SDC,
 # HOLD_MODE, HOLD_CORNER, HOLD_ROOT (the clone the SDC sources from), HOLD_ENDS (1 to name the
-# worst end through each cell) and HOLD_OUT. With HOLD_REMOVE (a file of cell names, and of the ends
-# to report after them) the cells are taken out first and only the ends' slacks are written.
+# worst end through each cell) and HOLD_OUT.
 suppress_message STA 1212
 set handle [open $env(HOLD_LIBS)]
 foreach lib [split [string trim [read $handle]] \n] { read_liberty $lib }
@@ -60,35 +59,6 @@ proc arrival {pin side edge} {
 
 set out [open $env(HOLD_OUT) w]
 
-# a trial removal
-# The removed cell's output wire loses its parasitics, so the ends read a little less delay than
-# the routed wire would give them, which errs on the safe side for hold.
-if {[info exists env(HOLD_REMOVE)]} {
-  set handle [open $env(HOLD_REMOVE)]
-  set cells {}
-  set ends {}
-  foreach line [split [read $handle] \n] {
-    set fields [split $line \t]
-    switch -- [lindex $fields 0] {
-      cell { lappend cells [lindex $fields 1] }
-      end { lappend ends [lindex $fields 1] }
-      "" {}
-      default { error "hold_buffers: line not understood: $line" }
-    }
-  }
-  close $handle
-  if {[llength $cells]} { remove_buffers [get_cells $cells] }
-  puts $out "# ends after [llength $cells] hold cells removed in $env(HOLD_MODE) at $env(HOLD_CORNER), list $env(HOLD_REMOVE_KEY), written by scripts/hold_buffers.tcl"
-  puts $out "worst\t[ps [sta::worst_slack_cmd min]]\t[ps [sta::worst_slack_cmd max]]"
-  foreach name $ends {
-    set pattern [string map {[ \\[ ] \\] * \\* ? \\?} $name]
-    set pin [get_pins -quiet $pattern]
-    if {$pin eq ""} { set pin [get_ports $pattern] }
-    puts $out "end\t$name\t[slack $pin min]\t[slack $pin max]"
-  }
-  close $out
-  return
-}
 puts $out "# hold cells in $env(HOLD_MODE) at $env(HOLD_CORNER), written by scripts/hold_buffers.tcl"
 puts $out "worst\t[ps [sta::worst_slack_cmd min]]\t[ps [sta::worst_slack_cmd max]]"
 foreach inst [get_cells -quiet *hold*] {

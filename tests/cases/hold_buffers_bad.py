@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-import hashlib
 import shutil
 import sys
 from pathlib import Path
@@ -55,16 +54,6 @@ def write_case(folder):
         header = f"# hold cells in {mode} at {corner}, written by scripts/hold_buffers.tcl"
         (out / f"{name}.tsv").write_text("\n".join([header] + lines) + "\n")
 
-    # the trial removal of the chain on r1/D, which keeps 2 ps past the margin
-    trial = "cell\thold1\ncell\thold2\nend\tr1/D\nend\tr2/D\n"
-    (out / "trial.txt").write_text(trial)
-    key = hashlib.sha1(trial.encode()).hexdigest()
-    for name, worst, slacks in (("func_FF", "12.000\t40.000", ("10.000", "12.000")), ("shift_FF", "12.000\t40.000", ("", "")),
-                                ("func_SS", "30.000\t20.000", ("60.000", "30.000"))):
-        mode, corner = name.split("_")
-        lines = [f"# ends after 2 hold cells removed in {mode} at {corner}, list {key}, written by scripts/hold_buffers.tcl",
-                 f"worst\t{worst}", f"end\tr1/D\t{slacks[0]}\t", f"end\tr2/D\t{slacks[1]}\t"]
-        (out / f"trial_{name}.tsv").write_text("\n".join(lines) + "\n")
     return folder
 
 
