@@ -1,7 +1,5 @@
 # hold cells of one level in one mode and corner, timed as sign-off times them
-# Environment: HOLD_LIBS (a file listing the Liberty files), HOLD_ODB, HOLD_SPEF, HOLD_SDC,
-# HOLD_MODE, HOLD_CORNER, HOLD_ROOT (the clone the SDC sources from), HOLD_ENDS (1 to name the
-# worst end through each cell) and HOLD_OUT.
+# scripts/hold_buffers.py sets the HOLD_ variables
 suppress_message STA 1212
 set handle [open $env(HOLD_LIBS)]
 foreach lib [split [string trim [read $handle]] \n] { read_liberty $lib }
