@@ -136,7 +136,7 @@ area of one ``BUFx4``, and slows at SS by the same ratio as the buffers
 (2.26 against 2.20), so a chain turned into delay cells keeps about the same
 setup cost. Of the 1,174 cells left in single-load chains after the removal,
 the 552 in chains of two and three would become 236 delay cells, and all
-1,174 would become 842 (101.6 um2 to 85.9 um2). At the top the 1,232 cells
+1,174 would become 842 (101.6 um2 to 63.3 um2). At the top the 1,232 cells
 left in such chains would become 875 (104.1 um2 to 61.3 um2). A single hold cell gains
 nothing in count, but ``HB1xp67`` gives 16.4 ps against ``BUFx2``'s 14.4 ps
 in 80% of its area and 59% of its input load.
