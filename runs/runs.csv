@@ -126,3 +126,6 @@ bist_power_01_cluster,2026-12-25,prf_cluster,power bist,,,,,,,f89fdb5,release 1.
 bist_power_01_top,2026-12-25,hunza_prf,power bist,,,,,,,f89fdb5,release 1.4 layouts: 217.5 mW; drop 0.652% VDD and 0.846% VSS against 2.0%
 ties_01,2026-12-25,prf_cluster,signoff electrical and timing,4.2,0,7.6,,,12157,23bbd0a,shared tie cells: 26 in the partition (1065 before); 63 at the top at placement (2410 before)
 ties_01_top,2026-12-25,hunza_prf,place func,0.0,0.0,,,,103167,23bbd0a,shared tie cells: 63 at placement (2410 before); views of the ties_01 partition
+recovery_01b,2026-12-25,hunza_prf,signoff slack trial,27.3,,8.3,,,129667,a886586,release 1.4 partition; the top's crosstalk repairs off and test-mode hold kept off the reset trunk: 40829 placed cells
+recovery_01c,2026-12-25,hunza_prf,signoff slack trial,5.7,,13.1,,,129667,a886586,160 um wire bound at both levels and chain repeaters; res_ready into the partitions binds
+recovery_01d,2026-12-25,hunza_prf,signoff slack trial,8.7,,11.5,,,129667,9da6133,no wire bound in the partition and shared tie cells: 38222 placed cells; res_ready and iss_src1 into partitions 0 and 1 bind
