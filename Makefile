@@ -39,11 +39,12 @@ ci-early-hunza_prf: build/hunza_prf/synth.v build/hunza_prf/2_floorplan.odb buil
 
 ci-floorplan: check-floorplan-prf_cluster targets-bad scripts-bad check-pins-floorplan pins-bad check-pins-bad
 
-# sign-off of every level, the shift variants' power and drop, and the project's own checks
+# sign-off of every level, the shift and BIST variants' power and drop, and the project's own checks
 # The layouts are built first, one at a time. The steps then run side by side, each recording its
 # exit status, the top's run after the partition's (it reads the partition's power and verdict) and
 # flat timing after both. The target fails if any step failed.
-SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level) signoff-shift-$(level)) flat-timing scan-shift xcheck bist-netlist-all \
+SIGNOFF_STEPS := $(foreach level,$(LEVELS),signoff-$(level) signoff-shift-$(level) signoff-bist-$(level)) signoff-bist-bad \
+	flat-timing flat-timing-bad scan-shift xcheck bist-netlist-all capture capture-bad \
 	$(foreach level,$(LEVELS),check-floorplan-$(level) targets-$(level) check-ties-$(level)) check-pins
 SIGNOFF_STATUS := build/signoff-status
 SIGNOFF_PARALLEL ?= 3

@@ -148,16 +148,21 @@ release 1.4 run and passed all 9 steps.
 
 `make signoff` builds both levels to GDS, then runs side by side, logging
 each step's status under `build/signoff-status/`: the sign-off command on each
-level and on its shift variant (power and drop only), flat timing across the
-hierarchy (`flow/flat_timing.tcl`), the scan shift simulation through all 27
-chains on the routed netlists, the four-state check that no control output is
-unknown after reset, the memory BIST simulation on the routed netlists of the
+level and on its shift and BIST variants (power and drop only; the BIST runs
+must also pass `flow/check_bist_power.py`, which fails a window without March
+C- activity), flat timing across the hierarchy (`flow/flat_timing.tcl`, at SS
+and FF in every mode and at TT in func and BIST), the scan shift simulation
+through all 27 chains on the routed netlists, the scan capture simulation
+(every chain loaded, one capture edge a stagger group, every chain unloaded
+and compared with the synthesized netlists, `tb/capture/`), the four-state
+check that no control output is unknown after reset, the memory BIST simulation on the routed netlists of the
 top and its eight partitions (March C- over all 128 macros from the `mbist_`
 ports, then again with a bit stuck at 1 and with a bit stuck at 0, each
 planted in one macro, which must be reported by the right cluster), the floorplan check, the targets check
 (`flow/check_targets.py`), the tie check (`flow/check_ties.py`) and the pin check of both final layouts against the
 pin order table (`flow/check_pins.py`). Each of the project's own checks has a target that
-feeds it a bad input and must fail (`*-bad`). The release run of release 1.4
+feeds it a bad input and must fail (`*-bad`); those of the BIST variant, flat
+timing and the capture simulation are steps of `make signoff` too. The release run of release 1.4
 took 156 minutes at seven cores beside other runs (`runs/release_1_4.rst`),
 that of release 1.3 125 minutes at eight.
 
