@@ -20,7 +20,8 @@ VT = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 ADDED = [
     ("port", "port cells", "``flow/port_buffers.tcl`` (``port_``), ``buffer_ports`` (``input``, ``output``)",
      r"port_|input\d+$|output\d+$"),
-    ("tie", "tie cells", "``repair_design``, named after the load", None),
+    ("tie", "tie cells", "``flow/ties.tcl`` (``tie_shared_``), or ``repair_design`` named after the load", None),
+    ("repeater", "chain repeaters", "``flow/place.tcl`` from ``flow/chain_repeaters.py`` (``repeater``)", r"repeater\d+$"),
     ("slew", "slew and load buffers", "``repair_design`` (``load_slew``)", r"load_slew\d+$"),
     ("wire", "long-wire buffers", "``repair_design`` (``max_length``)", r"max_length\d+$"),
     ("rebuffer", "setup rebuffers", "``repair_timing -setup`` (``rebuffer``)", r"rebuffer\d+$"),
@@ -28,6 +29,7 @@ ADDED = [
     ("clone", "gate clones", "``repair_timing -setup`` (``clone``)", r"clone\d+$"),
     ("remap", "rebuilt logic", "``repair_timing -setup`` (``remap``)", r"remap\d+$"),
     ("hold", "hold buffers", "``repair_timing -hold``, routed repairs (``hold``)", r"hold\d+$"),
+    ("branch", "hold branch buffers", "``flow/hold_branches.tcl`` (``hold_branch_``)", r"hold_branch_\d+$"),
     ("clock", "clock tree buffers", "``clock_tree_synthesis`` (``clkbuf_``)", r"clkbuf_(leaf_)?\d+_|clkload\d+$"),
     ("macro_clock", "macro clock buffers", "``flow/cts.tcl`` (``clkbuf_macro_``)", r"clkbuf_macro_"),
     ("align", "clock alignment buffers", "``flow/clock_align.tcl`` (``clkbuf_align_``)", r"clkbuf_align_"),
@@ -49,7 +51,7 @@ OTHER = ("other", "other", "no class")
 TWINS = {("OR2", "NAND2"), ("AND2", "NOR2"), ("OR2", "NOR2"), ("OR3", "NOR3"), ("AND2", "NAND2"), ("AND3", "NAND3")}
 
 # single-input chains, followed back to the net that they split
-TRACED = {"port", "slew", "wire", "rebuffer", "split", "hold", "clock", "macro_clock", "align"}
+TRACED = {"port", "repeater", "slew", "wire", "rebuffer", "split", "hold", "branch", "clock", "macro_clock", "align"}
 
 
 class Failure(Exception):
@@ -68,7 +70,9 @@ def family(master):
 
 def function(master):
     name = family(master)
-    return name[:name.index("x")] if "x" in name else name
+    name = name[:name.index("x")] if "x" in name else name
+    # the clock tree's inverters are inverters of another drive
+    return "INV" if name == "CKINVDC" else name
 
 
 def unnamed(name):
