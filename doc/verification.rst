@@ -723,6 +723,13 @@ line, at the chain and bit where the fault was planted, and when a renamed
 flop stops the run as unmatched. The copies of the release 1.4 partition
 failed as listed there.
 
+In the release run of release 1.6 (run ``release_1_6``, commit ``826bcc7``,
+the layouts of release 1.5) both runs passed again with the same counts of
+flops and captures, 0 unknown captures and 0 mismatches; 36,565 partition
+captures and 311,728 top captures changed the loaded state, and the top's run
+took 45 s. ``capture-bad`` failed on its three copies as above, at chain 1
+bit 762 and chain 2 bit 415.
+
 Failing inputs
 ~~~~~~~~~~~~~~
 
@@ -809,7 +816,14 @@ partitions that they cross, and the spread of clock arrival at the registers
 on port paths of both levels, which must stay within 5% of the period (55.6
 ps at the core clock) of the mean, as the sign-off command holds each level
 alone. Any miss, and any input that cannot be read or linked, fails the
-check.
+check. Where the top ties many input pins of an end partition to one shared
+tie net, each copy's parasitics name that net once a pin, and the reader sums
+the entries with a warning each. These warnings are silenced while the
+parasitics are read, and instead every top net that meets two or more pins of
+one copy must be driven by a tie cell alone, or the check fails. A warning
+that a capacitor joins two nodes of one net is a note on a tie-driven net
+(the ``cluster_id`` straps) and a miss on any other. No failing input has
+been written for these two rules yet.
 
 The typical corner passed on the layouts of release 1.4 (commit ``cf9ec9e``,
 the sign-off runs of run ``release_1_4``) in run ``flat_typical_01``, which

@@ -194,9 +194,61 @@ if {[llength $partitions] != 8} finish
 
 # parasitics
 section parasitics
-foreach cell $partitions {
-  attempt "parasitics of [get_full_name $cell]" { read_spef -path [get_full_name $cell] $partition_spef }
+# Where the top ties many input pins of an end partition to one shared tie net, each copy's
+# parasitics name that net once for every pin, and the reader sums the entries, with one warning
+# (STA-3280) each, over the message limit at the end partitions. A net that only a tie cell drives
+# carries no timing. So the warning is silenced while the parasitics are read, and every top net
+# that meets two or more pins of one copy must be driven by a tie cell alone, or it is a miss.
+proc tie_driven {net} {
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} { return 1 }
+  }
+  return 0
 }
+set shared_tie_nets 0
+foreach cell $partitions {
+  set pins_of [dict create]
+  foreach pin [get_pins -of_objects $cell] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} { dict lappend pins_of [get_full_name $net] $pin }
+  }
+  dict for {name pins} $pins_of {
+    if {[llength $pins] < 2} continue
+    if {[tie_driven [get_nets $name]]} {
+      incr shared_tie_nets
+    } else {
+      miss "net $name meets [llength $pins] pins of [get_full_name $cell] and is not driven by a tie cell alone"
+    }
+  }
+}
+say "note: $shared_tie_nets top nets meet several pins of one copy, each driven by a tie cell"
+
+# The constant cluster_id straps come with a capacitor between two of their own nodes (STA-3493),
+# which the reader counts at both; on a tie-driven net that is a note, on any other net a miss.
+suppress_message STA 3280
+set constant_notes 0
+foreach cell $partitions {
+  set step "parasitics of [get_full_name $cell]"
+  if {[catch {with_output_to_variable ::printed { read_spef -path [get_full_name $cell] $partition_spef }} message]} {
+    miss "$step: $message"
+    continue
+  }
+  foreach line [split $::printed \n] {
+    if {![regexp {WARNING|ERROR} $line]} continue
+    set net {}
+    if {[regexp {STA-3493\].* two nodes of net (\S+) and} $line -> name]} {
+      set pin [get_pins -quiet -of_objects $cell -filter "name == $name"]
+      if {[llength $pin]} { set net [get_nets -quiet -of_objects $pin] }
+    }
+    if {[llength $net] && [tie_driven $net]} {
+      incr constant_notes
+    } else {
+      miss "$step: [string trim $line]"
+    }
+  }
+}
+unsuppress_message STA 3280
+if {$constant_notes} { say "note: $constant_notes reading warnings on nets that only tie cells drive" }
 if {$top_parasitics} {
   attempt "parasitics of the top" { read_spef $top_spef }
 }
