@@ -12,7 +12,7 @@ Hunza-PRF plan. The views, their corners and how they are built are listed
 under Hand-off views below.
 
 The read path takes five cycles (Hunza-PRF interface, Issue, read and write
-timing). The release run (``runs/release_1_4.rst``, commit ``cf9ec9e``) took
+timing). The release run of release 1.4 (``runs/release_1_4.rst``, commit ``cf9ec9e``) took
 that RTL through both layouts to GDS, the sign-off command and the project's
 own checks. A figure in these notes comes from that run unless another run is
 named.
@@ -421,35 +421,35 @@ Power and clock distribution.
      - value
      - run
    * - partition power, functional and shift
-     - 27.64 mW, 6.59 mW
-     - ``release_1_4``
+     - 27.37 mW, 6.52 mW
+     - ``release_1_6``
    * - block power, functional and shift, eight partitions and the top
-     - 236.9 mW, 49.07 mW
-     - ``release_1_4``
+     - 231.05 mW, 54.54 mW
+     - ``release_1_6``
    * - partition drop, functional, against 0.4%
-     - 0.380% on VDD, 0.350% on VSS
-     - ``release_1_4``
+     - 0.322% on VDD, 0.299% on VSS
+     - ``release_1_6``
    * - partition drop in shift
-     - 0.048% on VDD, 0.047% on VSS
-     - ``release_1_4``
+     - 0.042% on VDD, 0.037% on VSS
+     - ``release_1_6``
    * - top drop, functional, against 2.0%
-     - 0.883% on VDD, 1.108% on VSS
-     - ``release_1_4``
+     - 0.965% on VDD, 0.979% on VSS
+     - ``release_1_6``
    * - top drop in shift
-     - 0.169% on VDD, 0.186% on VSS
-     - ``release_1_4``
+     - 0.176% on VDD, 0.209% on VSS
+     - ``release_1_6``
    * - partition power in BIST
-     - 26.41 mW
-     - ``bist_power_01``
+     - 26.24 mW
+     - ``release_1_6``
    * - block power in BIST, eight partitions and the top
-     - 217.5 mW
-     - ``bist_power_01``
+     - 214.23 mW
+     - ``release_1_6``
    * - partition drop in BIST, against 0.4%
-     - 0.387% on VDD, 0.363% on VSS
-     - ``bist_power_01``
+     - 0.330% on VDD, 0.303% on VSS
+     - ``release_1_6``
    * - top drop in BIST, against 2.0%
-     - 0.652% on VDD, 0.846% on VSS
-     - ``bist_power_01``
+     - 0.771% on VDD, 0.838% on VSS
+     - ``release_1_6``
 
 The drops are the sign-off command's percent of 0.7 V; all of them are
 estimates (below).
@@ -461,11 +461,9 @@ signoff-bist-LEVEL``). The activity comes from the testbench's BIST run
 which runs from the edge after ``mbist_en`` rises (267.3 ns) to
 ``mbist_done`` (1124.5 ns). Every macro is read and written at every second
 edge there and draws the modelled 1.0 mW, as in functional mode, and the top
-counts each partition at the 26.41 mW of the partition's BIST run. Run
-``bist_power_01`` took the layouts of release 1.4 (commit ``cf9ec9e``) with
-the extraction of its sign-off runs. The partition's BIST drop is 0.007% over
-its functional drop at the same place (the clock buffer of macro 14), because
-the macros then draw 16.30 mW against 16.06 mW. March C- toggles the read and
+counts each partition at the 26.24 mW of the partition's BIST run. The
+partition's BIST drop is 0.008% over its functional drop, at the clock buffer
+of macro 0, because the macros then draw 16.30 mW against 16.05 mW. March C- toggles the read and
 write enables of every macro at every edge, and the macro's view charges each
 toggle. Both drops are within the share.
 
@@ -628,15 +626,15 @@ Netlist
 ~~~~~~~
 
 The flow's ``final.v`` is written after fill, and holds every filler and tap
-instance. In release 1.4 (run ``release_1_4``) 167,451 of its 190,586
-partition instances are fill and taps, and 750,152 of its 807,632 top
+instance. In release 1.5 (run ``release_1_5``) 170,001 of its 191,626
+partition instances are fill and taps, and 800,579 of its 838,809 top
 instances. The hand-off netlist is written again from the final database
 with the masters ``FILLER*``, ``TAPCELL*`` and ``DECAP*`` left out. It holds
-23,135 instances in the partition (23,119 standard cells and the 16 macros)
-and 57,480 at the top (57,472 standard cells and the eight partitions), which
+21,625 instances in the partition (21,609 standard cells and the 16 macros)
+and 38,230 at the top (38,222 standard cells and the eight partitions), which
 are the sign-off figure ``placed_cells`` plus the macros or partitions. Scan
 flops, tie cells, clock tree, port cells and repair buffers stay.
-``runs/placed_cells_01.rst`` takes the standard cells apart by origin.
+``runs/release_1_5.rst`` takes the standard cells apart by origin.
 
 Parasitics and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

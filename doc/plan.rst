@@ -6,7 +6,7 @@ server processor. It renames six operations a cycle, steers each destination
 to one of eight clustered register banks, and serves sixteen 64-bit reads and
 eight 64-bit writes a cycle. It is built in ASAP7 for a 900 MHz core clock at
 the SS corner (0.63 V, 100 C), with 128 SRAM macros. The estimate was about
-170,000 instances as placed, and release 1.4 places 242,424 standard cells
+170,000 instances as placed, and release 1.5 places 211,094 standard cells
 (Size below).
 
 The design has two levels. The top level ``hunza_prf`` holds decode input,
@@ -746,9 +746,9 @@ Budgets
    * - item
      - budget
    * - partition cells
-     - 13,129 synthesized, 23,119 placed (estimate 19,000, at most 38,000 logic cells)
+     - 13,129 synthesized, 21,609 placed in release 1.5 (estimate 19,000, at most 38,000 logic cells)
    * - top cells
-     - 30,521 synthesized, 57,472 placed in release 1.4 (estimate 17,000, at most 34,000 logic cells)
+     - 30,476 synthesized, 38,222 placed in release 1.5 (estimate 17,000, at most 34,000 logic cells)
    * - partition area
      - about 13,150 um2 at 46% utilization
    * - die
@@ -845,15 +845,13 @@ Size
 
 ``CLUSTERS`` is 8, the top of its range, which keeps the 128 macros of the
 specification and sets the width of the read chains. The planned size is the
-measured one below, from run ``release_1_3`` (commit ``376d97f``, the
-layouts of release 1.2, which ``runs/placed_cells_01.rst`` takes apart).
-Release 1.4 places 57,472 cells at the top and 242,424 in the block, because
-the pins in the table's order changed the top's repairs. Synthesized
-cells count every cell of the level's netlist, logic cells leave out the
-partitions' macros and the top's partitions, and placed cells are the sign-off
-figure ``placed_cells``, every standard cell with a signal pin in the routed
-layout (fill, taps and row-end caps are not counted). The sign-off ceilings
-of 38,000 and 34,000 logic cells are twice the first estimates.
+measured one below, from run ``release_1_5`` (commit ``15c9482``), which
+``runs/release_1_5.rst`` takes apart by origin beside release 1.4.
+Synthesized cells count every cell of the level's netlist, logic cells leave
+out the partitions' macros and the top's partitions, and placed cells are the
+sign-off figure ``placed_cells``, every standard cell with a signal pin in the
+routed layout (fill, taps and row-end caps are not counted). The sign-off
+ceilings of 38,000 and 34,000 logic cells are twice the first estimates.
 
 .. list-table::
    :header-rows: 1
@@ -866,17 +864,17 @@ of 38,000 and 34,000 logic cells are twice the first estimates.
    * - ``prf_cluster``
      - 13,129
      - 12,585
-     - 23,119
+     - 21,609
      - 19,000
    * - ``hunza_prf``
-     - 30,521
-     - 30,516
-     - 57,917
+     - 30,476
+     - 30,471
+     - 38,222
      - 17,000
    * - block, eight partitions and the top
-     - 135,553
-     - 131,196
-     - 242,869
+     - 135,508
+     - 131,151
+     - 211,094
      - about 170,000
 
 At synthesis the partition is under its estimate and the top over it. The
@@ -885,15 +883,17 @@ decodes into 512 bits (the freed set and the retired clear of the committed
 free vector) cost about 3,500 cells each, and the 18 read ports of the rename
 map take about 4,400.
 
-The layout adds 111,328 cells to the block and removes 4,012, so the block as
-placed is 43% over the estimate. The port cells at every switching port of a
-partition and every port of the top add 35,215. Timing and slew repair add
-38,493 buffers and hold repair 20,167, of which the top takes 18,533 and
-3,407, most of them on the 2,368 chain nets that cross the top region. Tie
-cells, one a tied pin (the macros' write masks and the end partitions' unused
-chain inputs), add 10,912, and the clock trees 2,224. Scan swaps 28,416 flops
-without adding cells. The classes and the nets that take them are in
-``runs/placed_cells_01.rst``.
+The layout adds the rest, and the block as placed is 24% over the estimate.
+The port cells at every switching port of a partition and every port of the
+top add 35,220. Timing and slew repair add 28,182 buffers and rebuilt gates,
+the planned chain repeaters 195, and hold repair 14,751, of which the top takes
+2,223. The clock trees add 1,866 buffers, with 128 macro clock buffers and 66
+alignment buffers, and the shared tie cells 271. Scan swaps 28,416 flops
+without adding cells. Release 1.4 placed 242,424 cells. Its top held 12,451
+slew and long-wire buffers, most of them made by the layout tool's crosstalk
+repairs on nets into and over the partitions, against 585 now, and each tied
+pin had a tie cell of its own (10,912 in the block). Both changes are
+described in ``doc/flow.rst`` (Repairs, Tie cells) and ``runs/recovery_01.rst``.
 
 Chain paths
 ~~~~~~~~~~~

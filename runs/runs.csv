@@ -129,3 +129,7 @@ ties_01_top,2026-12-25,hunza_prf,place func,0.0,0.0,,,,103167,23bbd0a,shared tie
 recovery_01b,2026-12-25,hunza_prf,signoff slack trial,27.3,,8.3,,,129667,a886586,release 1.4 partition; the top's crosstalk repairs off and test-mode hold kept off the reset trunk: 40829 placed cells
 recovery_01c,2026-12-25,hunza_prf,signoff slack trial,5.7,,13.1,,,129667,a886586,160 um wire bound at both levels and chain repeaters; res_ready into the partitions binds
 recovery_01d,2026-12-25,hunza_prf,signoff slack trial,8.7,,11.5,,,129667,9da6133,no wire bound in the partition and shared tie cells: 38222 placed cells; res_ready and iss_src1 into partitions 0 and 1 bind
+release_1_5_cluster,2026-12-26,prf_cluster,signoff,4.2,0,7.6,,0,12157,15c9482,release 1.5 under the release bars: SIGNOFF PASS 29 passed; 21609 placed cells; 27.37 mW
+release_1_5_top,2026-12-26,hunza_prf,signoff,8.7,0,11.5,,0,129667,15c9482,release 1.5 under the release bars: SIGNOFF PASS 30 passed (rerun after the disk filled); 38222 placed cells; 231.05 mW; make signoff failed on flat timing's reading warnings
+release_1_6_top,2026-12-26,hunza_prf,signoff,8.7,0,11.5,,0,129667,826bcc7,release 1.6 under the release bars: SIGNOFF PASS 30 passed; layouts of release 1.5; capture, BIST power and TT flat steps pass; make signoff failed on flat timing's reading warnings
+flat_fix_01,2026-12-26,hunza_prf,flat timing,16.0,,7.7,,,,0951521,release 1.6 build with tie-driven shared nets checked as such: every session passes at SS FF and TT; chains +187.8 ps setup and +48.4 ps hold

@@ -10,38 +10,75 @@ hardened once and placed eight times. The target is ASAP7 at 900 MHz.
 
 <img src="doc/hunza_prf.png" width="600" alt="hunza_prf, routed">
 
-The routed top of release 1.4: eight partitions in one row on a 10.8 um grid,
-the top's own logic between partitions 3 and 4, and the port strip along the
-south edge. The routed partition is drawn in `doc/prf_cluster.png`, and the
-static drop maps of both levels in `doc/ir/`. A register read takes five
-cycles from the consumer's registered address to its operand register, for
-every bank (Hunza-PRF plan, Read pipeline).
+The routed top of release 1.6, whose layouts are release 1.5's: eight
+partitions in one row on a 10.8 um grid, the top's own logic between
+partitions 3 and 4, and the port strip along the south edge. The routed
+partition is drawn in `doc/prf_cluster.png`, and the static drop maps of both
+levels and of the functional, shift and BIST workloads in `doc/ir/`. A
+register read takes five cycles from the consumer's registered address to its
+operand register, for every bank (Hunza-PRF plan, Read pipeline).
 
-**Release 1.4 is commit `cf9ec9e`, and the design is signed off at that
-commit.** A clean `make signoff SIGNOFF_FLAGS=--release` (the sign-off
-command's release bars, under which no item may stand open) and `make
-handoff` ran on it (run `release_1_4`, record `runs/release_1_4.rst`) and gave:
+**Release 1.6 is commit `826bcc7`. The sign-off command passes both levels
+there, but its `make signoff` did not pass, so the design stays signed off at
+release 1.4 (commit `cf9ec9e`).** A clean `make signoff
+SIGNOFF_FLAGS=--release` (the sign-off command's release bars, under which no
+item may stand open) ran on it (run `release_1_6`, record
+`runs/release_1_6.rst`) and gave:
 
     SIGNOFF PASS prf_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS hunza_prf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Every one of the project's own checks passed, flat timing and the pin check
-included, and `signoff/pending` is empty. Release 1.4 places the pins from the
-pin order table (`flow/pin_order.csv`, Hunza-PRF interface, Pin order) and
-computes the floorplan, the pins and the ECO decisions in Python scripts
-(`doc/flow.rst`); the partition is release 1.3's, file for file.
+Every other step passed, and `signoff/pending` is empty, but flat timing
+(`flow/flat_timing.tcl`) failed on its own input check: reading the
+partition's sign-off parasitics gives 1,001 warnings that several entries of
+a shared tie net are summed, and 8 that a capacitor joins two nodes of a
+`cluster_id` net, and the check takes every warning on reading as a miss.
+Every slack that it reports is positive (func +16.0 ps setup at SS, +7.7 ps
+hold at FF, read chains +187.8 and +48.4 ps). With the check changed after
+the run (commit `0951521`: tie-driven nets that meet several pins of a copy
+are checked as such, `doc/verification.rst`, Layout checks), all ten sessions
+pass on the release build (run `flat_fix_01`); no release run has been made
+with it yet. The disk that holds the builds
+also filled during the run, and the top's sign-off runs and flat timing ran
+again in the same build (`runs/release_1_6.rst`). Release 1.6 adds to `make signoff` the scan capture simulation on the
+routed netlists, power and drop in BIST at both levels, and the typical corner
+in flat timing, each with its failing case. Its layouts are those of release
+1.5, file for file.
 
-Release 1.3 (commit `376d97f`, `runs/release_1_3.rst`) was signed off the same
-way with the layouts of release 1.2, the partition's outline goal of the
-second freeze, the record of both levels (`runs/signoff.csv`) and the
-testbench's new run and BIST pass.
+Release 1.5 (commit `15c9482`, run `release_1_5`, `runs/release_1_5.rst`)
+ended the same way, flat timing failing on the same warnings:
 
-Not run: the typical corner in flat timing, a capture-cycle simulation or
-test patterns, and power and drop in BIST mode; the DRC deck ran on the
-sign-off command's sample of windows. The top's worst setup, +0.3 ps on the
-200 ps bound of `rst_n` into partitions 2 and 3, is 17.7 ps below release
-1.3's, because the scan-mode hold repair now puts seven buffers on the
-reset's shared trunk; it was not changed (`runs/release_1_4.rst`).
+    SIGNOFF PASS prf_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS hunza_prf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+It took out the cells that the layout added without need: the top's
+crosstalk repairs, which no limit asks for, one tie cell for every tied pin,
+and the test-mode hold padding on the reset trunk (`doc/flow.rst`, Repairs
+and Tie cells; `runs/recovery_01.rst`). The block places 211,094 standard
+cells against 242,424 in release 1.4. The RTL, the constraints, the budgets,
+the outlines and the margin settings are release 1.4's.
+
+Release 1.4 (commit `cf9ec9e`, `runs/release_1_4.rst`) placed the pins from
+the pin order table and moved the floorplan and ECO decisions into Python
+scripts, and release 1.3 (commit `376d97f`, `runs/release_1_3.rst`) signed
+off the layouts of release 1.2 with the record of both levels
+(`runs/signoff.csv`).
+
+Missed: the top's worst functional setup at SS is +10.1 ps (+8.7 ps in BIST)
+against the +15 ps aimed at for release 1.5. The reset bound that held it to
++0.3 ps in release 1.4 now has +18.4 ps. The paths that bind are the inputs
+`res_ready` and `iss_src1` into partitions 0 and 1, whose pins need a window
+about 20 ps wider in the partition of release 1.5 than in that of release 1.4:
+the registers behind them are clocked about 54 ps earlier in the partition's
+new clock tree. The same pins hold +11.5 ps of hold at FF, so moving the
+partitions' clock would only trade one for the other (`runs/recovery_01.rst`).
+
+Not run: test patterns from an ATPG tool (the capture simulation uses 32
+random patterns and one from reset, without delays), shift and capture at the
+typical corner in flat timing, and the DRC deck on all windows (it runs on the
+sign-off command's sample). The hold buffers that serve a margin rather than a
+miss were counted (`runs/hold_buffers_01.rst`, on release 1.4) but not taken
+out.
 
 A weakness of the sign-off command, found by a probe and failing no item
 (`runs/closure_05.rst`): its timer reads port budgets that count from a
@@ -75,40 +112,42 @@ or a failing test.
 
 ## Targets
 
-Every figure comes from the release run `release_1_4` at commit `cf9ec9e`. Timing is at the slow corner (SS, 0.63 V, 100 C) with
+Every figure comes from the release run `release_1_6` at commit `826bcc7`, whose layouts and sign-off runs equal those of `release_1_5`. Timing is at the slow corner (SS, 0.63 V, 100 C) with
 5% OCV and the 30 ps setup uncertainty, on extracted parasitics. The top is
 timed with the partitions' timing views, which carry the partitions' wires;
 flat timing reads both levels' netlists and parasitics. Drop and power rest on
-the register-file macro modelled at 1.0 mW (functional) and 0.1 mW (shift),
-and the macro's timing view is typical only, so those figures are estimates.
+the register-file macro modelled at 1.0 mW (functional and BIST) and 0.1 mW
+(shift), and the macro's timing view is typical only, so those figures are
+estimates.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, partition | 1.111 ns | setup +2.1 ps at SS in every mode |
-| core clock, top | 1.111 ns | setup +0.3 ps at SS in every mode (partition views) |
-| core clock, flat | 1.111 ns | setup +15.5 ps at SS in func, +17.7 ps in BIST, +162.8 ps in shift and capture; read chains +98.8 ps |
-| hold, every mode | 8 ps uncertainty | partition +4.0 ps, top +10.5 ps at FF; flat +8.8 ps at FF; read chains +41.7 ps |
+| core clock, partition | 1.111 ns | setup +4.2 ps at SS in every mode |
+| core clock, top | 1.111 ns | setup +10.1 ps at SS in func, +8.7 ps in BIST (partition views) |
+| core clock, flat | 1.111 ns | setup +16.0 ps at SS in func, +22.7 ps in BIST, +204.8 ps in shift and capture, +162.5 ps at TT; read chains +187.8 ps (the check fails on its reading warnings, above) |
+| hold, every mode | 8 ps uncertainty | partition +7.6 ps, top +11.5 ps at FF; flat +7.7 ps at FF; read chains +48.4 ps |
 | renames a cycle | 6 | 6.000 (bench `+test=workload`) |
 | reads a cycle | 2 x clusters = 16 | 16.000 |
 | writes a cycle | clusters = 8 | 8.000 |
-| partition size | 19,000 estimated, 38,000 logic cells at most | 12,585 logic cells (13,129 synthesized), 23,119 placed |
-| top size | 17,000 estimated, 34,000 logic cells at most | 30,516 logic cells (30,521 synthesized), 57,472 placed |
-| block size | about 170,000 instances and 128 macros as placed | 242,424 standard cells and 128 macros placed (origins in `runs/placed_cells_01.rst`) |
-| partition utilization | 46% | 46.6% at the floorplan, 56.9% routed |
+| partition size | 19,000 estimated, 38,000 logic cells at most | 12,585 logic cells (13,129 synthesized), 21,609 placed |
+| top size | 17,000 estimated, 34,000 logic cells at most | 30,471 logic cells (30,476 synthesized), 38,222 placed |
+| block size | about 170,000 instances and 128 macros as placed | 211,094 standard cells and 128 macros placed (origins in `runs/release_1_5.rst`) |
+| partition utilization | 46% | 46.6% at the floorplan, 56.3% routed |
 | outline | 3:1 | 623.70 x 207.90 um |
-| channels | at most 12 um | 11.56 um at most (top), 1.41 um (partition) |
+| channels | at most 12 um | 11.56 um at most (top), 1.31 um (partition) |
 | wide interfaces | long south edge, in the schedulers' pin order | all 2,604 pins south, in the order of `flow/pin_order.csv` (2,676 top pins in all) |
 | layers | partitions M1-M6, top M1-M7 | none above (sign-off `routing`) |
 | scan chain length | at most 1,500 flops | 1,046 (partition), 1,107 (top) |
 | shift stagger | at least 2 ns | 2.50 ns |
-| SLVT | at most 35% | 28.8% partition, 2.9% top |
-| static IR, partition share | 0.4% | 0.380% VDD, 0.350% VSS func; 0.048% shift |
-| static IR, top share | 2.0% | 0.883% VDD, 1.108% VSS func; 0.186% shift |
+| SLVT | at most 35% | 28.2% partition, 2.1% top |
+| static IR, partition share | 0.4% | 0.322% VDD, 0.299% VSS func; 0.042% shift; 0.330% BIST |
+| static IR, top share | 2.0% | 0.965% VDD, 0.979% VSS func; 0.209% shift; 0.838% BIST |
 | DRC and LVS | clean | clean at both levels |
 | coverage | 90% lines and branches | 100% and 100% at both levels |
 | mutants | 85% of all, 70% of control | partition 29 of 30 and 19 of 20; top 29 of 30 and 20 of 20 |
 | memory BIST | a stuck bit reported by its cluster | pass; a bit stuck at 1 in partition 5 gives `mbist_fail` 00100000, one stuck at 0 in partition 2 gives 00000100 |
-| power, workload at TT | none set | 27.64 mW partition, 236.9 mW top; shift 6.59 and 49.07 mW |
+| scan capture | not set | 34 patterns through all 27 chains, 28,416 flops each, 0 unknown and 0 mismatches |
+| power at TT | none set | partition 27.37 mW func, 6.52 shift, 26.24 BIST; block 231.05 mW func, 54.54 shift, 214.23 BIST |
 
 The drop percentages are the sign-off command's, of 0.7 V. The maps in
 `doc/ir/` give them in percent of 0.63 V, the minimum supply (the top's
@@ -142,9 +181,9 @@ on half of the cores. The layout lane builds both levels and runs the flow,
 equivalence and early checks, and the function lane runs the sign-off
 command's function checks, the top's once its floorplan is there. Each step's
 log is in `build/ci/`, and the run ends with a table of the steps' times. A
-clean run at commit `29948e9` (the flow and checks of release 1.4), with an
-empty HOME, took 14.1 minutes beside the
-release 1.4 run and passed all 9 steps.
+clean run at commit `434c43b` (the flow and checks of release 1.6), with an
+empty HOME, took 36.2 minutes on three cores beside the resumed release runs
+and passed all 9 steps; on the whole machine it takes about 15.
 
 `make signoff` builds both levels to GDS, then runs side by side, logging
 each step's status under `build/signoff-status/`: the sign-off command on each
