@@ -151,7 +151,7 @@ estimates.
 
 The drop percentages are the sign-off command's, of 0.7 V. The maps in
 `doc/ir/` give them in percent of 0.63 V, the minimum supply (the top's
-worst, VSS in func, is 7.76 mV, 1.23%).
+worst, VSS in func, is 6.85 mV, 1.09%).
 
 ## Building
 
