@@ -69,6 +69,7 @@ $(SIGNOFF_STATUS)/signoff-hunza_prf: | $(SIGNOFF_STATUS)/signoff-prf_cluster
 $(SIGNOFF_STATUS)/signoff-shift-hunza_prf: | $(SIGNOFF_STATUS)/signoff-prf_cluster $(SIGNOFF_STATUS)/signoff-shift-prf_cluster
 $(SIGNOFF_STATUS)/signoff-bist-hunza_prf: | $(SIGNOFF_STATUS)/signoff-prf_cluster $(SIGNOFF_STATUS)/signoff-bist-prf_cluster
 $(SIGNOFF_STATUS)/flat-timing: | $(SIGNOFF_STATUS)/signoff-prf_cluster $(SIGNOFF_STATUS)/signoff-hunza_prf
+$(SIGNOFF_STATUS)/flat-timing-bad: | $(SIGNOFF_STATUS)/signoff-prf_cluster
 
 # what each level's whole run reads
 SIGNOFF_INPUTS_prf_cluster := gds-prf_cluster

@@ -822,8 +822,10 @@ the entries with a warning each. These warnings are silenced while the
 parasitics are read, and instead every top net that meets two or more pins of
 one copy must be driven by a tie cell alone, or the check fails. A warning
 that a capacitor joins two nodes of one net is a note on a tie-driven net
-(the ``cluster_id`` straps) and a miss on any other. No failing input has
-been written for these two rules yet.
+(the ``cluster_id`` straps) and a miss on any other. ``make
+flat-timing-bad`` also times a top whose partition 0 has ``res_ready`` moved
+onto the net of its ``iss_valid`` (``tests/cases/flat_join_pins.py``), which
+must fail with a miss for that net; the capacitor rule has no failing input.
 
 The typical corner passed on the layouts of release 1.4 (commit ``cf9ec9e``,
 the sign-off runs of run ``release_1_4``) in run ``flat_typical_01``, which

@@ -35,10 +35,12 @@ flat-timing: flow/flat_timing.tcl tools/layout_hooks.tcl $(foreach mode,$(FLAT_M
 
 # A partition netlist without prf_cluster leaves all eight copies unlinked, and the check must stop on
 # that at the slow and at the typical corner. Only the link is judged, so any placed top serves, and
-# none is built for it.
+# none is built for it. A top whose partition 0 has res_ready moved onto the net of its iss_valid must
+# fail as a net that meets two pins of one copy without a tie cell driving it; that case reads the
+# partition's sign-off run.
 FLAT_BAD_TOP_NETLIST ?= build/hunza_prf/5_place.v
 
-flat-timing-bad: flow/flat_timing.tcl tests/cases/flat_no_partition.v
+flat-timing-bad: flow/flat_timing.tcl tests/cases/flat_no_partition.v tests/cases/flat_join_pins.py
 	mkdir -p $(FLAT_OUT)/bad
 	for corner in slow typical; do \
 	  ! PARTITION_RUN=$(FLAT_PARTITION_RUN) TOP_RUN=$(FLAT_TOP_RUN) PARTITION_NETLIST=tests/cases/flat_no_partition.v \
@@ -47,6 +49,14 @@ flat-timing-bad: flow/flat_timing.tcl tests/cases/flat_no_partition.v
 	  grep -q 'MISS g_cluster\[0\].u_cluster is not linked' $(FLAT_OUT)/bad/flat_func_$$corner.rpt || exit 1; \
 	  cat $(FLAT_OUT)/bad/flat_func_$$corner.sum; \
 	done
+	python3 tests/cases/flat_join_pins.py $(FLAT_BAD_TOP_NETLIST) $(FLAT_OUT)/bad/joined.v
+	mkdir -p $(FLAT_OUT)/bad/joined
+	! PARTITION_RUN=$(FLAT_PARTITION_RUN) TOP_RUN=$(FLAT_TOP_RUN) TOP_NETLIST=$(FLAT_OUT)/bad/joined.v \
+	  OUT=$(FLAT_OUT)/bad/joined TRIAL=1 MODE=func CORNER=slow \
+	  $(PNR) -log $(FLAT_OUT)/bad/joined/flat_func_slow.log flow/flat_timing.tcl
+	grep -q 'MISS net .* meets 2 pins of g_cluster\[0\].u_cluster and is not driven by a tie cell alone' \
+	  $(FLAT_OUT)/bad/joined/flat_func_slow.rpt
+	cat $(FLAT_OUT)/bad/joined/flat_func_slow.sum
 
 # a flat timing session gains little from more threads
 flat-timing flat-timing-bad: THREADS = 4
