@@ -65,9 +65,10 @@ The minimum length of a reset is four ``clk`` edges with ``rst_n`` low. Two of
 them pass the synchronizer and two clear the synchronously reset registers,
 the read data registers included. The pair 3 registers of the data chains
 have no reset and load zero from the cleared read data registers at the
-second of those edges. The first ready output rises at the third
-edge after ``rst_n`` rises. The test clocks have no reset of their own: the
-flip-flops that they clock in test mode are the functional ones.
+second of those edges. Every ready output loads 1 at the third edge after
+``rst_n`` rises, so the first transfer can happen at the fourth. The test
+clocks have no reset of their own: the flip-flops that they clock in test
+mode are the functional ones.
 
 A reset leaves the bank contents unchanged but undefined to the user, and
 returns the rename and retirement maps to the initial mapping below, every
@@ -307,7 +308,7 @@ For each valid slot j:
    * - ``ren_dst``
      - with ``ren_dst_en``: a tag that was free, now allocated to ``dec_dst``; without: 0
    * - ``ren_cluster``
-     - with ``ren_dst_en``: the bank of ``ren_dst``; without: an enabled cluster, chosen round robin by group
+     - with ``ren_dst_en``: the bank of ``ren_dst``; without: an enabled cluster, one for all such slots of the group; which one is free
    * - ``ren_old``
      - with ``ren_dst_en``: the tag that ``dec_dst`` mapped to before this slot; without: 0
    * - ``ren_src1``, ``ren_src2``
@@ -333,10 +334,9 @@ Policy 0 (round robin) starts each group at the bank after the one that took
 the last destination of the previous group. Policy 1 (fixed order) starts at
 bank 0. A bank whose free count is at or under its reserve is tried only
 after every bank over its reserve, so the reserve is a preference and never
-stalls a group that other banks cannot serve. The exact choice of bank and
-index is not part of the interface: a testbench checks only that the tag was
-free, that its bank is enabled and that no bank took more than two
-destinations of the group.
+stalls a group that other banks cannot serve. A bank's free count includes
+the indices in its head. Beyond the first bank that the policy tries and the
+reserve's preference, which bank and index a destination takes is free.
 
 A register freed by a retire transfer at edge t returns to its bank's free
 vector at edge t + 1 and can appear on ``ren_dst`` from edge t + 4.
@@ -417,9 +417,9 @@ Bypass window. A read issued at edge I0 returns the value of the latest write
 whose write slot loaded at or before edge I0 + 2. The schedulers must
 therefore issue a consumer no earlier than two edges before its producer's
 write slot loads: for an ALU producer issued at edge P, at edge P + 4 or
-later, in any cluster. A read issued earlier returns an undefined value. Note
-that a write whose slot loads at edge I0 + 3 is seen by a read of a near bank
-and not by a read of a far one, which is one case of this undefined value.
+later, in any cluster. A write whose slot loads at edge I0 + 3 is seen by a
+read of a near bank and not by a read of a far one, so such a read returns an
+undefined value.
 
 The write slot of a cluster loads at most one value an edge. An ALU result
 with a destination has priority. A load accepted at edge L loads the write
@@ -427,9 +427,10 @@ slot at the first edge from L + 1 on at which no ALU result with a
 destination is due, and no later than L + 8. While a load waits, the cluster
 holds ``iss_ready`` at 0 for one cycle, which leaves a free write slot six
 edges later. ``ld_ready`` is computed from registered state and is 0 while
-the load register is full and will stay full after the edge. A consumer of a
-loaded register may be issued from edge L + 6 on; a testbench that wants the
-exact edge must not rely on it.
+the load register is full and will stay full after the edge. A result that a
+flush at edge F drops still counts as due at F + 1 for the load, and at F + 2
+for ``ld_ready``. A consumer of a loaded register may be issued from edge
+L + 6 on.
 
 If an ALU result and a load write the same index, the one that loads the write
 slot later holds the register. The schedulers avoid this.
@@ -443,8 +444,9 @@ queue. ``res_tag`` is ``{c, iss_dst}``, ``res_dst_en`` is ``iss_dst_en``,
 ``res_uid`` is ``iss_uid`` and ``res_data`` is the ALU result. The earliest
 edge at which a result can leave is I6 + 1. Issue credit keeps the queue from
 overflowing: ``iss_ready`` is 0 while the operations in the pipeline and the
-queue could fill it. With ``res_ready`` at 1, a cluster accepts an issue at
-every edge.
+queue could fill it. After a flush at edge F, ``iss_ready`` at edges F + 1 and
+F + 2 may still count the dropped operations. With ``res_ready`` at 1, a
+cluster accepts an issue at every edge.
 
 ALU functions
 ~~~~~~~~~~~~~
@@ -523,7 +525,7 @@ slots of that transfer retire first. Edge F is the boundary:
    * - results that loaded the write slot at or before edge F
      - write the bank, but leave no result after edge F
    * - load returns
-     - always write the bank
+     - always write the bank; after edge F the load unit returns no load of an operation that the flush drops
    * - configuration writes
      - kept, also those of a dropped group, in order, before any group accepted after edge F
 
@@ -551,7 +553,7 @@ Requests that meet
    * - read and write of one register, consumer issued at P + 4 or later
      - the read returns the new value (write history or macro)
    * - read and write of one register, consumer issued before P + 4
-     - undefined value; the schedulers never do this
+     - read issued at P + 3: undefined value; at or before P + 2: the value before the write
    * - ALU result and load return for one write slot edge
      - the ALU result takes the slot; the load waits (at most to L + 8)
    * - two destinations of one architectural register in a group
@@ -579,16 +581,19 @@ Memory BIST
 -----------
 
 ``mbist_en`` is raised only when the block is idle and held at 1 until
-``mbist_done`` is 1. Every partition then runs March C- over its sixteen
-macros in parallel at the core clock: write 0 everywhere, then read 0 and
-write 1 ascending, read 1 and write 0 ascending, read 0 and write 1
-descending, read 1 and write 0 descending, and read 0 everywhere. The
-sixteen macros are written through the shared write port and read through
-their own read ports. ``mbist_fail[c]`` is 1 if any read of cluster c
-differed, and ``mbist_done`` is 1 once every partition has finished. Both
-stay until ``mbist_en`` falls. Both are registers: they clear at the first
-edge at which ``mbist_en`` is 0 and stay 0 while it is 0. BIST leaves the bank contents undefined, and a
-reset must follow it.
+``mbist_done`` is 1. The block is idle when no decode group, issue or load
+return was accepted at the last ten edges and ``ren_valid`` and ``res_valid``
+are 0. Groups still waiting in rename are lost in the reset that follows.
+Every partition then runs March C- over its sixteen macros in parallel at the
+core clock: write 0 everywhere, then read 0 and write 1 ascending, read 1 and
+write 0 ascending, read 0 and write 1 descending, read 1 and write 0
+descending, and read 0 everywhere. The sixteen macros are written through the
+shared write port and read through their own read ports. ``mbist_fail[c]`` is
+1 if any read of cluster c differed, and ``mbist_done`` is 1 once every
+partition has finished. Both stay until ``mbist_en`` falls. Both are
+registers: they clear at the first edge at which ``mbist_en`` is 0 and stay 0
+while it is 0. BIST leaves the bank contents undefined, and a reset must
+follow it. A reset while ``mbist_en`` is 1 starts BIST again when it ends.
 
 Partition ports
 ---------------
