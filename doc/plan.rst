@@ -84,6 +84,9 @@ Units
      - steering and allocation
      - a 64-bit free vector and a two-entry head for each bank, steering over the enabled banks
    * - top
+     - rename output
+     - queue of two renamed groups (R2)
+   * - top
      - retirement
      - 32 x 9-bit retirement map with intra-group chaining, 512-bit committed free vector, flush recovery
    * - top
@@ -116,7 +119,8 @@ Units
 
 SRAMs, clock gates, clock muxes and synchronizers are instantiated only
 through the wrappers ``regfile_64x64``, ``clock_gate``, ``clock_mux``,
-``sync_cell`` and ``reset_sync``.
+``sync_cell`` and ``reset_sync``. ``sync_cell``, two flip-flops in series on
+the receiving clock, is not instantiated at present.
 
 Read path and crossbar
 ----------------------
@@ -272,9 +276,11 @@ Rename, allocation and recovery
 Rename has three stages. R0 is the two-group decode queue, which lets
 ``dec_ready`` be a register and still accept a group every cycle. R1 reads the
 rename map for sources and old destinations, applies dependencies inside the
-group, steers each destination to a cluster and takes its tag from that
-bank's head. R2 registers the renamed group. The map is written at the end of
-R1, so the next group reads it without a bypass.
+group, steers each destination to a cluster and takes its tag from that bank's
+head. R2 is a two-group output queue whose head drives the ``ren_`` outputs,
+so up to five groups are held between acceptance and leaving while
+``ren_ready`` is 0. The map is written at the end of R1, so the next group
+reads it without a bypass.
 
 Each bank has a 64-bit free vector and a head of two pre-picked free indices.
 Every cycle a find-first-two refills the head from the vector and clears the
