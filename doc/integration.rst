@@ -181,8 +181,9 @@ BIST runs at the core clock in the bist mode. Every partition runs March C-
 over its sixteen macros in parallel, and all sixteen read ports of a bank are
 read at the same edge. The chip runs it in this order:
 
-#. Stop sending decode groups, issues, loads and retires, and wait until the
-   block is idle.
+#. Stop sending decode groups, issues, loads and retires, keep ``ren_ready``
+   and ``res_ready`` at 1, and wait until the block is idle as Hunza-PRF
+   interface, Memory BIST defines it.
 #. Raise ``mbist_en`` and hold it.
 #. Wait for ``mbist_done``.
 #. Read ``mbist_fail``. Bit c set means that a macro of cluster c failed.
@@ -333,17 +334,18 @@ and scan above. Both levels time every input as driven by a
 ``BUFx4_ASAP7_75t_R`` and every output into 3 fF. In the functional and BIST
 modes every minimum delay is 0, so an input must hold until the mean clock
 arrival and an output may change from it. In these modes ``scan_in`` and
-``scan_out`` are given half a period (555 ps) outside at both levels and the
-BIST status 400 ps at the top, and ``rst_n`` is bounded by one period from
-its port rather than clocked, and by 200 ps to the pins of partitions 2 and 3
-(Test clocks and scan).
+``scan_out`` are given 100 ps outside at the top and the BIST status 400 ps,
+and ``rst_n`` is bounded by one period from its port rather than clocked, and
+by 200 ps to the pins of partitions 2 and 3 (Test clocks and scan).
 
 The partition's budgets follow from the top's. In the functional and BIST
 modes each cluster port has the top's budget plus 30 ps for the port buffer
-and the strip wire. In shift and capture an input takes the tester's 4 ns in
-the same way, an output that the tester strobes has 1.5 ns after its own
-group's edge less those 30 ps, and a port that faces the top region or a
-neighbour takes half of the 2.5 ns between groups.
+and the strip wire, except ``res_*``, which have 100 ps, and the scan and
+BIST ports take the top's shares derived in Hunza-PRF plan, Port budgets. In
+shift and capture an input takes the tester's 4 ns in the same way, an
+output that the tester strobes has 1.5 ns after its own group's edge less
+those 30 ps, and a port that faces the top region or a neighbour takes half
+of the 2.5 ns between groups.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +360,7 @@ neighbour takes half of the 2.5 ns between groups.
      - 640
      - 4,030
    * - ``res_*`` outputs
-     - 530
+     - 600
      - 8,530
    * - ``iss_ready``, ``ld_ready``
      - 590
@@ -372,8 +374,11 @@ neighbour takes half of the 2.5 ns between groups.
    * - ``mbist_done``, ``mbist_fail``
      - 850
      - 8,750
-   * - ``scan_in``, ``scan_out``
-     - 555
+   * - ``scan_in``
+     - 700
+     - 4,030
+   * - ``scan_out``
+     - 550
      - 4,030
    * - ``rst_n``
      - bounded by 1,111 from the port
@@ -492,7 +497,9 @@ What the chip provides
   P + 4 or later, and a consumer of a load accepted at edge L at L + 6 or
   later. The load wait bound (L + 8) and the nine-entry result queue are
   described in the same section.
-* An idle block while ``mbist_en`` is 1, and the sequence of Memory BIST.
+* An idle block when ``mbist_en`` rises, and the sequence of Memory BIST.
+* A load unit that, after a flush at edge F, returns no load of an operation
+  that the flush drops (Hunza-PRF interface, Retirement and flush).
 * The bump array of Layers and power over the whole block, and no signal
   routing over it.
 
@@ -517,10 +524,9 @@ data chain starts and ends at registers and does not rest on the macro view.
 
 These items were not run or not met in the release run:
 
-* The block is not signed off. No check of the sign-off command fails at
-  either level, but the partition's outline (12,157 um2) is over the 11,730
-  um2 goal, so the partition stays open, and with it the top's ``levels`` and
-  both levels' ``record`` items (``signoff/pending``).
+* Releases 1.5 and 1.6 pass the sign-off command at both levels, but their
+  ``make signoff`` failed in flat timing, so the block is signed off at
+  release 1.4 (commit ``cf9ec9e``), as the README states.
 * The sign-off command's timer reads port budgets that count from a
   reference register on the kinder side: the register's late clock arrival
   for setup and its early arrival for hold, without removing the common
