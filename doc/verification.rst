@@ -123,10 +123,11 @@ and the expected results of each cluster in issue order. It checks:
        and free, committed and renamed tags together make 512; no tag of the
        rename map is free
 
-The exact tag and bank that rename picks are not checked, since they are not
-part of the interface. The reserve preference is checked only where it is
-certain. A group is judged when the previous group left three or more edges
-before it loaded, so that every head has refilled. A bank counts as at or
+Beyond the first bank that the policy tries and the reserve's preference,
+the interface leaves the tag and bank that rename picks free. The reserve
+preference is checked only where it is certain. A group is judged when the
+previous group left three or more edges before it loaded, so that every head
+has refilled. A bank counts as at or
 under its reserve when the model's free count is at or under it, because
 steering can only have seen fewer free registers. It counts as well over its
 reserve when the free count, less the frees of the last four edges and a
@@ -315,13 +316,11 @@ A run that fails on a fault of the design stays in the list and is entered in
 Not checked
 -----------
 
-Some behaviour is left open by Hunza-PRF interface, and the bench checks
-only what it fixes:
+The bench leaves the following unchecked, or checks it only in part:
 
-* A read issued before its producer's window opens returns an undefined
-  value, and the bench never issues one. A write whose slot loads at I0 + 3,
-  which a near bank's read sees and a far one's does not, is therefore never
-  compared.
+* The bench holds a register from its rename as a destination until its
+  producer's window opens, so neither the undefined read at P + 3 nor the
+  value before the write that a read at or before P + 2 returns is compared.
 * The chain address fields, the bank offset in them and the pair 3 registers
   lie inside the top. The bench sees them only through the reads that they
   carry, at every distance and direction above.
@@ -339,18 +338,21 @@ only what it fixes:
 * A freed register "can appear on ``ren_dst`` from edge t + 4". Following
   the conventions, this is read as sampled at edge t + 4 at the earliest, so
   the renamed outputs may load it at edge t + 3.
-* An operation without destination goes to an enabled cluster "chosen round
-  robin by group", without a starting cluster or order. Only the enable is
-  checked.
+* The cluster of an operation without destination is checked for its enable
+  only, not for being one cluster for all such slots of the group.
 * How soon a head refills after a group takes its entries is not stated. The
   reserve check assumes three edges, which the reuse latency of t + 4
   implies.
-* Steering policies 0 and 1 are written to, but the order of banks that they
-  give is not checked, since the choice of bank is not part of the
-  interface.
-* Only the first ready output is said to rise at the third edge after
-  reset. The bench checks that none rises earlier and that offered accesses
-  are taken within twelve edges.
+* Steering policies 0 and 1 are written to, but the first bank that each
+  tries is not checked.
+* Every ready output loads 1 at the third edge after reset. The bench checks
+  that none rises earlier and that offered accesses are taken within twelve
+  edges. ``iss_ready`` is checked to be 1 with ``res_ready`` held high only
+  more than ten edges after a load and three after a flush, so its value and
+  that of ``ld_ready`` around a flush are not checked edge by edge.
+* BIST starts only after the block has drained, so no group waits in rename
+  when ``mbist_en`` rises, and no reset comes while ``mbist_en`` is 1. Neither
+  case of Hunza-PRF interface, Memory BIST is exercised.
 * ``mbist_done`` and ``mbist_fail`` are 0 while ``mbist_en`` is 0, but the
   RTL clears them at the first edge after ``mbist_en`` falls, and ``mbist_*``
   are static in each mode. The bench skips that first edge. The length of
